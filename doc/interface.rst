@@ -1,0 +1,393 @@
+.. ==========================================================================
+.. interface.rst  Ports, stream formats and registers of mcdi
+.. ==========================================================================
+
+=========================================
+Brevard-DEI slice: interface specification
+=========================================
+
+1. Overview
+===========
+
+The block ``mcdi`` takes interlaced 4:2:2 10-bit video as tile jobs on a
+128-bit AXI4-Stream, and returns one progressive 16 x 32 block for every
+16 x 16 field block on a 64-bit AXI4-Stream. Software controls it through an
+AXI4-Lite slave with a 12-bit address and 32-bit data. This document defines
+everything that can be seen at the ports, in enough detail to verify the block
+against it. The algorithm that computes the pixels is defined in the
+specification, section 3.
+
+2. Ports
+========
+
+The ports are listed by interface in the table below. All inputs are sampled
+and all outputs are launched on the rising edge of the clock named.
+
+.. table:: Port list
+
+   ==================== ===== ====== ========= =============================================
+   Port                 Dir   Width  Clock     Function
+   ==================== ===== ====== ========= =============================================
+   core_clk             in    1      -         Core clock, 1.1 GHz
+   core_rst_n           in    1      async     Core reset, active low
+   s_axis_tdata         in    128    core_clk  Fabric beat, six pixels (section 4.1)
+   s_axis_tvalid        in    1      core_clk  Beat valid
+   s_axis_tready        out   1      core_clk  Beat accepted, from a flip-flop
+   s_axis_tlast         in    1      core_clk  Last beat of a phase (section 4.3)
+   s_axis_tuser         in    8      core_clk  Beat markers (section 4.2)
+   s_axis_tdest         in    4      core_clk  Channel, 0 to 15
+   m_axis_tdata         out   64     core_clk  Output beat, two pixels (section 5.1)
+   m_axis_tvalid        out   1      core_clk  Beat valid, from a flip-flop
+   m_axis_tready        in    1      core_clk  Beat accepted by the encoder
+   m_axis_tlast         out   1      core_clk  Last beat of a block
+   m_axis_tuser         out   4      core_clk  Block markers (section 5.2)
+   m_axis_tdest         out   4      core_clk  Channel of the block
+   axil_clk             in    1      -         Register clock, core_clk divided by two
+   axil_rst_n           in    1      async     Register reset, active low
+   s_axil_awaddr        in    12     axil_clk  Write address (byte address)
+   s_axil_awvalid       in    1      axil_clk  Write address valid
+   s_axil_awready       out   1      axil_clk  Write address ready
+   s_axil_wdata         in    32     axil_clk  Write data
+   s_axil_wstrb         in    4      axil_clk  Write byte strobes
+   s_axil_wvalid        in    1      axil_clk  Write data valid
+   s_axil_wready        out   1      axil_clk  Write data ready
+   s_axil_bresp         out   2      axil_clk  Write response, always OKAY (0)
+   s_axil_bvalid        out   1      axil_clk  Write response valid
+   s_axil_bready        in    1      axil_clk  Write response ready
+   s_axil_araddr        in    12     axil_clk  Read address (byte address)
+   s_axil_arvalid       in    1      axil_clk  Read address valid
+   s_axil_arready       out   1      axil_clk  Read address ready
+   s_axil_rdata         out   32     axil_clk  Read data
+   s_axil_rresp         out   2      axil_clk  Read response, always OKAY (0)
+   s_axil_rvalid        out   1      axil_clk  Read data valid
+   s_axil_rready        in    1      axil_clk  Read data ready
+   irq                  out   1      axil_clk  Interrupt, active high, level
+   test_mode            in    1      -         Test mode, 0 in functional operation
+   scan_en              in    1      -         Scan shift enable, 0 in functional operation
+   scan_in              in    16     -         Scan chain inputs
+   scan_out             out   16     -         Scan chain outputs
+   ==================== ===== ====== ========= =============================================
+
+``axil_clk`` is ``core_clk`` divided by two outside the block, with rising
+edges aligned. Register values cross between the two domains without
+synchronizers, so the two clock ports must arrive within the skew given in the
+integration notes.
+
+3. Reset
+========
+
+3.1 Reset release and assertion
+-------------------------------
+
+Each reset port is synchronized in its own domain by two flip-flops, for both
+assertion and release. Call E1 the first rising edge of the domain's clock at
+which the synchronizer's first stage samples the new level of the reset pin,
+and E2, E3, E4 the following rising edges.
+
+The table below gives the cycle at which each handshake signal changes.
+
+.. table:: Reset timing, counted from E1
+
+   ================================= ============================= ==============================
+   Event                             Ready and valid outputs       Logic behind the port
+   ================================= ============================= ==============================
+   Pin falls (assertion)             Low from E3 onwards           Reset at E4 and after
+   Pin rises (release)               Can rise at E4 at the earliest Runs from E4
+   ================================= ============================= ==============================
+
+A transfer that completes at E1, E2 or E3 after assertion is accepted normally
+and then lost by the reset. No transfer completes from E4 until the port's
+ready or valid rises again after release. The outputs change only at clock
+edges, so a running neighbour never sees an asynchronous change.
+
+After release, ``s_axis_tready`` and the AXI4-Lite ready signals are high
+after E4 when the logic can accept. A transfer that is presented in the first
+cycle after release is held by its valid and completes at E4 (AXI4-Lite) or at
+the first edge at which ``s_axis_tready`` is high.
+
+In ``test_mode`` the synchronizers are bypassed and the reset ports drive the
+internal resets directly.
+
+3.2 Reset of the core domain alone
+----------------------------------
+
+While the core logic is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low. Blocks in flight are dropped, and an output block that was partly
+transferred is not completed. The registers keep their values, and the core
+status registers (section 6) read as their reset values.
+
+After release every channel is unsynchronized. The loader accepts and
+discards beats until it sees a beat with ``tile_start`` and ``field_start``
+set. From there on the beat position is known again. A tile job of a channel
+that has not had a job with ``field_start`` since the reset is accepted at
+full rate and discarded, with no output. A job with ``field_start`` makes its
+channel synchronized. The first output block after a core reset carries
+``restart`` in ``m_axis_tuser`` (section 5.2), and the encoder must drop any
+partial block that it holds when it sees it.
+
+3.3 Reset of the register domain alone
+--------------------------------------
+
+While the register logic is in reset, the AXI4-Lite port accepts nothing and
+``irq`` is low. All registers return to their reset values, including the
+interrupt status. The core keeps running with the configuration that it
+sampled at the last field start (section 6.3), and samples the registers
+again at the next field start. Core events that occur while the register
+domain is in reset are lost.
+
+4. Fabric stream (input)
+========================
+
+4.1 Beat format
+---------------
+
+A beat carries six consecutive pixels of one line, as twelve 10-bit samples.
+Sample ``i`` occupies bits ``10*i+9`` to ``10*i``. The order from sample 0 is
+Cb0, Y0, Cr0, Y1, Cb2, Y2, Cr2, Y3, Cb4, Y4, Cr4, Y5, where Cb0 and Cr0 are
+the chroma of the pixel pair 0 and 1. Bits 127 to 120 are zero and are
+ignored.
+
+4.2 Markers
+-----------
+
+``s_axis_tuser`` marks the beat as shown below. ``s_axis_tdest`` carries the
+channel and must be constant within a tile job.
+
+.. table:: Fabric beat markers
+
+   ====== ============= ===========================================================
+   Bit    Name          Meaning
+   ====== ============= ===========================================================
+   0      tile_start    First beat of a tile job
+   1      field_start   With tile_start: the job is tile 0 of its field
+   2      parity        With tile_start: current field parity (0 top, 1 bottom)
+   3      tile_last     With tile_start: the job is the last tile of its line
+   5:4    buffer        Window of this beat: 0 previous, 1 next, 2 current
+   6      line_start    First beat of a segment (section 4.3)
+   7      -             Reserved, ignored
+   ====== ============= ===========================================================
+
+Bits 1 to 3 are read only on a beat with ``tile_start``. ``field_start``
+identifies the left field edge and ``tile_last`` the right field edge.
+
+4.3 Tile jobs and beat order
+----------------------------
+
+A tile job carries what the block needs to deinterlace one tile (64 pixels
+wide, the full field height) of one channel's current field: the windows of
+the previous and the next field (the opposite parity) and the current field's
+own lines. The field has ``H = 16 * R - 4`` lines, where ``R`` is the number of
+block rows (register FIELD_ROWS, 34 for 1080i, so ``H = 540``). The last block
+row is 12 lines high.
+
+Window columns are counted from the tile's left edge ``x0 = 64 * t``. A
+previous- or next-field segment covers window columns ``6*g0`` to ``6*g1+5``,
+which are field columns ``x0 - 8 + 6*g`` onwards, with groups ``g`` of 0 to 13.
+A current-field segment covers field columns ``x0 - 4 + 6*g`` onwards, with
+groups of 0 to 11. Each group is one beat. Pixels outside the field (left of
+column 0 in tile 0, right of the last column in the last tile) carry any value
+and are replaced in the block by the edge pixel.
+
+A segment is one line of one window over a group range, sent in ascending
+group order. A phase is a list of segments: all previous-field lines in
+ascending order, then all next-field lines, then all current-field lines, each
+line over the phase's group range. ``s_axis_tlast`` marks the last beat of
+every phase. The phases and their group ranges are listed below.
+
+.. table:: Group ranges of the four phases
+
+   ===== ============================== ======================
+   Phase Previous and next field groups Current field groups
+   ===== ============================== ======================
+   1     0 to 1                         0 to 2
+   2     2 to 4                         3 to 4
+   3     5 to 7                         5 to 7
+   4     8 to 13                        8 to 11
+   ===== ============================== ======================
+
+A tile job with ``R`` block rows consists of ``4*R`` phases in this order:
+
+- Block row 0 (priming), phases 1 to 4: previous and next field lines 0 to 23,
+  current field lines 0 to 16.
+- Block row ``k`` from 1 to ``R - 2``, phases 1 to 4: previous and next field
+  lines ``16k+8`` to ``16k+23``, current field lines ``16k+1`` to ``16k+16``.
+- Block row ``R - 1``, phases 1 to 4: previous and next field lines ``H-4`` to
+  ``H-1``, current field lines ``H-11`` to ``H-1``.
+
+For 1080i a job is 21,600 beats, 158.8 beats per output block. Lines outside
+the field are never sent. The block fills them from line 0 and line ``H-1``.
+
+4.4 Flow control
+----------------
+
+The block holds ``s_axis_tready`` low while the window rows or columns that
+the next beat overwrites are still in use. Phase ``q`` of block row ``k`` is
+accepted once block ``(k-1, q-1)`` of the same job has finished reading the
+windows. The priming phase ``q`` of a job is accepted once block
+``(R-1, q-1)`` of the previous job has finished, or at once when there is no
+previous job. The source may insert idle cycles anywhere. The fabric must
+keep the beat order, because the block places every beat by its position in
+the job.
+
+4.5 Stream errors
+-----------------
+
+The block checks the markers of every beat against its position: the
+``buffer`` field, ``line_start`` (set on the first beat of each segment only),
+``tile_start`` (set on the first beat of a job only), ``s_axis_tlast`` (set on
+the last beat of each phase only) and a constant ``s_axis_tdest`` within a job.
+A mismatch sets STREAM_ERROR (section 6) and counts in ERROR_COUNT. The beat is
+still used at its position, so a job with errors is processed to its end.
+
+5. Encoder stream (output)
+==========================
+
+5.1 Beat format and order
+-------------------------
+
+An output beat carries two pixels of one progressive line in four 16-bit
+lanes. Each lane holds a 10-bit sample in its low bits, and the upper six bits
+are zero.
+
+.. table:: Output beat lanes
+
+   ========= ===============================
+   Bits      Sample
+   ========= ===============================
+   15:0      Y of the even pixel
+   31:16     Cb of the pixel pair
+   47:32     Y of the odd pixel
+   63:48     Cr of the pixel pair
+   ========= ===============================
+
+A block covers the 16 pixels of a field block in 32 progressive lines (24 in
+the last block row). Beats go in line order, eight beats a line, with pixel
+pairs in ascending order. ``m_axis_tlast`` marks the last beat of each block:
+beat 256, or beat 192 in the last block row. Blocks go in the order of the
+tile job: block row by block row, four blocks from left to right in each.
+
+5.2 Block markers
+-----------------
+
+``m_axis_tuser`` and ``m_axis_tdest`` are constant over a block.
+
+.. table:: Output block markers
+
+   ===== ============ ===========================================================
+   Bit   Name         Meaning
+   ===== ============ ===========================================================
+   0     tile_start   First block of a tile job
+   1     field_start  First block of a job that had field_start
+   2     parity       Parity of the current field of the job
+   3     restart      First block after a core reset
+   ===== ============ ===========================================================
+
+6. Registers
+============
+
+6.1 Access rules
+----------------
+
+Registers are 32 bits wide at word addresses. Address bits 1 and 0 are
+ignored. Reads of unlisted addresses return 0 and writes to them are ignored.
+Every response is OKAY. Write strobes select the bytes written to RW
+registers, and the bytes of a W1C register in which ones clear bits.
+
+The slave takes a write address and write data independently, each with its
+own ready, and performs the write when it holds both. ``s_axil_bvalid`` rises
+in the cycle after the write. Each ready is low from its handshake until the
+response has been accepted. A read address is answered with ``s_axil_rvalid``
+in the next cycle, and ``s_axil_arready`` is low until the read data has been
+accepted. Reads and writes are served independently.
+
+6.2 Register map
+----------------
+
+The registers are listed below. Core status registers are held in the core
+clock domain and read as their reset values while the core is in reset.
+
+.. table:: Register map
+
+   ======= ================ ====== =========== ==================================================
+   Offset  Name             Access Reset       Fields
+   ======= ================ ====== =========== ==================================================
+   0x000   ID               RO     0x4D434449  Block identifier
+   0x004   CTRL             RW     0x00000020  [1:0] MODE_FORCE, [6:4] WEIGHT_SHIFT
+   0x008   FIELD_ROWS       RW     0x00000022  [5:0] block rows per field ``R``
+   0x00C   CAD_STILL        RW     0x0001FE00  [31:0] still threshold for the same-parity sum
+   0x010   CAD_COMB         RW     0x0001FE00  [31:0] decision threshold for the comb sums
+   0x014   CAD_LOCK         RW     0x00000204  [3:0] LOCK_N, [11:8] UNLOCK_N
+   0x020   IRQ_STATUS       W1C    0x00000000  [0] FIELD_DONE, [1] STREAM_ERROR, [2] CADENCE_CHANGE
+   0x024   IRQ_ENABLE       RW     0x00000000  [2:0] enables for the IRQ_STATUS bits
+   0x030   LAST_FIELD       RO     0x00000000  [3:0] channel, [8] valid (core status)
+   0x034   LAST_SAME        RO     0x00000000  Same-parity sum of the last field (core status)
+   0x038   LAST_COMB_PREV   RO     0x00000000  Comb sum against the previous field (core status)
+   0x03C   LAST_COMB_NEXT   RO     0x00000000  Comb sum against the next field (core status)
+   0x040   CH_STATUS[0..15] RO     0x00000000  One word a channel, at 0x040 + 4 * channel (core status)
+   0x080   BLOCK_COUNT      RO     0x00000000  Output blocks since core reset, wrapping (core status)
+   0x084   ERROR_COUNT      RO     0x00000000  [15:0] stream errors since core reset, saturating (core status)
+   ======= ================ ====== =========== ==================================================
+
+MODE_FORCE selects the missing-line method for every channel: 0 lets the
+cadence detector choose, 1 forces motion-compensated interpolation, 2 forces
+weave with the previous field and 3 weave with the next field. WEIGHT_SHIFT is
+the shift of the field difference in the blend weight (specification,
+section 3.6). FIELD_ROWS is used as 2 when below 2 and as 34 when above 34,
+and may change only while no tile job is in progress. LOCK_N and UNLOCK_N are
+used as 1 when written as 0.
+
+CH_STATUS holds, for each channel, the mode chosen for its next field in
+[1:0] (0 interpolate, 2 weave previous, 3 weave next), LOCK32 in [2], LOCK22
+in [3], SYNCED in [4], the 3:2 counter in [11:8] and the 2:2 counter in
+[15:12].
+
+6.3 Configuration sampling
+--------------------------
+
+The core samples CTRL, FIELD_ROWS, CAD_STILL, CAD_COMB and CAD_LOCK at the
+first beat of every tile job that has ``field_start``. That job and the jobs
+after it use the sampled values, until the next job with ``field_start``. The
+cadence update at the end of a field uses the values of the job that ends it.
+
+6.4 Interrupt
+-------------
+
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, from a
+flip-flop in the register domain. The causes are listed below.
+
+.. table:: Interrupt causes
+
+   =============== ==================================================================
+   Bit             Set when
+   =============== ==================================================================
+   FIELD_DONE      The last beat of the last block of a job with tile_last is accepted
+   STREAM_ERROR    A beat fails a marker check (section 4.5)
+   CADENCE_CHANGE  LOCK32 or LOCK22 of any channel changes
+   =============== ==================================================================
+
+Each cause is an event in the core domain. The core holds the event for two
+core cycles, so that exactly one rising edge of ``axil_clk`` captures it
+whatever its phase. Events of one cause that fall within those two cycles
+merge into one.
+
+7. Requests that meet
+=====================
+
+The table below gives the outcome wherever two requests meet on one register
+or resource.
+
+.. table:: Outcome of meeting requests
+
+   ============================================== ===============================================
+   Case                                           Outcome
+   ============================================== ===============================================
+   Read and write of one register, same cycle     The read returns the value before the write
+   W1C write and a hardware set of the same bit   The bit stays set
+   Write to a configuration register mid-field    Used from the next field start (section 6.3)
+   Core status read while the core is in reset    Reset value
+   Two core events of one cause within 2 cycles   One event
+   Core reset during an output block              Block dropped, next block marked restart
+   Register reset during a transfer               Transfer lost, no response
+   Motion-compensated read and any other window   The motion-compensated read is served first
+   read or loader write on one memory
+   ============================================== ===============================================

@@ -1,0 +1,296 @@
+.. ==========================================================================
+.. spec.rst  Specification of the mcdi deinterlacer slice
+.. ==========================================================================
+
+==========================================
+Brevard-DEI slice: design specification
+==========================================
+
+1. Design
+=========
+
+The block ``mcdi`` is one slice of the transcoder front end. It converts
+interlaced 4:2:2 10-bit video to progressive by motion-compensated
+deinterlacing, and a cadence detector switches it to weave for film sources.
+One slice serves up to sixteen 1080i60 channels, time-multiplexed tile job by
+tile job. The design is flat, one level on M1 to M7 of ASAP7, and runs at
+1.1 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+Sixteen 1080i60 channels need 16 x 1920 x 1080 x 60 = 1,991 Mpixel/s of
+output, against 2,200 Mpixel/s at two pixels per cycle. Each 16 x 16 field
+block gives 16 x 32 progressive pixels, so one block per 256 cycles is two
+pixels per cycle. A 1080i field is 30 tiles of 34 block rows, 4,080 blocks or
+1.04 M cycles, and 960 fields/s need 1.0 G cycles/s. Tile starts, the short
+last block row and stalls must fit in the remaining 8.8% of the core clock.
+
+The ports, stream formats and registers are defined in the interface
+specification. This document defines the function, the architecture that
+implements it and the physical plan.
+
+2. Coordinates
+==============
+
+2.1 Fields, tiles and blocks
+----------------------------
+
+The current field has parity ``p`` (0 top, 1 bottom) and ``H = 16R - 4``
+lines of 1920 pixels. The previous and the next field have the opposite
+parity. Their line ``L`` lies between current lines ``L`` and ``L+1`` when
+``p = 0``, and between current lines ``L-1`` and ``L`` when ``p = 1``. These
+opposite-parity lines are the missing lines of the current field.
+
+A tile job covers tile ``t``, field columns ``x0 = 64t`` to ``x0 + 63``. Block
+``(k, j)`` of the job covers missing lines ``16k`` to ``16k + h - 1`` and
+columns ``x0 + 16j`` to ``x0 + 16j + 15``, with ``h = 16``, or ``h = 12`` in the
+last block row ``k = R - 1``. Pixel ``(y, x)`` of a block is at line
+``16k + y`` and column ``x0 + 16j + x``.
+
+2.2 Windows
+-----------
+
+The previous-field window ``P`` and the next-field window ``N`` hold luma and
+chroma at window columns ``c`` from 0 to 83, which are field columns
+``x0 - 8 + c``. Block pixel ``x`` is at window column ``cw = 16j + 8 + x``. The
+current-field window ``C`` holds columns ``c`` from 0 to 71, field columns
+``x0 - 4 + c``. Block pixel ``x`` is at current column ``cc = 16j + 4 + x``.
+
+Every window sample outside the field holds the nearest field sample:
+
+- a line above line 0 holds line 0, and a line below ``H - 1`` holds line
+  ``H - 1``;
+- a column left of column 0 in tile 0 holds column 0, and a column right of
+  the last field column in the last tile holds that column;
+- chroma of a pixel pair outside the field holds the chroma of the edge pair.
+
+In this document ``P(L, c)``, ``N(L, c)`` and ``C(L, c)`` are the luma samples
+after this rule, and ``Pc``, ``Nc``, ``Cc`` the chroma samples of the pair that
+holds column ``c`` (the pair at the even column ``c & ~1``).
+
+3. Function
+===========
+
+3.1 Block search
+----------------
+
+The reference is the next field's block,
+``Ref(y, x) = N(16k + y, cw)`` for ``y < h``. The cost of a vector
+``v = (vx, vy)`` is the sum of absolute differences
+
+``SAD(v) = sum over y < h, x < 16 of |Ref(y, x) - P(16k + y + vy, cw + vx)|``.
+
+The three-step search starts with the centre ``c = (0, 0)`` and its cost. Each
+step ``s`` of 4, 2 and 1 evaluates the eight points ``c + s * (dx, dy)`` in the
+order (dy, dx) = (-1,-1), (-1,0), (-1,1), (0,-1), (0,1), (1,-1), (1,0), (1,1).
+A point replaces the best only if its cost is strictly lower than the best so
+far, with the centre of the step counted first. The best point becomes the
+centre of the next step. The result ``vB`` of the third step lies within
++/-7 in both axes.
+
+3.2 Sub-block refinement
+------------------------
+
+The block has ``h / 4`` bands of four sub-blocks. Sub-block ``(b, a)`` covers
+block rows ``4b`` to ``4b + 3`` and columns ``4a`` to ``4a + 3``. Its reference
+is the next field at those positions. Each candidate ``u = vB + (dx, dy)``, with
+``dy`` from -2 to 2 as the outer loop and ``dx`` from -2 to 2 as the inner,
+has index ``i = 5 * (dy + 2) + (dx + 2)``. A candidate with either component
+outside +/-8 is skipped. The refined vector ``r`` is the candidate of lowest
+4 x 4 SAD, and of lowest index among equal costs.
+
+3.3 Final vector
+----------------
+
+The final vector of a sub-block is the component-wise median of three:
+its own ``r``, the final vector of its left neighbour and the final vector of
+its upper neighbour. The left neighbour of ``a = 0`` is sub-block ``(b, 3)`` of
+block ``(k, j - 1)``, and the upper neighbour of ``b = 0`` is sub-block
+``(3, a)`` of block ``(k - 1, j)``. Neighbours come from the same tile job
+only. A neighbour left of block column 0 or above block row 0 is replaced by
+the sub-block's own ``r``. Final vectors lie within +/-8.
+
+3.4 Missing-line modes
+----------------------
+
+Every tile job takes one mode from the cadence detector of its channel
+(section 3.8), or from MODE_FORCE:
+
+- interpolate: the motion-compensated sample is blended with the intra sample
+  (sections 3.5 to 3.7);
+- weave previous: every missing sample is ``P`` (luma) and ``Pc`` (chroma) at
+  its own position;
+- weave next: the same with ``N`` and ``Nc``.
+
+3.5 Motion-compensated sample
+-----------------------------
+
+For a missing pixel at line ``L`` and window column ``cw`` in a sub-block with
+final vector ``f = (fx, fy)``, let ``ax = ceil(fx / 2)``, ``ay = ceil(fy / 2)``,
+``bx = floor(fx / 2)`` and ``by = floor(fy / 2)``, so that ``a + b = f``. Then
+
+- ``mp = P(L + ay, cw + ax)`` and ``mn = N(L - by, cw - bx)``;
+- ``mc = (mp + mn + 1) >> 1`` and ``fd = |mp - mn|``.
+
+The chroma of a pixel pair (``cw`` even) uses the pairs that hold the displaced
+luma columns: ``mcb = (Pc(L + ay, cw + ax) + Nc(L - by, cw - bx) + 1) >> 1``,
+and likewise for Cr.
+
+3.6 Intra sample
+----------------
+
+The current lines above and below missing line ``L`` are ``A = C(L)`` and
+``B = C(L + 1)`` when ``p = 0``, and ``A = C(L - 1)``, ``B = C(L)`` when
+``p = 1``. For ``d`` of -1, 0 and 1, ``D(d) = |A(cc + d) - B(cc - d)|``. The
+direction ``d*`` is 0 if ``D(0) <= min(D(-1), D(1))``, else -1 if
+``D(-1) <= D(1)``, else 1. The intra luma is
+``(A(cc + d*) + B(cc - d*) + 1) >> 1``. Intra chroma is vertical:
+``(Ac(cc) + Bc(cc) + 1) >> 1`` for Cb and for Cr.
+
+3.7 Blend
+---------
+
+The weight is ``w = 16 - min(16, fd >> WEIGHT_SHIFT)``. The missing luma is
+``(w * mc + (16 - w) * intra + 8) >> 4``. The missing chroma of a pair uses the
+weight of its even pixel with the chroma ``mc`` and intra values.
+
+3.8 Cadence detector
+--------------------
+
+For every block, on missing line ``Lc = 16k + 8`` at the block's 16 columns
+and with ``A`` and ``B`` as in section 3.6 at ``d = 0``:
+
+- same-parity difference ``SD = sum |P(Lc, cw) - N(Lc, cw)|``;
+- comb against the previous field ``CP = sum |2 P(Lc, cw) - A - B|``;
+- comb against the next field ``CN = sum |2 N(Lc, cw) - A - B|``.
+
+Each channel sums SD, CP and CN over the blocks of its field, saturating at
+``2^32 - 1``. When the last block of a job with ``tile_last`` has been summed,
+the field ends and the channel's state is updated from its sums, then the sums
+are cleared:
+
+- ``still = SD <= CAD_STILL``, ``prev = CP <= CN``,
+  ``decisive = |CP - CN| > CAD_COMB``;
+- the 3:2 history ``hs`` gains ``still`` as its newest bit, and the partner
+  history ``hp`` gains ``prev``;
+- the field is consistent with 3:2 when exactly one of the newest five ``hs``
+  bits is set and the newest equals the one five fields older;
+- the field is consistent with 2:2 when it and the field before are decisive
+  and ``prev`` differs from the field before's;
+- each cadence has a counter and a lock. Unlocked, a consistent field adds one
+  and an inconsistent one clears the counter, and the lock sets when the
+  counter reaches LOCK_N. Locked, an inconsistent field adds one and a
+  consistent one clears the counter, and the lock clears when the counter
+  reaches UNLOCK_N. The counter is cleared whenever the lock changes.
+- the mode for the channel's next field is weave with the partner that the
+  3:2 history gives for the same phase (``hp`` of four fields before: previous
+  if set) when 3:2 is locked, else weave with the field opposite to this
+  field's partner when 2:2 is locked, else interpolate.
+
+The update of a field is complete before the next job starts its first
+sub-block refinement, and a job uses the mode of its channel at that moment.
+The fields of a channel's first job after reset see empty histories.
+
+3.9 Output
+----------
+
+Line ``i`` of the output block (0 to 31, or 0 to 23) is at current field
+position ``L = 16k + floor(i / 2)``. It is a current line ``C(L, cc)`` when
+``i mod 2 = p``, and a missing line at ``L`` otherwise.
+
+4. Architecture
+===============
+
+4.1 Units
+---------
+
+The units and their cell estimates at ``SAD_COLUMNS = 8`` are listed below.
+The estimates are replaced by the first synthesis count in the run records.
+
+.. table:: Units
+
+   ==================== ================================================================ =======
+   Unit                 Function                                                          Cells
+   ==================== ================================================================ =======
+   tile loader          unpack beats, write the 14 SRAMs, replicate edges, flow control    3,000
+   reference registers  16 x 16 next-field block, 4 x 8 sub-block pair reference           7,000
+   SAD array            ``SAD_COLUMNS`` columns of 16 absolute-difference units            25,600
+   search control       three-step search, refinement sequence, window port schedule       1,500
+   vector refinement    minimum select, median of three, scaling                            1,500
+   blender              motion-compensated fetch, band buffer, intra, weight, blend         6,000
+   cadence detector     per-channel sums, 3:2 and 2:2 lock, mode select                     3,500
+   output formatter     64-bit beats, 8-beat skid buffer                                    1,500
+   register file        AXI4-Lite slave, status, interrupt                                   1,500
+   ==================== ================================================================ =======
+
+4.2 Memories
+------------
+
+The windows are held in 14 single-port macros, each behind a wrapper that
+registers its read data. Reads therefore take two cycles: the address is
+captured at the end of cycle 0 and the data is registered at the end of
+cycle 1.
+
+.. table:: Window memories
+
+   ================ ========================== ===========================================================
+   Group            Macros                     Organization
+   ================ ========================== ===========================================================
+   luma previous    LP0 to LP3, 128 x 64       word = 6 luma samples of group ``g``, bank ``(r + g) mod 4``,
+                                               address ``4r + floor(g / 4)``, ``r = L mod 32``
+   luma next        LN0 to LN3, 128 x 64       as luma previous
+   chroma previous  CP0, CP1, 256 x 64         word = 6 chroma samples of group ``g``, bank ``(r + g) mod 2``,
+                                               address ``8r + floor(g / 2)``
+   chroma next      CN0, CN1, 256 x 64         as chroma previous
+   current field    CF0, CF1, 256 x 64         bank ``r mod 2`` with ``r = (L + 18) mod 18``, address
+                                               ``24 * floor(r / 2) + 2g`` (luma) or ``+ 1`` (chroma)
+   ================ ========================== ===========================================================
+
+A row-mode read takes one word from each of the four banks: 24 contiguous
+pixels of one line. A tile-mode read takes group ``g`` of four consecutive
+lines. The skewed bank map makes both conflict-free.
+
+4.3 Block pipeline
+------------------
+
+A full block takes one slot of 256 cycles and a block of the last block row
+takes 192, so that the output port never idles. In slot ``n`` the SAD array
+loads the reference of block ``n + 1`` and runs its three search steps, and
+refines block ``n`` band by band ahead of the output lines that need it. Two
+sub-blocks are refined at a time on half the columns each, started at least
+four cycles apart. Each column keeps a running minimum.
+
+From a sub-block's final SAD to its last registered motion-compensated read
+the path takes at most eight cycles:
+
+.. table:: Motion-compensated read path
+
+   ========= ===========================================================================
+   Cycle     Stage
+   ========= ===========================================================================
+   0         final 4 x 4 SAD registered
+   1         minimum of the column minima registered
+   2         median of three, scaling, clamping and mode select registered
+   3         bank addresses driven, captured by the SRAMs (first read)
+   4 to 6    further reads captured, one a cycle
+   4 to 7    read data registered one cycle after each capture
+   ========= ===========================================================================
+
+Motion-compensated reads take strict priority over the search and the loader
+on their macros. The mode comes from a register that is stable for the whole
+job, so it adds a multiplexer and no depth to cycle 2.
+
+5. Clocks, resets and test
+==========================
+
+``core_clk`` (909 ps) and ``axil_clk`` (1818 ps) enter at separate ports and
+are timed together as synchronous clocks. Each reset is synchronized in its
+own domain by ``mcdi_reset_sync``, two flip-flops outside the scan chains. The
+reset timing at the ports is given in the interface specification, section 3.
+
+Core events reach the register domain as two-cycle pulses (interface
+specification, section 6.4).
+
+Full scan: every flip-flop but the reset synchronizers is a scan flip-flop, in
+16 chains, each chain in one clock domain. Clock gates use the kit's ICG cell
+through ``mcdi_clock_gate``, with the test enable on ``test_mode``. In the
+``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz.
