@@ -1,0 +1,64 @@
+.. ==========================================================================
+.. design_review.rst  Review findings on the slice plan and their cover
+.. ==========================================================================
+
+=======================================
+Brevard-DEI slice: design review record
+=======================================
+
+1. Scope
+========
+
+The plan was reviewed before design work, by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second review of the plan added the cases S1 to S5. Each finding
+below names its failing case, its severity, the fix that the specification
+now carries, and the bench run or layout run that covers it. Run names are
+those of the testbench (``+test=NAME``) and of the run records.
+
+2. Findings
+===========
+
+The findings and their cover are listed in the table below.
+
+.. table:: Review findings
+
+   ==== ============================================== ============ ============================================== ==============================
+   ID   Failing case                                   Severity     Fix                                            Covered by
+   ==== ============================================== ============ ============================================== ==============================
+   R1   The 16 x 16 reference holds block n+1 while    blocks the   A 4 x 8 sub-block pair reference, reloaded     texture, edges, workload
+        block n is refined, so bands 1 to 3 matched    function     from the next-field window in tile mode
+        the wrong block
+   R2   2:2 pulldown has no phase in the same-parity   blocks 2:2   Two comb sums per block (current lines         cadence22, cadence32
+        sum, so it cannot lock                         lock         against the previous and the next field)
+   R3   Tile start and the 12-line row left the        blocks a     Priming phases gated by the previous job's     workload
+        output idle, 259 to 261 cycles per block       target       releases, 192-cycle slots in the last row
+   R4   A four-read chroma fetch registered its last   blocks a     Median, scaling and mode select in one         assertions in the engine and
+        data in cycle 9                                requirement  stage, strict read priority                    blender, every run
+   R5   A bottom current field lost line 16k-1         degrades     18 current-field rows, 16k-1 to 16k+16         edges
+   R6   A two-stage synchronous reset let handshakes   blocks the   Exact reset timing at the ports (see S2)       reset_core, reset_axil
+        complete with the reset pin low                reset tests
+   R7   Window rows and columns outside the field      degrades     The loader fills them with the edge pixel      edges, gate-level runs
+        held stale data                                             or line
+   R8   The 150 x 150 um outline gave 59% utilization  blocks the   Outline from the first synthesis count at 50%  floorplan check in CI
+                                                       50% start
+   R9   The cell estimate left out storage and hold    degrades     Storage counted per unit, 8-beat skid buffer   first synthesis record
+        buffers
+   R10  A three-level minimum over 8 columns is about  degrades     Running minimum per column, final select over  placement record
+        870 ps at SS                                                four values
+   S1   Priming overwrote replicated rows 540 to 547   blocks the   Priming writes a column range only after the   edges (last block row,
+        that the last block row still reads            function     last-row block using it has released it; the   vectors at +8)
+                                                                    last row's search sums in-field rows only
+   S2   An asynchronously dropped ready or valid       blocks       Both reset edges synchronized; ready and       reset_core, reset_axil
+        could upset a running neighbour                integration  valid drop at a clock edge (E3), the logic
+                                                                    behind them resets one cycle later (E4)
+   S3   No skew allowance between the two clock        degrades     A port-to-port skew allowance added to the     func timing at every corner
+        ports, with registers crossing directly                     uncertainty between the clocks, stated in the
+                                                                    integration notes
+   S4   Restart of the streams after a core reset      blocks       Every channel discards input until its next    reset_core
+        alone was undefined                            integration  field start, the first block is marked
+                                                                    restart
+   S5   A one-cycle core event can fall between two    blocks the   Every core event is held for two core cycles   irq
+        axil_clk edges and be lost                     interrupt
+   ==== ============================================== ============ ============================================== ==============================
