@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis and layout stages of mcdi
+# ----------------------------------------------------------------------------
+
+DESIGN       := mcdi
+BUILD        ?= build/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 6
+
+TOOLS_MK     ?= tools/tools.mk
+include $(TOOLS_MK)
+
+SDC_FUNC     ?= constraints/mcdi_func.sdc
+SDC_SHIFT    ?= constraints/mcdi_shift.sdc
+SCAN_SWAP    ?= flow/scan_swap.tcl
+SCAN_STITCH  ?= flow/scan_stitch.tcl
+
+TECH_DIR     := $(BUILD)/tech
+STAMPS       := $(BUILD)/stamps
+REPORTS_DIR  := $(BUILD)/reports
+LOGS         := $(BUILD)/logs
+STAMP        := python3 flow/stamp.py
+
+export PLATFORM_DIR THREADS TECH_DIR REPORTS_DIR SDC_FUNC SDC_SHIFT SCAN_SWAP SCAN_STITCH
+export FLOW_DIR := flow
+export NETLIST  := $(SYNTH_NETLIST)
+
+.PHONY: all tech synth floorplan place cts route gds check check-fail clean FORCE
+.DELETE_ON_ERROR:
+
+all: place check
+
+FORCE:
+
+# ============================================================================
+# Kit views read by the layout
+# ============================================================================
+
+KIT_TECH   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_RC     := $(PLATFORM_DIR)/setRC.tcl
+KIT_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+KIT_LYT    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LYP    := $(PLATFORM_DIR)/KLayout/asap7.lyp
+KIT_LEFS   := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_LIBS   := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+FLOW_TCL   := flow/settings.tcl flow/common.tcl
+
+# ============================================================================
+# Reduced technology
+# ============================================================================
+
+TECH_OUT := $(TECH_DIR)/mcdi_tech.lef $(TECH_DIR)/mcdi_rc.tcl $(TECH_DIR)/mcdi_tracks.tcl \
+            $(TECH_DIR)/mcdi.lyt $(TECH_DIR)/mcdi.lyp $(TECH_DIR)/mcdi.map
+
+tech: $(TECH_DIR)/mcdi_tech.lef
+
+$(STAMPS)/tech.sha: FORCE
+	@$(STAMP) $@ flow/reduce_stack.py $(KIT_TECH) $(KIT_RC) $(KIT_TRACKS) $(KIT_LYT) $(KIT_LYP)
+
+$(TECH_DIR)/mcdi_tech.lef: $(STAMPS)/tech.sha
+	python3 flow/reduce_stack.py --tech-lef $(KIT_TECH) --rc $(KIT_RC) --tracks $(KIT_TRACKS) \
+	    --lyt $(KIT_LYT) --lyp $(KIT_LYP) --out $(TECH_DIR)
+
+$(filter-out $(TECH_DIR)/mcdi_tech.lef,$(TECH_OUT)): $(TECH_DIR)/mcdi_tech.lef
+
+# ============================================================================
+# Synthesis (rule in the tools include)
+# ============================================================================
+
+synth: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Floorplan, grid and scan flip-flops
+# ============================================================================
+
+FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
+
+floorplan: $(FLOORPLAN)
+
+$(STAMPS)/floorplan.sha: $(TECH_OUT) $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(TECH_OUT) $(SYNTH_NETLIST) $(SDC_FUNC) $(SCAN_SWAP) \
+	    flow/floorplan.tcl flow/pdn.tcl $(FLOW_TCL) $(KIT_LEFS) $(KIT_LIBS) --text "$(PNR)"
+
+$(FLOORPLAN): $(STAMPS)/floorplan.sha
+	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS)
+	RESULTS_DIR=$(@D) $(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 \
+	    || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@grep -A9 "^Outline derivation" $(LOGS)/floorplan.log
+
+# ============================================================================
+# Placement and scan stitching
+# ============================================================================
+
+PLACE := $(BUILD)/place/$(DESIGN).odb
+
+place: $(PLACE) $(REPORTS_DIR)/place.png
+
+$(STAMPS)/place.sha: $(FLOORPLAN) FORCE
+	@$(STAMP) $@ $(FLOORPLAN) $(SDC_FUNC) $(SCAN_STITCH) flow/place.tcl $(FLOW_TCL) \
+	    $(KIT_LIBS) --text "$(PNR)"
+
+$(PLACE): $(STAMPS)/place.sha
+	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS)
+	RESULTS_DIR=$(@D) FLOORPLAN_DB=$(FLOORPLAN) $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 \
+	    || { tail -20 $(LOGS)/place.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/place.log > $(REPORTS_DIR)/place_congestion_table.rpt
+	@cat $(REPORTS_DIR)/place_summary.rpt $(REPORTS_DIR)/place_congestion_table.rpt
+
+$(REPORTS_DIR)/place.png: $(PLACE) flow/picture.tcl
+	LAYOUT_DEF=$(PLACE:.odb=.def) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(LOGS)/place_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/place_picture.log; exit 1; }
+
+# ============================================================================
+# Clock tree, routing and GDS (stages to come)
+# ============================================================================
+
+cts route gds:
+	@echo "make $@: this stage is not in the flow yet" >&2; exit 1
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+check: $(PLACE)
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(PLACE:.odb=.def) \
+	    --floorplan-def $(FLOORPLAN:.odb=.def) --settings flow/settings.tcl \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
+	python3 scripts/check_straps.py --def $(PLACE:.odb=.def) \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
+	exit $$status
+
+# Each check must reject its bad case
+check-fail: $(TECH_DIR)/mcdi_tech.lef
+	python3 scripts/expect_failure.py tests/cases --settings flow/settings.tcl \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS)
+	@echo "reducing the reduced LEF again must fail:"
+	@! python3 flow/reduce_stack.py --tech-lef $(TECH_DIR)/mcdi_tech.lef --rc $(KIT_RC) \
+	    --tracks $(KIT_TRACKS) --lyt $(KIT_LYT) --lyp $(KIT_LYP) --out $(BUILD)/tech_twice
+
+clean:
+	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

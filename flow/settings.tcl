@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : libraries, corners and knobs by layout stage
+# ----------------------------------------------------------------------------
+
+set design        mcdi
+set platform_dir  $::env(PLATFORM_DIR)
+set tech_dir      $::env(TECH_DIR)
+set flow_dir      $::env(FLOW_DIR)
+set threads       $::env(THREADS)
+
+# ============================================================================
+# Physical views
+# ============================================================================
+
+set tech_lef      $tech_dir/mcdi_tech.lef
+set tracks_tcl    $tech_dir/mcdi_tracks.tcl
+set rc_tcl        $tech_dir/mcdi_rc.tcl
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform_dir/lef/fakeram7_128x64.lef \
+    $platform_dir/lef/fakeram_256x64.lef]
+
+# ============================================================================
+# Timing views and corners
+# ============================================================================
+
+# Kit corner names, SS at 0.63 V and 100 C, TT, FF
+set corner_process {slow SS typical TT fast FF}
+set vt_flavours    {RVT LVT SLVT}
+set cell_groups    {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+# Corners loaded by each stage
+set stage_corners {
+    floorplan {slow}
+    place     {slow}
+    cts       {slow fast}
+    route     {slow fast}
+}
+
+# The memories have one view for every corner
+set macro_libs [list \
+    $platform_dir/lib/NLDM/fakeram7_128x64.lib \
+    $platform_dir/lib/NLDM/fakeram_256x64.lib]
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site_name        asap7sc7p5t
+set core_utilization 0.50
+set aspect_min       1.0
+set aspect_max       1.3
+set core_margin      1.08
+
+# Southwest keep-out, measured from the die corner
+set keepout_width    24.0
+set keepout_height   24.0
+
+set channel_min      14.0
+set macro_halo_x     0.54
+set macro_halo_y     1.08
+
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+set pin_layer_hor    M4
+set pin_layer_ver    M5
+set pin_spacing      0.096
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width       0.018
+set m5_width         0.12
+set m5_pitch         5.4
+set macro_m5_pitch   2.16
+set macro_grid_halo  0.54
+set m6_width         0.288
+set m7_width         0.544
+set strap_share      0.20
+set strap_share_max  0.25
+set m6m7_cut_pitch   {0.078 0.078}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set min_route_layer  M2
+set max_route_layer  M7
+set clock_min_layer  M4
+set place_density    0.62
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set scan_chain_count 16
