@@ -1,0 +1,1 @@
+set scan_chain_count 2
