@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py  Hand-worked checks of the reference model
+# ============================================================================
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mcdi_model as m
+
+
+def flat_field(lines, width, parity, value=0):
+    luma = np.full((lines, width), value)
+    chroma = np.full((lines, width // 2), value)
+    return m.Field(luma, chroma, chroma.copy(), parity)
+
+
+def random_field(rng, lines, width, parity):
+    return m.Field(rng.integers(0, 1024, (lines, width)), rng.integers(0, 1024, (lines, width // 2)),
+                   rng.integers(0, 1024, (lines, width // 2)), parity)
+
+
+# ============================================================================
+# Search and vectors
+# ============================================================================
+
+def test_search_first_of_equal_points_wins():
+    # (-4,-4) is the first point of step 4 and (4,4) the last, both at 5
+    costs = {(-4, -4): 5, (4, 4): 5}
+    assert m.three_step_search(lambda v: costs.get(v, 10)) == (-4, -4)
+
+
+def test_search_centre_counts_first():
+    costs = {(0, 0): 5, (4, 0): 5, (0, 4): 5}
+    assert m.three_step_search(lambda v: costs.get(v, 10)) == (0, 0)
+
+
+def test_search_follows_steps():
+    # minimum at (5,-3): step 4 reaches (4,-4), step 2 (6,-2) is no better than
+    # (4,-2) at distance 1+1, step 1 then lands on the minimum
+    target = (5, -3)
+
+    def cost(v):
+        return abs(v[0] - target[0]) + abs(v[1] - target[1])
+
+    assert m.three_step_search(cost) == target
+
+
+def test_search_on_shifted_field():
+    # smooth bowl, so the cost falls toward the true vector
+    rows, columns = np.mgrid[0:28, 0:64]
+    base = (columns - 44) ** 2 // 3 + (rows - 12) ** 2
+    moved = (columns + 3 - 44) ** 2 // 3 + (rows - 2 - 12) ** 2
+    chroma = np.zeros((28, 32), dtype=np.int64)
+    previous = m.Field(base, chroma, chroma, 1)
+    next_field = m.Field(moved, chroma, chroma, 1)
+    windows = (m.Window(previous, -8, 84), m.Window(next_field, -8, 84))
+    # N(y, x) = P(y - 2, x + 3), so the vector is (3, -2)
+    assert m.block_sad(windows[0], windows[1], 1, 1, 12, (3, -2)) == 0
+    assert m.block_search(windows[0], windows[1], 1, 1, 12) == (3, -2)
+
+
+def test_refine_candidates_skip_outside_range():
+    candidates = m.refine_candidates((7, -7))
+    assert len(candidates) == 16
+    assert candidates[0] == (5, -8)
+    assert all(abs(vx) <= 8 and abs(vy) <= 8 for vx, vy in candidates)
+    assert len(m.refine_candidates((0, 0))) == 25
+
+
+def test_refine_lowest_index_on_equal_cost():
+    costs = {(1, 0): 3, (0, 1): 3, (-1, -1): 4}
+    best = m.lowest_cost(m.refine_candidates((0, 0)), lambda v: costs.get(v, 9))
+    assert best == (1, 0)
+
+
+def test_median_and_neighbours():
+    assert m.median3(-3, 5, 0) == 0
+    assert m.median3(7, 7, -8) == 7
+    refined = [[(1, 1), (5, 0), (2, -2), (0, 0)],
+               [(-1, 3), (4, 4), (-6, 2), (1, -1)]]
+    finals = m.final_vectors(refined, None, None)
+    # first sub-block has no neighbours, so its own vector stands
+    assert finals[0][0] == (1, 1)
+    # (0,1): own (5,0), left (1,1), upper replaced by own (5,0)
+    assert finals[0][1] == (5, 0)
+    # (1,0): own (-1,3), left replaced by own, upper (1,1)
+    assert finals[1][0] == (-1, 3)
+    # (1,1): own (4,4), left (-1,3), upper (5,0) gives (4,3)
+    assert finals[1][1] == (4, 3)
+
+    left = [[(8, 8)] * 4, [(8, 8)] * 4]
+    upper = [[(0, 0)] * 4 for _ in range(3)] + [[(-8, -8)] * 4]
+    finals = m.final_vectors(refined, left, upper)
+    # (0,0): own (1,1), left (8,8), upper (-8,-8)
+    assert finals[0][0] == (1, 1)
+    # (1,0): own (-1,3), left (8,8), upper (1,1) gives (1,3)
+    assert finals[1][0] == (1, 3)
+
+
+def test_half_vectors_of_negative_components():
+    assert (m.ceil_half(-3), m.floor_half(-3)) == (-1, -2)
+    assert (m.ceil_half(3), m.floor_half(3)) == (2, 1)
+    assert (m.ceil_half(-8), m.floor_half(-8)) == (-4, -4)
+    assert (m.ceil_half(-1), m.floor_half(-1)) == (0, -1)
+    for value in range(-8, 9):
+        assert m.ceil_half(value) + m.floor_half(value) == value
+
+
+# ============================================================================
+# Missing samples
+# ============================================================================
+
+def test_intra_direction():
+    assert m.intra_direction((10, 50, 90), (90, 50, 10)) == 0
+    # D(-1) = 100, D(0) = 100, D(1) = 0
+    assert m.intra_direction((0, 100, 40), (40, 0, 100)) == 1
+    # D(-1) = D(1) = 0 below D(0) = 60: -1 wins the tie
+    assert m.intra_direction((5, 60, 7), (7, 0, 5)) == -1
+    # D(0) equal to the smaller side keeps 0
+    assert m.intra_direction((0, 10, 30), (20, 0, 10)) == 0
+
+
+def test_blend_weight():
+    assert m.blend_weight(0, 2) == 16
+    assert m.blend_weight(63, 2) == 1
+    assert m.blend_weight(64, 2) == 0
+    assert m.blend_weight(1000, 0) == 0
+    assert m.blend(16, 100, 900) == 100
+    assert m.blend(0, 100, 900) == 900
+    assert m.blend(8, 101, 200) == (8 * 101 + 8 * 200 + 8) >> 4
+
+
+def test_missing_pixel_of_a_zero_vector():
+    # P = 100, N = 110, current lines 400 and 600: mc = 105, fd = 10, w = 16 - 2
+    previous = flat_field(28, 64, 1, 100)
+    next_field = flat_field(28, 64, 1, 110)
+    luma = np.zeros((28, 64), dtype=np.int64)
+    luma[0::2] = 400
+    luma[1::2] = 600
+    chroma = np.full((28, 32), 300)
+    current = m.Field(luma, chroma, chroma, 0)
+    job = m.Job(0, 0, previous, next_field, current)
+    windows = job.windows()
+    y0, y1, cb, cr = m.missing_pair(windows, 4, 24, 20, ((0, 0), (0, 0)),
+                                    m.MODE_INTERPOLATE, 0, 2)
+    # intra of line 4: A = line 4 (400), B = line 5 (600), d* = 0 gives 500
+    assert y0 == y1 == (14 * 105 + 2 * 500 + 8) >> 4
+    # chroma mc = 105, intra 300
+    assert cb == cr == (14 * 105 + 2 * 300 + 8) >> 4
+    weave = m.missing_pair(windows, 4, 24, 20, ((0, 0), (0, 0)), m.MODE_WEAVE_NEXT, 0, 2)
+    assert weave == (110, 110, 110, 110)
+
+
+def test_window_replication():
+    rng = np.random.default_rng(5)
+    field = random_field(rng, 28, 128, 0)
+    left = m.Window(field, -8, 84)
+    assert left.y(-3, 2) == field.luma[0, 0]
+    assert left.y(30, 8) == field.luma[27, 0]
+    assert left.y(5, 9) == field.luma[5, 1]
+    assert left.chroma(5, 3) == (field.cb[5, 0], field.cr[5, 0])
+    right = m.Window(field, 56, 84)
+    assert right.y(5, 71) == field.luma[5, 127]
+    assert right.y(5, 83) == field.luma[5, 127]
+    assert right.chroma(5, 80) == (field.cb[5, 63], field.cr[5, 63])
+    assert right.y(5, 0) == field.luma[5, 56]
+
+
+# ============================================================================
+# Cadence detector
+# ============================================================================
+
+def field_end(state, config, still, prev, decisive=True):
+    same = 0 if still else 1000
+    margin = 5000 if decisive else 0
+    comb_previous = 1000 if prev else 1000 + margin
+    comb_next = 1000 + margin if prev else 1000
+    state.add_block(same, comb_previous, comb_next)
+    return state.end_field(config)[0]
+
+
+def test_cadence32_lock_and_loss():
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x202)
+    state = m.ChannelState()
+    # field 0 moving, field 1 repeated (inconsistent, hs[5] is empty)
+    field_end(state, config, False, True)
+    field_end(state, config, True, True)
+    assert not state.lock32 and state.count32 == 0
+    # fields 2 and 3 consistent: the lock sets at the second
+    field_end(state, config, False, False)
+    assert state.count32 == 1
+    assert field_end(state, config, False, True)
+    assert state.lock32 and state.count32 == 0
+    # partner for field 4 comes from hp[4], field -1, empty: weave next
+    assert state.mode == m.MODE_WEAVE_NEXT
+    field_end(state, config, False, True)
+    field_end(state, config, False, False)
+    # field 6 repeats like field 1: consistent
+    field_end(state, config, True, True)
+    assert state.lock32 and state.count32 == 0
+    # hp[4] is field 2 (next), so field 7 weaves next
+    assert state.mode == m.MODE_WEAVE_NEXT
+    # an early repeat at field 7 is inconsistent, field 8 too: unlock
+    field_end(state, config, True, True)
+    assert state.lock32 and state.count32 == 1
+    assert field_end(state, config, False, True)
+    assert not state.lock32 and state.count32 == 0
+    assert state.mode == m.MODE_INTERPOLATE
+
+
+def test_cadence22_lock_and_mode():
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x103)
+    state = m.ChannelState()
+    # field 0 cannot be consistent (no decisive field before)
+    field_end(state, config, False, False)
+    assert state.count22 == 0
+    field_end(state, config, False, True)
+    field_end(state, config, False, False)
+    assert state.count22 == 2 and not state.lock22
+    field_end(state, config, False, True)
+    assert state.lock22 and state.count22 == 0
+    # this field paired with the previous one, the next pairs with its next
+    assert state.mode == m.MODE_WEAVE_NEXT
+    field_end(state, config, False, False)
+    assert state.mode == m.MODE_WEAVE_PREV
+    # one undecided field unlocks at UNLOCK_N = 1
+    field_end(state, config, False, True, decisive=False)
+    assert not state.lock22 and state.mode == m.MODE_INTERPOLATE
+    assert state.status() == 0
+
+
+def test_sums_saturate_and_status_fields():
+    state = m.ChannelState()
+    state.sums = [m.SUM_LIMIT - 5, 0, 0]
+    state.add_block(100, 3, 4)
+    assert state.sums == [m.SUM_LIMIT, 3, 4]
+    state.synced = True
+    state.lock22 = True
+    state.count32 = 5
+    state.count22 = 9
+    state.mode = m.MODE_WEAVE_NEXT
+    assert state.status() == 0x9518 | 0x3
+
+
+def test_config_clamps():
+    config = m.Config(ctrl=0x73, field_rows=1, cad_lock=0)
+    assert (config.mode_force, config.weight_shift, config.rows) == (3, 7, 2)
+    assert (config.lock_n, config.unlock_n) == (1, 1)
+    assert m.Config(field_rows=63).rows == 34
+
+
+# ============================================================================
+# Streams
+# ============================================================================
+
+def test_beat_counts():
+    assert m.job_beat_count(34) == 21600
+    # R = 2: 48 x 14 + 17 x 12 for the priming row, 8 x 14 + 11 x 12 for the last
+    assert m.job_beat_count(2) == 1120
+
+
+def test_job_of_two_rows():
+    rng = np.random.default_rng(9)
+    fields = [random_field(rng, 28, 64, parity) for parity in (1, 0, 1)]
+    job = m.Job(3, 0, fields[0], fields[2], fields[1])
+    model = m.Slice(m.Config(field_rows=2))
+    beats = model.run_job(job)
+    assert len(beats) == 4 * 256 + 4 * 192
+    lasts = [index for index, beat in enumerate(beats) if beat[3]]
+    assert lasts == [255, 511, 767, 1023, 1215, 1407, 1599, 1791]
+    assert beats[0][1] == m.OUT_TILE_START | m.OUT_FIELD_START | m.OUT_RESTART
+    assert beats[255][1] == beats[0][1]
+    assert beats[256][1] == 0
+    assert all(beat[2] == 3 for beat in beats)
+    # line 0 of a top field is current line 0, pixels 0 and 1 of field column 0
+    word = beats[0][0]
+    assert word & 0x3FF == fields[1].luma[0, 0]
+    assert (word >> 32) & 0x3FF == fields[1].luma[0, 1]
+    assert (word >> 16) & 0x3FF == fields[1].cb[0, 0]
+    assert (word >> 48) & 0x3FF == fields[1].cr[0, 0]
+    assert word >> 58 == 0 and (word >> 26) & 0x3F == 0
+    in_beats = m.fabric_beats(job, rng)
+    assert len(in_beats) == 1120
+    assert sum(beat[3] for beat in in_beats) == 8
+    assert in_beats[0][1] == m.USER_TILE_START | m.USER_FIELD_START | m.USER_TILE_LAST | m.USER_LINE_START
+    assert all(beat[1] & m.USER_TILE_START == 0 for beat in in_beats[1:])
+
+
+def unpack_fabric(data):
+    return [(data >> (10 * index)) & 0x3FF for index in range(12)]
+
+
+def test_stream_rebuilds_the_windows():
+    """Places every beat by its position, replicates the edges and compares
+    with the windows the model reads."""
+    rng = np.random.default_rng(7)
+    rows = 3
+    lines = m.field_lines(rows)
+    width = 192
+    fields = [random_field(rng, lines, width, parity) for parity in (0, 1, 0)]
+    for tile in range(3):
+        job = m.Job(0, tile, fields[0], fields[2], fields[1])
+        beats = iter(m.fabric_beats(job, rng))
+        columns = {m.BUFFER_PREV: 84, m.BUFFER_NEXT: 84, m.BUFFER_CURRENT: 72}
+        rebuilt = {buffer: np.full((3, lines, count), -1) for buffer, count in columns.items()}
+        for phase in m.job_segments(rows):
+            for buffer, line, first, last in phase:
+                for group in range(first, last + 1):
+                    data, user, _, _ = next(beats)
+                    assert (user >> 4) & 3 == buffer
+                    assert bool(user & m.USER_LINE_START) == (group == first)
+                    samples = unpack_fabric(data)
+                    for pair in range(3):
+                        column = 6 * group + 2 * pair
+                        cb, y0, cr, y1 = samples[4 * pair:4 * pair + 4]
+                        rebuilt[buffer][:, line, column:column + 2] = [[y0, y1], [cb, cb], [cr, cr]]
+
+        windows = job.windows()
+        for buffer, window in zip((m.BUFFER_PREV, m.BUFFER_NEXT, m.BUFFER_CURRENT), windows):
+            margin = 8 if buffer != m.BUFFER_CURRENT else 4
+            data = rebuilt[buffer]
+            assert (data >= 0).all()
+            if tile == 0:
+                data[:, :, :margin] = data[:, :, margin:margin + 1]
+            if tile == 2:
+                edge = margin + 63
+                data[:, :, edge + 1:] = data[:, :, edge:edge + 1]
+            top = m.LINE_MARGIN
+            assert np.array_equal(data[0], window.luma[top:top + lines])
+            assert np.array_equal(data[1], window.cb[top:top + lines])
+            assert np.array_equal(data[2], window.cr[top:top + lines])
+            assert np.array_equal(window.luma[0], data[0][0])
+            assert np.array_equal(window.luma[-1], data[0][-1])
+
+
+def test_output_line_order_of_a_bottom_field():
+    rng = np.random.default_rng(4)
+    fields = [random_field(rng, 28, 64, parity) for parity in (0, 1, 0)]
+    job = m.Job(0, 0, fields[0], fields[2], fields[1])
+    model = m.Slice(m.Config(field_rows=2, ctrl=0x22))
+    beats = model.run_job(job)
+    # bottom field: output line 0 is missing line 0 (weave previous), line 1 current line 0
+    assert beats[0][0] & 0x3FF == fields[0].luma[0, 0]
+    assert beats[8][0] & 0x3FF == fields[1].luma[0, 0]
+    assert beats[0][1] & m.OUT_PARITY
+    # block (1,0) starts at beat 1024: current line 16 on output line 1
+    assert beats[1024 + 8][0] & 0x3FF == fields[1].luma[16, 0]
+    assert beats[1024][0] & 0x3FF == fields[0].luma[16, 0]
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items()
+             if name.startswith("test_") and callable(value)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"pass  {name}")
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL  {name}  {error}")
+    print(f"{len(tests) - failed} of {len(tests)} passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
