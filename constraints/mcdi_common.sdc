@@ -64,8 +64,15 @@ set_false_path -hold -from [get_ports axil_rst_n]
 # applies them after its case analysis, once sdc.tcl is sourced.
 proc port_budget {clock max ports} {
     set outside [at_mean_arrival $clock]
-    set inputs  [get_ports $ports -filter "direction == input"]
-    set outputs [get_ports $ports -filter "direction == output"]
+    set inputs  {}
+    set outputs {}
+    foreach port [get_ports $ports] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
     if {[llength $inputs]} {
         set_input_delay  {*}$outside -max $max $inputs
         set_input_delay  {*}$outside -min 0    $inputs

@@ -22,10 +22,10 @@ functional_budgets
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
+# Scan inputs keep a zero budget here, so that the first stage of each chain
+# is held to hold checks in both modes.
 port_budget core_clk 0 {scan_in* scan_out*}
 
-# With scan_en held at 0 nothing is shifted, and scan_out only mirrors the
-# last stage of each chain for a tester that is absent in this mode. Shift
-# mode times both directions.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+# With scan_en held at 0 scan_out only mirrors the last stage of each chain
+# for a tester that is absent in this mode. Shift mode times it.
+set_false_path -to [get_ports scan_out*]
