@@ -100,10 +100,11 @@ and then lost by the reset. No transfer completes from E4 until the port's
 ready or valid rises again after release. The outputs change only at clock
 edges, so a running neighbour never sees an asynchronous change.
 
-After release, ``s_axis_tready`` and the AXI4-Lite ready signals are high
-after E4 when the logic can accept. A transfer that is presented in the first
-cycle after release is held by its valid and completes at E4 (AXI4-Lite) or at
-the first edge at which ``s_axis_tready`` is high.
+After release, ``s_axis_tready`` and the AXI4-Lite ready signals rise at E4
+when the logic can accept. A transfer that is presented in the first cycle
+after release is held by its valid and completes at the first rising edge at
+which its ready is high: E5 for AXI4-Lite, and E5 or later for the fabric
+stream.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive the
 internal resets directly.
@@ -332,12 +333,13 @@ MODE_FORCE selects the missing-line method for every channel: 0 lets the
 cadence detector choose, 1 forces motion-compensated interpolation, 2 forces
 weave with the previous field and 3 weave with the next field. WEIGHT_SHIFT is
 the shift of the field difference in the blend weight (specification,
-section 3.6). FIELD_ROWS is used as 2 when below 2 and as 34 when above 34,
+section 3.7). FIELD_ROWS is used as 2 when below 2 and as 34 when above 34,
 and may change only while no tile job is in progress. LOCK_N and UNLOCK_N are
 used as 1 when written as 0.
 
-CH_STATUS holds, for each channel, the mode chosen for its next field in
-[1:0] (0 interpolate, 2 weave previous, 3 weave next), LOCK32 in [2], LOCK22
+CH_STATUS holds, for each channel, the mode that the cadence detector has
+chosen for its next field in [1:0] (0 interpolate, 2 weave previous, 3 weave
+next; MODE_FORCE is not reflected here), LOCK32 in [2], LOCK22
 in [3], SYNCED in [4], the 3:2 counter in [11:8] and the 2:2 counter in
 [15:12].
 
