@@ -48,10 +48,11 @@ set_load 10 [all_outputs]
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# Both resets are asserted asynchronously and reach only the two-stage
-# synchronizers, so their paths are bounded by one period of the own clock
-# without clock latency. The hold (removal) check is cut because release is
-# retimed by the second stage.
+# Both resets come from outside without a clock. In functional mode they
+# reach only their synchronizers, under test_mode they bypass them to the
+# reset nets. Their paths are bounded by one period of their own clock
+# without clock latency, and hold is cut because the first stage may sample
+# either value and the tester holds the reset still while it shifts.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
