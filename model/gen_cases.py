@@ -185,7 +185,7 @@ def edges_case():
             vx = (4 if band % 2 == 0 else 3.5) * (-1) ** (stripe + band)
             vy = (8 if stripe % 2 == 0 else 7) * (-1) ** (band + stripe // 2)
             region = (band * band_height, stripe * 32, band_height if band < 3 else height, 32)
-            layers.append(Layer(world(rng, 140, 2), (vx, vy), region=region))
+            layers.append(Layer(world(rng, 140, 6), (vx, vy), region=region))
     scene = Scene(height, width, layers)
     fields = {0: video_fields(scene, -1, 2)}
     order = [(0, number, tile) for number in (0, 1) for tile in range(tiles)]

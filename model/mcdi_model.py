@@ -170,11 +170,16 @@ def block_sad(previous, next_window, k, j, height, vector):
     return int(np.abs(reference - candidate).sum())
 
 
-def three_step_search(cost):
-    """Three-step search over a cost function of (vx, vy)."""
+def three_step_search(cost, centres=None):
+    """Three-step search over a cost function of (vx, vy).
+
+    The centre of every step is appended to centres when given.
+    """
     centre = (0, 0)
     best_cost = cost(centre)
     for step in SEARCH_STEPS:
+        if centres is not None:
+            centres.append(centre)
         best = centre
         for dy, dx in SEARCH_ORDER:
             point = (centre[0] + step * dx, centre[1] + step * dy)
@@ -185,8 +190,8 @@ def three_step_search(cost):
     return centre
 
 
-def block_search(previous, next_window, k, j, height):
-    return three_step_search(lambda v: block_sad(previous, next_window, k, j, height, v))
+def block_search(previous, next_window, k, j, height, centres=None):
+    return three_step_search(lambda v: block_sad(previous, next_window, k, j, height, v), centres)
 
 
 def refine_candidates(coarse):
@@ -584,11 +589,14 @@ class Slice:
 
         beats = []
         finals = {}
-        job_trace = {"channel": job.channel, "tile": job.tile, "mode": mode, "blocks": []}
+        job_trace = {"channel": job.channel, "tile": job.tile, "mode": mode, "rows": rows,
+                     "parity": job.parity, "field_start": job.field_start,
+                     "tile_last": job.tile_last, "blocks": []}
         for k in range(rows):
             height = block_height(k, rows)
             for j in range(BLOCKS_PER_ROW):
-                coarse = block_search(previous, next_window, k, j, height)
+                centres = []
+                coarse = block_search(previous, next_window, k, j, height, centres)
                 refined = refine_block(previous, next_window, k, j, height, coarse)
                 finals[k, j] = final_vectors(refined, finals.get((k, j - 1)), finals.get((k - 1, j)))
                 if mode == MODE_INTERPOLATE:
@@ -611,7 +619,7 @@ class Slice:
 
                 cadence = block_cadence(windows, k, j, job.parity)
                 state.add_block(*cadence)
-                job_trace["blocks"].append({"k": k, "j": j, "coarse": coarse,
+                job_trace["blocks"].append({"k": k, "j": j, "centres": centres, "coarse": coarse,
                                             "refined": refined, "final": finals[k, j],
                                             "cadence": cadence})
                 self.block_count += 1
