@@ -21,6 +21,7 @@ REPORTS_DIR  := $(BUILD)/reports
 LOGS         := $(BUILD)/logs
 STAMP        := python3 flow/stamp.py
 
+export SCAN_CHAINS := $(BUILD)/scan_chains.txt
 export PLATFORM_DIR THREADS TECH_DIR REPORTS_DIR SDC_FUNC SDC_SHIFT SCAN_SWAP SCAN_STITCH
 export FLOW_DIR := flow
 export NETLIST  := $(SYNTH_NETLIST)

@@ -157,4 +157,5 @@ proc write_stage {} {
     global design
     write_db  $::env(RESULTS_DIR)/$design.odb
     write_def $::env(RESULTS_DIR)/$design.def
+    write_verilog $::env(RESULTS_DIR)/$design.v
 }

@@ -97,6 +97,12 @@ set width_min    [expr {$row_start + $pair_count * $pair_width}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_min)}]
 if {$core_width < $width_min} { set core_width $width_min }
+
+# East of the chroma row the core is flush or leaves a full channel
+set channel_full [expr {$channel_min + $macro_halo_x}]
+if {$core_width - $width_min > 1e-6 && $core_width - $width_min < $channel_full} {
+    set core_width [expr {$width_min + $channel_full}]
+}
 set core_width  [snap_up $core_width $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set aspect [expr {$core_width / $core_height}]
@@ -117,7 +123,7 @@ puts [format "  standard cells        %10.1f um2" $cell_area]
 puts [format "  macros                %10.1f um2" $macro_area]
 puts [format "  utilization target    %10.2f" $core_utilization]
 puts [format "  core area             %10.1f um2  = (cells + macros) / utilization" $core_area]
-puts [format "  south row width       %10.2f um   = keep-out %.1f + %d pairs x %.2f" \
+puts [format "  south row width       %10.2f um   = %.2f to the keep-out + %d pairs x %.2f" \
     $width_min $row_start $pair_count $pair_width]
 puts [format "  core                  %7.3f x %7.3f um  (aspect %.3f)" $core_width $core_height $aspect]
 puts [format "  die                   %7.3f x %7.3f um" $die_width $die_height]

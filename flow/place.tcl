@@ -18,7 +18,6 @@ read_constraints $::env(SDC_FUNC)
 source $rc_tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 set_dont_use $dont_use_cells
-check_timing_setup $reports/place_setup.rpt
 
 # ============================================================================
 # Global placement and scan chains
@@ -48,15 +47,14 @@ check_timing_setup $reports/place_setup.rpt
 # ============================================================================
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} \
-    -digits 1 > $reports/place_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold_paths.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/place_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $reports/place_hold_paths.rpt
+with_output_to_variable slack_text { report_wns; report_tns; report_worst_slack -min }
 
 global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt
 
 with_output_to_variable area_text { report_design_area }
-set wns [sta::worst_slack -max]
-set tns [sta::total_negative_slack -max]
 set seconds [expr {[clock seconds] - $start}]
 
 set congested 0
@@ -68,11 +66,9 @@ if {[file exists $reports/place_congestion.rpt]} {
 
 set out [open $reports/place_summary.rpt w]
 puts $out "Placement at the slow corner, func constraints"
-puts $out [format "  %-28s %10.1f ps" "worst setup slack" $wns]
-puts $out [format "  %-28s %10.1f ps" "total negative slack" $tns]
-puts $out [format "  %-28s %10s" "design area" [string trim $area_text]]
-puts $out [format "  %-28s %10d" "congested global cells" $congested]
-puts $out [format "  %-28s %10d s" "stage run time" $seconds]
+foreach line [split [string trim "$slack_text\n$area_text"] \n] { puts $out "  [string trim $line]" }
+puts $out "  congested global cells $congested"
+puts $out "  stage run time $seconds s"
 close $out
 
 write_stage
