@@ -289,6 +289,28 @@ def check_macros(results, design, settings, macros, sites):
         if free < channel:
             faults.append("%s faces %s with only %.2f um in front of its pins" % (component.name, side, free / units))
 
+    # Every side of a macro abuts its neighbour or leaves a full channel
+    keepout = keepout_box(design, settings)
+    for component in blocks:
+        box = boxes[component.name]
+        obstacles = [boxes[other.name] for other in blocks if other is not component] + [keepout]
+        gaps = {"west": box[0] - core[0], "east": core[2] - box[2],
+                "south": box[1] - core[1], "north": core[3] - box[3]}
+        for other in obstacles:
+            if other[1] < box[3] and box[1] < other[3]:
+                if other[2] <= box[0]:
+                    gaps["west"] = min(gaps["west"], box[0] - other[2])
+                if other[0] >= box[2]:
+                    gaps["east"] = min(gaps["east"], other[0] - box[2])
+            if other[0] < box[2] and box[0] < other[2]:
+                if other[3] <= box[1]:
+                    gaps["south"] = min(gaps["south"], box[1] - other[3])
+                if other[1] >= box[3]:
+                    gaps["north"] = min(gaps["north"], other[1] - box[3])
+        for side, gap in gaps.items():
+            if site_step <= gap < channel:
+                faults.append("%s leaves a %.2f um channel on its %s side" % (component.name, gap / units, side))
+
     grouped = defaultdict(list)
     for component in blocks:
         group = next((name for pattern, name in MACRO_GROUPS if re.match(pattern, component.name)), None)
@@ -398,7 +420,7 @@ def next_stage(netlist, net, depth=0):
         master = netlist.design.components[instance].master
         if pin == "SI" and is_flop(master):
             found.append((instance, pin))
-        elif depth < 4 and is_repeater(master) and netlist.direction(instance, pin) == "INPUT":
+        elif depth < 32 and is_repeater(master) and netlist.direction(instance, pin) == "INPUT":
             output = netlist.output_net(instance)
             if output:
                 found.extend(next_stage(netlist, output, depth + 1))
