@@ -462,12 +462,12 @@ def main():
     print()
     print("Timeline (release at block end / at the start of its last band)")
     print(f"{'case':<10} {'slots':>5} {'first out':>9} {'idle':>6} {'idle slots':>10} "
-          f"{'step1 wait':>10}   {'idle':>6} {'step1 wait':>10}")
+          f"{'step 3 wait':>11}   {'idle':>6} {'step 3 wait':>11}")
     for name, slots, late, early in results:
         idle_slots = sum(1 for value in late.idle if value > 0)
         print(f"{name:<10} {len(slots):>5} {late.first_output:>9.0f} {sum(late.idle):>6.0f} "
-              f"{idle_slots:>10} {max(late.step1_wait):>10.0f}   {sum(early.idle):>6.0f} "
-              f"{max(early.step1_wait):>10.0f}")
+              f"{idle_slots:>10} {max(late.step1_wait):>11.0f}   {sum(early.idle):>6.0f} "
+              f"{max(early.step1_wait):>11.0f}")
     print()
     print("Output idle after a slot (release at block end), by position and cause")
     for name, slots, late, _ in results:
