@@ -1,0 +1,64 @@
+// ============================================================================
+// mcdi_job_queue.sv  Job descriptors for the engine and the blender
+// ============================================================================
+
+module mcdi_job_queue
+  import mcdi_pkg::*;
+(
+  input  logic      clk,
+  input  logic      rst,
+
+  input  logic      push,
+  input  job_info_t push_info,
+  output job_info_t tail_info,
+
+  output logic      job_e_valid,
+  input  logic      job_e_ready,
+  output job_info_t job_e_info,
+
+  output logic      job_b_valid,
+  input  logic      job_b_ready,
+  output job_info_t job_b_info
+);
+
+  // Both readers share one store; an entry is free once both have taken it
+  job_info_t  entries [2];
+  logic [1:0] write_pointer;
+  logic [1:0] engine_pointer;
+  logic [1:0] blender_pointer;
+
+  assign job_e_valid = write_pointer != engine_pointer;
+  assign job_b_valid = write_pointer != blender_pointer;
+  assign job_e_info  = entries[engine_pointer[0]];
+  assign job_b_info  = entries[blender_pointer[0]];
+  assign tail_info   = entries[~write_pointer[0]];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer[0]] <= push_info;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer   <= 2'd0;
+      engine_pointer  <= 2'd0;
+      blender_pointer <= 2'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (job_e_valid && job_e_ready) begin
+        engine_pointer <= engine_pointer + 2'd1;
+      end
+      if (job_b_valid && job_b_ready) begin
+        blender_pointer <= blender_pointer + 2'd1;
+      end
+    end
+  end
+
+  // Gating keeps at most one job waiting, so a push never meets a full store
+  push_with_room : assert property (@(posedge clk) disable iff (rst)
+    push |-> (2'(write_pointer - engine_pointer) != 2'd2) && (2'(write_pointer - blender_pointer) != 2'd2));
+
+endmodule
