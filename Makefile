@@ -111,7 +111,10 @@ $(PLACE): $(STAMPS)/place.sha
 	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/place.log > $(REPORTS_DIR)/place_congestion_table.rpt
 	@cat $(REPORTS_DIR)/place_summary.rpt $(REPORTS_DIR)/place_congestion_table.rpt
 
-$(REPORTS_DIR)/place.png: $(PLACE) flow/picture.tcl
+$(STAMPS)/place_picture.sha: $(PLACE) FORCE
+	@$(STAMP) $@ $(PLACE:.odb=.def) flow/picture.tcl $(FLOW_TCL) $(TECH_OUT) --text "$(OPENROAD)"
+
+$(REPORTS_DIR)/place.png: $(STAMPS)/place_picture.sha
 	LAYOUT_DEF=$(PLACE:.odb=.def) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(LOGS)/place_picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/place_picture.log; exit 1; }
