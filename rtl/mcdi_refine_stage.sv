@@ -1,0 +1,53 @@
+// ============================================================================
+// mcdi_refine_stage.sv  Previous-field staging of a sub-block pair
+// ============================================================================
+
+module mcdi_refine_stage (
+  input  logic                  clk,
+  input  logic                  test_mode,
+  input  logic [3:0][59:0]      lp_data,
+
+  input  logic                  write,
+  input  logic                  write_half,
+  input  logic [1:0]            write_slot,
+  input  logic [2:0]            write_offset,
+
+  input  logic [2:0]            window_step,
+  output logic [7:0][11:0][9:0] staging,
+  output logic [3:0][11:0][9:0] window_rows
+);
+
+  logic staging_clk;
+
+  mcdi_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_mode),
+    .gated_clk   (staging_clk)
+  );
+
+  // Pixel p of the staging comes from group slot (offset + p) / 6
+  always_ff @(posedge staging_clk) begin
+    for (int row = 0; row < 4; row++) begin
+      for (int pixel = 0; pixel < 12; pixel++) begin
+        for (int offset = 0; offset < 6; offset++) begin
+          if (write_offset == 3'(offset) && (offset + pixel) / 6 == int'(write_slot)) begin
+            staging[4 * int'(write_half) + row][pixel] <= lp_data[row][10 * ((offset + pixel) % 6) +: 10];
+          end
+        end
+      end
+    end
+  end
+
+  // Rows of the current vertical offset
+  always_comb begin
+    case (window_step)
+      3'd1:    window_rows = staging[4:1];
+      3'd2:    window_rows = staging[5:2];
+      3'd3:    window_rows = staging[6:3];
+      3'd4:    window_rows = staging[7:4];
+      default: window_rows = staging[3:0];
+    endcase
+  end
+
+endmodule

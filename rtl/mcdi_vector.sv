@@ -1,0 +1,192 @@
+// ============================================================================
+// mcdi_vector.sv  Refined vector selection and median of neighbours
+// ============================================================================
+
+module mcdi_vector
+  import mcdi_pkg::*;
+#(
+  parameter int SAD_COLUMNS = 8
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+
+  input  logic [SAD_COLUMNS-1:0][18:0]     minima,
+  input  logic                             select_valid,
+  input  logic                             select_side,
+  input  logic signed [3:0]                tag_vector_x,
+  input  logic signed [3:0]                tag_vector_y,
+  input  logic [1:0]                       tag_band,
+  input  logic                             tag_pair,
+  input  logic                             tag_last_band,
+  input  logic                             tag_k_zero,
+  input  logic [1:0]                       tag_j,
+  input  logic [1:0]                       tag_mode,
+
+  output logic                             vec_valid,
+  output logic signed [4:0]                vec_fx,
+  output logic signed [4:0]                vec_fy,
+  output logic [1:0]                       vec_mode,
+  output logic [1:0]                       vec_band,
+  output logic [1:0]                       vec_sub,
+  output logic                             vec_block_last
+);
+
+  // Columns beyond the fifth of a half take no candidates when the half
+  // covers the five horizontal offsets in one cycle
+  localparam int HALF = SAD_COLUMNS / 2;
+  localparam int USED = HALF < 5 ? HALF : 5;
+
+  // ==========================================================================
+  // Minimum of the column minima
+  // ==========================================================================
+
+  function automatic logic [18:0] lower(logic [18:0] first, logic [18:0] second);
+    return second < first ? second : first;
+  endfunction
+
+  logic [7:0][18:0] level_0;
+  logic [3:0][18:0] level_1;
+  logic [1:0][18:0] level_2;
+  logic [18:0]      side_minimum;
+
+  always_comb begin
+    level_0 = '1;
+    for (int column = 0; column < USED; column++) begin
+      level_0[column] = select_side ? minima[HALF + column] : minima[column];
+    end
+    for (int index = 0; index < 4; index++) begin
+      level_1[index] = lower(level_0[2 * index], level_0[2 * index + 1]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      level_2[index] = lower(level_1[2 * index], level_1[2 * index + 1]);
+    end
+    side_minimum = lower(level_2[0], level_2[1]);
+  end
+
+  logic              chosen_valid;
+  logic              chosen_side;
+  logic [4:0]        chosen_index;
+  logic signed [3:0] held_vector_x;
+  logic signed [3:0] held_vector_y;
+  logic [1:0]        held_band;
+  logic              held_pair;
+  logic              held_last_band;
+  logic              held_k_zero;
+  logic [1:0]        held_j;
+  logic [1:0]        held_mode;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      chosen_side  <= select_side;
+      chosen_index <= side_minimum[4:0];
+    end
+    if (select_valid && !select_side) begin
+      held_vector_x  <= tag_vector_x;
+      held_vector_y  <= tag_vector_y;
+      held_band      <= tag_band;
+      held_pair      <= tag_pair;
+      held_last_band <= tag_last_band;
+      held_k_zero    <= tag_k_zero;
+      held_j         <= tag_j;
+      held_mode      <= tag_mode;
+    end
+  end
+
+  // ==========================================================================
+  // Refined vector and median of three
+  // ==========================================================================
+
+  typedef struct packed {
+    logic signed [4:0] x;
+    logic signed [4:0] y;
+  } vector_t;
+
+  function automatic logic signed [4:0] median(logic signed [4:0] first, logic signed [4:0] second,
+                                               logic signed [4:0] third);
+    logic signed [4:0] low;
+    logic signed [4:0] high;
+    low  = first < second ? first : second;
+    high = first < second ? second : first;
+    if (third < low) return low;
+    if (third > high) return high;
+    return third;
+  endfunction
+
+  vector_t              refined;
+  vector_t              left;
+  vector_t              upper;
+  vector_t              final_vector;
+  vector_t              last_vector;
+  vector_t [3:0]        left_column;
+  vector_t [3:0][3:0]   upper_row;
+  logic [1:0]           sub;
+
+  assign sub       = {held_pair, chosen_side};
+  assign refined.x = 5'(signed'(held_vector_x)) + 5'(chosen_index % 5'd5) - 5'sd2;
+  assign refined.y = 5'(signed'(held_vector_y)) + 5'(chosen_index / 5'd5) - 5'sd2;
+
+  // Neighbours outside the job are replaced by the vector itself
+  always_comb begin
+    if (sub != 2'd0) begin
+      left = last_vector;
+    end else if (held_j == 2'd0) begin
+      left = refined;
+    end else begin
+      left = left_column[held_band];
+    end
+    if (held_band == 2'd0 && held_k_zero) begin
+      upper = refined;
+    end else begin
+      upper = upper_row[held_j][sub];
+    end
+    final_vector.x = median(refined.x, left.x, upper.x);
+    final_vector.y = median(refined.y, left.y, upper.y);
+  end
+
+  always_ff @(posedge clk) begin
+    if (chosen_valid) begin
+      last_vector                <= final_vector;
+      upper_row[held_j][sub]     <= final_vector;
+      if (sub == 2'd3) begin
+        left_column[held_band]   <= final_vector;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Vector register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_valid <= 1'b0;
+    end else begin
+      vec_valid <= chosen_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chosen_valid) begin
+      vec_fx         <= held_mode == MODE_INTERPOLATE ? final_vector.x : 5'sd0;
+      vec_fy         <= held_mode == MODE_INTERPOLATE ? final_vector.y : 5'sd0;
+      vec_mode       <= held_mode;
+      vec_band       <= held_band;
+      vec_sub        <= sub;
+      vec_block_last <= held_last_band && sub == 2'd3;
+    end
+  end
+
+  // The motion-compensated reads of a vector take four cycles
+  assert property (@(posedge clk) disable iff (rst) vec_valid == $past(select_valid, 2));
+  assert property (@(posedge clk) disable iff (rst)
+                   vec_valid |-> !$past(vec_valid, 1) && !$past(vec_valid, 2) && !$past(vec_valid, 3));
+
+endmodule
