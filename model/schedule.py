@@ -48,9 +48,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mcdi_model import (BUFFER_CURRENT, BUFFER_NEXT, BUFFER_PREV, MODE_INTERPOLATE,
-                        MODE_WEAVE_NEXT, MODE_WEAVE_PREV, block_height, ceil_half,
-                        field_lines, floor_half, job_segments)
+from mcdi_model import (BUFFER_CURRENT, BUFFER_PREV, MODE_INTERPOLATE, MODE_WEAVE_PREV,
+                        block_height, ceil_half, field_lines, floor_half, job_segments)
 
 GROUP_WIDTH = 6
 ROW_READ_WIDTH = 24

@@ -86,6 +86,38 @@ def test_sad_matches_the_definition():
             assert m.block_sad(windows[0], windows[1], k, j, height, vector) == expected
 
 
+def test_motion_compensation_restores_even_motion():
+    # smooth waves moving 2 pixels and 2 frame rows a field: the vector is
+    # (-4, -2) and the missing lines inside the field come back exactly
+    def frame(time):
+        rows, columns = np.mgrid[0:56, 0:64]
+        rows, columns = rows - 2 * time, columns - 2 * time
+        waves = (200 * np.sin(columns / 5) + 150 * np.cos(rows / 4)
+                 + 100 * np.sin((columns + rows) / 7))
+        return np.rint(500 + waves).astype(np.int64)
+
+    def field(time, parity):
+        luma = frame(time)[parity::2]
+        return m.Field(luma, luma[:, 0::2], luma[:, 1::2], parity)
+
+    job = m.Job(0, 0, field(-1, 1), field(1, 1), field(0, 0))
+    model = m.Slice(m.Config(ctrl=0x21, field_rows=2))
+    beats = model.run_job(job)
+    block = model.trace[0]["blocks"][5]
+    assert block["coarse"] == (-4, -2)
+    assert all(vector == (-4, -2) for band in block["final"] for vector in band)
+    truth = frame(0)
+    first = 4 * 256 + 192
+    for line in range(1, 22, 2):
+        for pair in range(8):
+            word = beats[first + 8 * line + pair][0]
+            column = 16 + 2 * pair
+            assert word & 0x3FF == truth[32 + line, column]
+            assert (word >> 32) & 0x3FF == truth[32 + line, column + 1]
+            assert (word >> 16) & 0x3FF == truth[32 + line, column]
+            assert (word >> 48) & 0x3FF == truth[32 + line, column + 1]
+
+
 def test_refine_candidates_skip_outside_range():
     candidates = m.refine_candidates((7, -7))
     assert len(candidates) == 16
