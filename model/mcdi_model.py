@@ -560,8 +560,10 @@ class Slice:
     """Sequential model of the slice over a stream of tile jobs."""
 
     def __init__(self, config):
+        self.register_values = config
         self.config = config
         self.channels = [ChannelState() for _ in range(16)]
+        self.discarded_jobs = 0
         self.block_count = 0
         self.last_field = 0
         self.last_sums = (0, 0, 0)
@@ -570,14 +572,22 @@ class Slice:
         self.restart = True
         self.trace = []
 
+    def write_registers(self, config):
+        """New register values, used from the next job with field_start."""
+        self.register_values = config
+
     def run_job(self, job):
         """Returns the output beats of the job as (tdata, tuser, tdest, tlast)."""
+        state = self.channels[job.channel]
+        if job.field_start:
+            self.config = self.register_values
+            state.synced = True
+        elif not state.synced:
+            self.discarded_jobs += 1
+            return []
         config = self.config
         rows = config.rows
         assert job.rows() == rows
-        state = self.channels[job.channel]
-        if job.field_start:
-            state.synced = True
         mode = job_mode(config, state)
         windows = job.windows()
         previous, next_window, _ = windows

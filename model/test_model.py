@@ -312,6 +312,27 @@ def test_config_clamps():
 # Streams
 # ============================================================================
 
+def test_configuration_sampled_at_field_start():
+    rng = np.random.default_rng(6)
+    fields = [random_field(rng, 28, 128, parity) for parity in (1, 0, 1)]
+    tile0 = m.Job(2, 0, fields[0], fields[2], fields[1])
+    tile1 = m.Job(2, 1, fields[0], fields[2], fields[1])
+    model = m.Slice(m.Config(field_rows=2, ctrl=0x22))
+    # a job without field_start on a channel never synchronized is dropped
+    assert model.run_job(tile1) == [] and model.discarded_jobs == 1
+    assert model.channels[2].status() == 0
+    first = model.run_job(tile0)
+    assert first[0][0] & 0x3FF == fields[1].luma[0, 0]
+    assert first[8][0] & 0x3FF == fields[0].luma[0, 0]
+    # weave next written mid-field: tile 1 still weaves previous
+    model.write_registers(m.Config(field_rows=2, ctrl=0x23))
+    second = model.run_job(tile1)
+    assert second[8][0] & 0x3FF == fields[0].luma[0, 64]
+    third = model.run_job(tile0)
+    assert third[8][0] & 0x3FF == fields[2].luma[0, 0]
+    assert model.block_count == 24 and model.channels[2].status() & 0x10
+
+
 def test_beat_counts():
     assert m.job_beat_count(34) == 21600
     # R = 2: 48 x 14 + 17 x 12 for the priming row, 8 x 14 + 11 x 12 for the last
