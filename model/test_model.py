@@ -366,6 +366,24 @@ def test_job_of_two_rows():
     assert all(beat[1] & m.USER_TILE_START == 0 for beat in in_beats[1:])
 
 
+def test_schedule_counts():
+    import schedule
+    # step 4 spans 24 pixels: one row read only from a group boundary
+    assert schedule.row_reads(12, 24) == 1 and schedule.row_reads(13, 24) == 2
+    assert schedule.row_reads(16, 20) == 1 and schedule.row_reads(17, 20) == 2
+    assert schedule.row_reads(5, 18) == 1
+    assert schedule.groups_spanned(6, 12) == 2 and schedule.groups_spanned(7, 12) == 3
+    # regular phase 4: 16 lines of 6 groups on LP, two cycles a line
+    writes, beats, prev_beats = schedule.phase_writes(34, 5, 4)
+    assert (writes["LP"], writes["CP"], beats, prev_beats) == (32, 48, 256, 96)
+    # priming phase 3: 24 lines and 8 copies of line 0, one cycle each
+    writes, beats, prev_beats = schedule.phase_writes(34, 0, 3)
+    assert (writes["LP"], beats, prev_beats) == (32, 195, 72)
+    # current lines 0..16 and the copy of line 0 at line -1, 3 groups of 2 words
+    assert writes["CF0"] + writes["CF1"] == 18 * 3 * 2
+    assert writes["CF1"] == (8 + 1) * 6
+
+
 def unpack_fabric(data):
     return [(data >> (10 * index)) & 0x3FF for index in range(12)]
 
