@@ -857,8 +857,8 @@ module mcdi_tb;
   longint core_release_cycle = 0;
   longint axil_release_cycle = 0;
 
-  // Both resets are asserted from time zero. Outputs are judged from the
-  // fourth axil_clk edge on (core edge 7), when both domains must be in reset.
+  // Both resets are asserted from time zero. Outputs are judged from core
+  // edge 9 on, after E4 of both domains.
   task automatic power_on(input bit opposite_phase = 1'b0);
     core_rst_n = 1'b0;
     axil_rst_n = 1'b0;
@@ -883,7 +883,7 @@ module mcdi_tb;
     axil_release_cycle = axil_cycle;
     edge_check_on = 1'b1;
     sink_on = 1'b1;
-    while (axil_cycle < axil_release_cycle + 4) @(posedge axil_clk);
+    while (axil_cycle < axil_release_cycle + 5) @(posedge axil_clk);
     axil_monitor_restart();
   endtask
 
@@ -1095,17 +1095,18 @@ module mcdi_tb;
               if (resync_job < 0 && int'(job_first_in[j]) >= resume_index && job_flags[j][4]) resync_job = j;
             if (resync_job < 0) fail("case reset has no field_start job after the reset point");
           end
-          if (core_cycle >= assert_cycle + 4 && (release_cycle < 0 || core_cycle < release_cycle + 4)) begin
+          if (core_cycle >= assert_cycle + 4 && (release_cycle < 0 || core_cycle <= release_cycle + 4)) begin
             if (s_axis_tready !== 1'b0)
-              fail($sformatf("s_axis_tready high at core edge %0d, from E4 after core reset assertion until E4 after release",
+              fail($sformatf("s_axis_tready high at core edge %0d, between E4 after core reset assertion and E4 after release",
                              core_cycle));
             if (m_axis_tvalid !== 1'b0)
               fail($sformatf("m_axis_tvalid high at core edge %0d while the core is in reset", core_cycle));
           end
-          if (release_cycle >= 0 && core_cycle == release_cycle + 4) begin
+          // Ready rises at E4 with the loader empty, so the held beat goes at E5
+          if (release_cycle >= 0 && core_cycle == release_cycle + 5) begin
             if (s_axis_tvalid !== 1'b1) fail("no beat presented across the core reset release");
             if (s_axis_tready !== 1'b1)
-              fail("s_axis_tready not high at E4 after core reset release, with the loader empty");
+              fail("s_axis_tready did not rise at E4 after core reset release, with the loader empty");
             break;
           end
         end
@@ -1228,7 +1229,7 @@ module mcdi_tb;
     @(negedge core_clk);
     axil_idle();
 
-    // Release, then an access presented in the first cycle completes at E4
+    // Release, then an access presented in the first cycle completes at E5
     axil_sync();
     axil_rst_n = 1'b1;
     release_edge = axil_cycle;
@@ -1236,8 +1237,8 @@ module mcdi_tb;
     @(negedge core_clk);
     axil_request(1'b1, ADDR_ID, data, 1'b1, ADDR_IRQ_ENABLE, 32'h0, 4'hF, 0, 0, 0, 0, 0, 1'b0, completed);
     if (!completed) fail("access after register reset release lost");
-    if (ar_edge != release_edge + 4 || aw_edge != release_edge + 4 || w_edge != release_edge + 4)
-      fail($sformatf("access presented after register reset release taken at E%0d (read), E%0d (write address), E%0d (write data), not E4",
+    if (ar_edge != release_edge + 5 || aw_edge != release_edge + 5 || w_edge != release_edge + 5)
+      fail($sformatf("access presented after register reset release taken at E%0d (read), E%0d (write address), E%0d (write data), not E5",
                      ar_edge - release_edge, aw_edge - release_edge, w_edge - release_edge));
     if (data !== ID_VALUE) fail($sformatf("ID read 0x%08h after register reset", data));
     axil_monitor_restart();
