@@ -37,7 +37,9 @@ The timeline simplifies as follows:
   refinement reads) are spread evenly over the slot, so the search runs at
   the share of LP that they leave.
 - The output of a block starts REFINE_LEAD cycles after its search has ended
-  and its windows are ready, and the encoder never stalls. REFINE_LEAD is an
+  and its windows are ready, and the encoder never stalls. After a field end
+  of the same channel it also waits for the cadence update, which follows the
+  read of the last block's cadence line (output line 17) by CADENCE_LATENCY. REFINE_LEAD is an
   estimate (staging, 7 compute cycles a pair, the 8-cycle vector and read
   path and the blend), not a figure from the RTL.
 """
@@ -245,10 +247,11 @@ class Phases:
 class Timeline:
     """Slot-level timeline of one job sequence."""
 
-    def __init__(self, trace, slots, early_release):
+    def __init__(self, trace, slots, release_lead=0, relaxed=False):
         self.trace = trace
         self.slots = slots
-        self.early_release = early_release
+        self.release_lead = release_lead
+        self.relaxed = relaxed
         self.phases = Phases(trace)
         self.phase_done = {}
         self.prev_done = {}
@@ -294,6 +297,13 @@ class Timeline:
         j = self.slots[index].j
         return self.phases_ready(index - j + (3 if j < 2 else 4))
 
+    def refine_ready(self, index):
+        """Refinement reads of a block. The relaxed rule lets a j = 0 block
+        start on the previous-field part of its third phase, like its step 3."""
+        if self.relaxed and self.slots[index].j == 0:
+            return self.search_ready(index)[1]
+        return self.block_ready(index)
+
     def search_ready(self, index):
         j = self.slots[index].j
         if j != 0:
@@ -315,13 +325,13 @@ class Timeline:
         ready, ready_step1 = self.search_ready(0)
         before = first.uses["LP centre"] + first.uses["LP step 4"] + first.uses["LP step 2"]
         search_end = max(ready + before, ready_step1) + first.uses["LP step 1"]
-        start = max(search_end, self.block_ready(0)) + REFINE_LEAD
+        start = max(search_end, self.refine_ready(0)) + REFINE_LEAD
         self.first_output = start
 
         for index, slot in enumerate(slots):
             self.starts.append(start)
             end = start + slot.beats
-            self.release[index] = end - LAST_BAND_BEATS if self.early_release else end
+            self.release[index] = end - self.release_lead
             if index + 1 == count:
                 break
 
@@ -335,11 +345,13 @@ class Timeline:
 
             following = slots[index + 1]
             limits = {"output": end, "search": search_end + REFINE_LEAD,
-                      "windows": self.block_ready(index + 1) + REFINE_LEAD}
+                      "windows": self.refine_ready(index + 1) + REFINE_LEAD}
             job = self.trace[slot.job_index]
             if following.job_index != slot.job_index and job["tile_last"] \
                     and self.trace[following.job_index]["channel"] == job["channel"]:
-                limits["cadence"] = self.release[index] + CADENCE_LATENCY + REFINE_LEAD
+                # the sums of the last block are complete once its output has passed line Lc
+                cadence_line = 2 * 8 + 1
+                limits["cadence"] = start + 8 * cadence_line + CADENCE_LATENCY + REFINE_LEAD
             cause = max(limits, key=limits.get)
             next_start = limits[cause]
             self.idle[index] = next_start - end
@@ -365,6 +377,12 @@ def zero_vector_trace(rows, jobs):
         trace.append({"channel": number % 2, "tile": 0, "mode": MODE_INTERPOLATE, "rows": rows,
                       "parity": 0, "field_start": True, "tile_last": True, "blocks": blocks})
     return trace
+
+
+def boundary_idle(run, slots):
+    """Output idle after the last slot of every job but the last."""
+    return [run.idle[index] for index in range(len(slots) - 1)
+            if slots[index + 1].job_index != slots[index].job_index]
 
 
 def slot_name(slot):
@@ -415,16 +433,13 @@ def main():
                 load = slot.total(group) / slot.beats
                 if load > worst[group][0]:
                     worst[group] = (load, slot)
-        late = Timeline(model.trace, slots, early_release=False).run()
-        early = Timeline(model.trace, slots, early_release=True).run()
-        results.append((name, slots, late, early))
+        results.append((name, model.trace, slots))
 
     trace = zero_vector_trace(34, 3)
     slots = build_slots(trace)
     for slot in slots:
         slot.case = "1080i"
-    results.append(("1080i zero", slots, Timeline(trace, slots, early_release=False).run(),
-                    Timeline(trace, slots, early_release=True).run()))
+    results.append(("1080i zero", trace, slots))
 
     print("Port cycles per slot, worst slot of all cases (budget = slot length)")
     print(f"{'group':<6} {'cycles':>7} {'budget':>7} {'reads':>6} {'writes':>7}  slot")
@@ -444,7 +459,7 @@ def main():
     print()
     print("Per case: worst slot load (cycles / budget) per group")
     print(f"{'case':<10} " + " ".join(f"{group:>7}" for group in GROUPS))
-    for name, slots, _, _ in results:
+    for name, _, slots in results:
         loads = []
         for group in GROUPS:
             loads.append(max(slot.total(group) / slot.beats for slot in slots))
@@ -459,30 +474,55 @@ def main():
               f"{ln:>6} {ln_writes:>6} {ln + ln_writes:>5}")
 
     print()
-    print("Timeline (release at block end / at the start of its last band)")
-    print(f"{'case':<10} {'slots':>5} {'first out':>9} {'idle':>6} {'idle slots':>10} "
-          f"{'step 3 wait':>11}   {'idle':>6} {'step 3 wait':>11}")
-    for name, slots, late, early in results:
-        idle_slots = sum(1 for value in late.idle if value > 0)
-        print(f"{name:<10} {len(slots):>5} {late.first_output:>9.0f} {sum(late.idle):>6.0f} "
-              f"{idle_slots:>10} {max(late.step1_wait):>11.0f}   {sum(early.idle):>6.0f} "
-              f"{max(early.step1_wait):>11.0f}")
+    print("Timeline: largest output idle at a job boundary, in cycles. A block is")
+    print("released 'lead' cycles before its last output beat. 'general' starts the")
+    print("refinement of a j = 0 block on its full third phase, 'relaxed' on the")
+    print("previous-field part of it, as its step 3.")
+    scenarios = [(lead, relaxed) for lead in (0, 32, 64) for relaxed in (False, True)]
+    header = " ".join(f"{lead:>3} {'relaxed' if relaxed else 'general':<7}"
+                      for lead, relaxed in scenarios)
+    print(f"{'case':<10} {'jobs':>4} {'first out':>9}  {header}")
+    timelines = {}
+    for name, trace, slots in results:
+        cells = []
+        for lead, relaxed in scenarios:
+            run = Timeline(trace, slots, lead, relaxed).run()
+            timelines[name, lead, relaxed] = run
+            cells.append(f"{max(boundary_idle(run, slots)):>11.0f}")
+        first = timelines[name, 0, False].first_output
+        print(f"{name:<10} {len(trace):>4} {first:>9.0f}  " + " ".join(cells))
+
     print()
-    print("Output idle after a slot (release at block end), by position and cause")
-    for name, slots, late, _ in results:
-        summary = {}
-        for index, value in enumerate(late.idle):
-            if value > 0:
-                slot = slots[index]
-                key = (slot.k == slot.job["rows"] - 1, slot.j, late.cause[index])
-                summary.setdefault(key, []).append(value)
-        for (last_row, j, cause), values in sorted(summary.items()):
-            row = "R-1" if last_row else "k"
-            print(f"  {name:<10} after ({row},{j}) x{len(values):<3} {min(values):>4.0f} to "
-                  f"{max(values):>4.0f} cycles, waiting for {cause}")
-        total = late.starts[-1] + slots[-1].beats - late.first_output
-        busy = sum(slot.beats for slot in slots)
-        print(f"  {name:<10} idle share {100 * (total - busy) / total:.2f} % of {total:.0f} cycles")
+    print("Smallest release lead (steps of 8 cycles) with no idle at any job boundary")
+    for relaxed in (False, True):
+        for lead in range(0, 200, 8):
+            if all(max(boundary_idle(Timeline(trace, slots, lead, relaxed).run(), slots)) == 0
+                   for _, trace, slots in results):
+                print(f"  {'relaxed' if relaxed else 'general'} rule: {lead} cycles")
+                break
+
+    print()
+    print("Idle by position and cause, release at the last beat")
+    for relaxed in (False, True):
+        for name, trace, slots in results:
+            run = timelines[name, 0, relaxed]
+            summary = {}
+            for index, value in enumerate(run.idle):
+                if value > 0:
+                    slot = slots[index]
+                    key = (slot.k == slot.job["rows"] - 1, slot.j, run.cause[index])
+                    summary.setdefault(key, []).append(value)
+            rule = "relaxed" if relaxed else "general"
+            for (last_row, j, cause), values in sorted(summary.items()):
+                row = "R-1" if last_row else "k"
+                print(f"  {rule} {name:<10} after ({row},{j}) x{len(values):<3} {min(values):>4.0f} to "
+                      f"{max(values):>4.0f} cycles, waiting for {cause}, "
+                      f"step 3 wait up to {max(run.step1_wait):.0f}")
+            total = run.starts[-1] + slots[-1].beats - run.first_output
+            busy = sum(slot.beats for slot in slots)
+            if total > busy:
+                print(f"  {rule} {name:<10} idle share {100 * (total - busy) / total:.2f} % "
+                      f"of {total:.0f} cycles")
 
 
 if __name__ == "__main__":
