@@ -95,16 +95,46 @@ proc read_constraints {sdc} {
 # Stage checks
 # ============================================================================
 
+# An endpoint whose setup is timed but whose hold check an SDC exception
+# removes (the first stage of a reset synchronizer) is listed and passes.
 proc check_timing_setup {report} {
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     }
+    set faults {}
+    set hold_cut {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[string match Warning:* $line]} {
+            set section [expr {[string match "*unconstrained endpoint*" $line] ? "endpoint" : "other"}]
+            if {$section eq "other"} { lappend faults $line }
+            continue
+        }
+        set item [string trim $line]
+        if {$item eq ""} continue
+        if {$section ne "endpoint"} {
+            lappend faults "  $item"
+            continue
+        }
+        set pattern [string map {[ \\[ ] \\]} $item]
+        set object [get_pins -quiet $pattern]
+        if {![llength $object]} { set object [get_ports -quiet $pattern] }
+        if {[llength $object] == 1 && [get_property $object slack_max] ne "INF"} {
+            lappend hold_cut $item
+        } else {
+            lappend faults "  unconstrained endpoint $item"
+        }
+    }
+
     set out [open $report w]
-    puts $out $text
+    puts $out "Endpoints timed for setup with the hold check cut by an exception: [llength $hold_cut]"
+    foreach item $hold_cut { puts $out "  $item" }
+    puts $out "Faults: [llength $faults]"
+    foreach item $faults { puts $out $item }
     close $out
-    if {[string trim $text] ne ""} {
-        puts $text
-        error "timing setup has unconstrained endpoints, unclocked registers or loops"
+    if {[llength $faults]} {
+        puts [join $faults \n]
+        error "timing setup has unconstrained endpoints, unclocked registers or loops, see $report"
     }
 }
 

@@ -13,6 +13,7 @@ read_def $::env(LAYOUT_DEF)
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    foreach pin [$net getBTerms] { odb::dbBTerm_destroy $pin }
 }
 
 save_image -resolution 0.1 $::env(PICTURE)
