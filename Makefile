@@ -26,7 +26,7 @@ export PLATFORM_DIR THREADS TECH_DIR REPORTS_DIR SDC_FUNC SDC_SHIFT SCAN_SWAP SC
 export FLOW_DIR := flow
 export NETLIST  := $(SYNTH_NETLIST)
 
-.PHONY: all tech synth floorplan place cts route gds check check-fail clean FORCE
+.PHONY: all tech synth floorplan place cts route gds check check-fail model-test bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -141,11 +141,23 @@ check: $(PLACE)
 
 # Each check must reject its bad case
 check-fail: $(TECH_DIR)/mcdi_tech.lef
-	python3 scripts/expect_failure.py tests/cases --settings flow/settings.tcl \
+	python3 scripts/expect_failure.py tests/cases/layout --settings flow/settings.tcl \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS)
 	@echo "reducing the reduced LEF again must fail:"
 	@! python3 flow/reduce_stack.py --tech-lef $(TECH_DIR)/mcdi_tech.lef --rc $(KIT_RC) \
 	    --tracks $(KIT_TRACKS) --lyt $(KIT_LYT) --lyp $(KIT_LYP) --out $(BUILD)/tech_twice
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	tb/run_bench.sh
+
+ci: model-test bench check-fail check
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)
