@@ -332,6 +332,10 @@ module mcdi_tb;
     if (out_beats[out_count - 1][79:73] != 7'd0 ||
         (out_count < OUT_BEATS_MAX && out_beats[out_count][79:73] != 7'h7F))
       fail($sformatf("case %s: out.hex does not hold exactly %0d beats", name, out_count));
+    for (int i = 0; i < in_count; i++)
+      if (in_beats[i][143:141] != 3'd0) fail($sformatf("case %s: in.hex line %0d has bits above 140 set", name, i));
+    for (int i = 0; i < out_count; i++)
+      if (out_beats[i][79:73] != 7'd0) fail($sformatf("case %s: out.hex line %0d has bits above 72 set", name, i));
     if (job_first_out[job_count] != 32'(out_count))
       fail($sformatf("case %s: job_out.hex does not end with the output total", name));
     for (int j = 0; j < job_count; j++) begin
