@@ -20,7 +20,6 @@ source $rc_tcl
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
-set dbu   [$tech getDbUnitsPerMicron]
 set site  ""
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site_name]] ne "NULL" && $found ne ""} { set site $found }
@@ -184,8 +183,6 @@ foreach inst $luma_next {
     put_macro $inst $luma_x $y R0
     set y [expr {$y + [snap_up $luma_height $row_height]}]
 }
-
-foreach inst [concat $luma_prev $luma_next $chroma_row] { $inst setPlacementStatus FIRM }
 
 # ============================================================================
 # Southwest keep-out
