@@ -80,6 +80,7 @@ module mcdi_engine
   logic                             row_write;
   logic                             row_second;
   logic [2:0]                       row_offset;
+  logic                             copy;
   logic                             pair_write;
   logic                             pair_slot;
   logic [1:0]                       pair_offset;
@@ -235,6 +236,7 @@ module mcdi_engine
     .lp_group          (refine_lp_group),
     .lp_gnt            (en_lp_gnt),
     .booked            (refine_booked),
+    .copy              (copy),
     .pair_write        (pair_write),
     .pair_slot         (pair_slot),
     .pair_offset       (pair_offset),
@@ -269,6 +271,7 @@ module mcdi_engine
     .load_offset    (reference_offset),
     .search_step    (search_step),
     .tap_rows       (tap_rows),
+    .pair_copy      (copy),
     .pair_write     (pair_write),
     .pair_slot      (pair_slot),
     .pair_offset    (pair_offset),
@@ -289,6 +292,7 @@ module mcdi_engine
     .clk          (clk),
     .test_mode    (test_mode),
     .lp_data      (en_lp_data),
+    .copy         (copy),
     .write        (stage_write),
     .write_half   (stage_half),
     .write_slot   (stage_slot),

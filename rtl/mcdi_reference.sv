@@ -15,6 +15,7 @@ module mcdi_reference (
   output logic [2:0][15:0][9:0] tap_rows,
 
   // Pair reference
+  input  logic                  pair_copy,
   input  logic                  pair_write,
   input  logic                  pair_slot,
   input  logic [1:0]            pair_offset,
@@ -59,7 +60,7 @@ module mcdi_reference (
 
   always_comb begin
     case (search_step)
-      2'd1: begin
+      2'd0, 2'd1: begin
         tap_rows[1] = rows[15];
         tap_rows[2] = rows[14];
       end
@@ -78,22 +79,35 @@ module mcdi_reference (
   // Pair reference
   // ==========================================================================
 
-  logic pair_clk;
+  logic [3:0][7:0][9:0] pair_incoming;
+  logic                 incoming_clk;
+  logic                 pair_clk;
+
+  mcdi_clock_gate u_incoming_gate (
+    .clk         (clk),
+    .enable      (pair_write),
+    .test_enable (test_mode),
+    .gated_clk   (incoming_clk)
+  );
 
   mcdi_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (pair_write),
+    .enable      (pair_copy),
     .test_enable (test_mode),
     .gated_clk   (pair_clk)
   );
 
-  // Pixel p of the pair comes from group slot (offset + p) / 6
   always_ff @(posedge pair_clk) begin
+    pair_reference <= pair_incoming;
+  end
+
+  // Pixel p of the pair comes from group slot (offset + p) / 6
+  always_ff @(posedge incoming_clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int pixel = 0; pixel < 8; pixel++) begin
         for (int code = 0; code < 3; code++) begin
           if (pair_offset == 2'(code) && (2 * code + pixel) / 6 == int'(pair_slot)) begin
-            pair_reference[row][pixel] <= ln_data[row][10 * ((2 * code + pixel) % 6) +: 10];
+            pair_incoming[row][pixel] <= ln_data[row][10 * ((2 * code + pixel) % 6) +: 10];
           end
         end
       end

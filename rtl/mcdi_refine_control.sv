@@ -46,6 +46,7 @@ module mcdi_refine_control
   output logic                booked,
 
   // Pair reference and staging writes
+  output logic                copy,
   output logic                pair_write,
   output logic                pair_slot,
   output logic [1:0]          pair_offset,
@@ -129,10 +130,22 @@ module mcdi_refine_control
   logic              lp_left;
   logic [1:0]        ln_left;
 
-  // Compute schedule, counted from the cycle after the last grant
-  logic              busy;
-  logic [4:0]        count;
-  logic [3:0]        side_b_select;
+  // Pair whose reads are complete, waiting for the columns
+  typedef struct packed {
+    logic signed [3:0] vector_x;
+    logic signed [3:0] vector_y;
+    logic [1:0]        band;
+    logic              pair;
+    logic              last_band;
+    logic              k_zero;
+    logic [1:0]        j;
+    logic [1:0]        mode;
+  } vector_tag_t;
+
+  logic              incoming_full;
+  logic [4:0]        incoming_dx_ok;
+  logic [4:0]        incoming_dy_ok;
+  vector_tag_t       incoming_tag;
 
   // ==========================================================================
   // Readiness and mode
@@ -167,13 +180,11 @@ module mcdi_refine_control
   // group count non-negative, so group g' - 1 + slot is read.
   logic [6:0] stage_column;
   logic [6:0] pair_column;
-  logic       staging_free;
   logic       grant_last;
   logic       lp_slot_last;
 
   assign stage_column = 7'(16 * block_j + 8 * pair + 12) + 7'(signed'(vector_x));
   assign pair_column  = 7'(16 * block_j + 8 * pair + 8);
-  assign staging_free = !busy || count >= 5'(CYCLES + 4);
 
   assign lp_slot_last = lp_slot == (skip_last ? 2'd1 : 2'd2);
 
@@ -328,7 +339,7 @@ module mcdi_refine_control
           lp_half     <= 1'b0;
           ln_group    <= 4'(pair_column / 7'd6);
           pair_shift  <= 3'(pair_column % 7'd6);
-          if (staging_free) begin
+          if (!incoming_full) begin
             lp_left <= 1'b1;
             ln_left <= 2'd2;
             state   <= PAIR_READ;
@@ -372,55 +383,6 @@ module mcdi_refine_control
   assign lp_row = stage_row;
 
   // ==========================================================================
-  // Compute schedule
-  // ==========================================================================
-
-  // Side B repeats its last cycle four cycles after side A, so that the two
-  // vectors of a pair are four cycles apart for the motion-compensated reads.
-  logic [4:0] next_cycle;
-
-  assign next_cycle = count - 5'd2;
-  assign booked     = busy && (count < 5'(CYCLES) || count == 5'(CYCLES + 3));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy          <= 1'b0;
-      count         <= '0;
-      refine_valid  <= '0;
-      refine_rest   <= 1'b0;
-      refine_step   <= '0;
-      refine_first  <= 1'b0;
-      select_valid  <= 1'b0;
-      select_side   <= 1'b0;
-      side_b_select <= '0;
-    end else begin
-      if (grant_last) begin
-        busy  <= 1'b1;
-        count <= '0;
-      end else if (busy) begin
-        count <= count + 5'd1;
-        busy  <= count != 5'(CYCLES + 6);
-      end
-
-      refine_valid <= '0;
-      refine_first <= 1'b0;
-      if (busy && count >= 5'd2 && next_cycle < 5'(CYCLES)) begin
-        refine_valid <= {next_cycle < 5'(CYCLES - 1), 1'b1};
-        refine_first <= next_cycle == 5'd0;
-        refine_rest  <= next_cycle >= 5'd5;
-        refine_step  <= next_cycle >= 5'd5 ? 4'(next_cycle - 5'd5) : 4'(next_cycle);
-      end
-      if (busy && next_cycle == 5'(CYCLES + 3)) begin
-        refine_valid <= 2'b10;
-      end
-
-      side_b_select <= {side_b_select[2:0], busy && count == 5'(CYCLES + 5)};
-      select_valid  <= (busy && count == 5'(CYCLES + 5)) || side_b_select[3];
-      select_side   <= side_b_select[3];
-    end
-  end
-
-  // ==========================================================================
   // Pair tags
   // ==========================================================================
 
@@ -433,22 +395,136 @@ module mcdi_refine_control
   always_ff @(posedge clk) begin
     if (grant_last) begin
       for (int offset = 0; offset < 5; offset++) begin
-        refine_dx_ok[offset] <= inside_range(vector_x, offset - 2);
-        refine_dy_ok[offset] <= inside_range(vector_y, offset - 2);
+        incoming_dx_ok[offset] <= inside_range(vector_x, offset - 2);
+        incoming_dy_ok[offset] <= inside_range(vector_y, offset - 2);
       end
-      tag_vector_x  <= vector_x;
-      tag_vector_y  <= vector_y;
-      tag_band      <= band;
-      tag_pair      <= pair;
-      tag_last_band <= last_band;
-      tag_k_zero    <= k_zero;
-      tag_j         <= block_j;
-      tag_mode      <= mode;
+      incoming_tag.vector_x  <= vector_x;
+      incoming_tag.vector_y  <= vector_y;
+      incoming_tag.band      <= band;
+      incoming_tag.pair      <= pair;
+      incoming_tag.last_band <= last_band;
+      incoming_tag.k_zero    <= k_zero;
+      incoming_tag.j         <= block_j;
+      incoming_tag.mode      <= mode;
     end
   end
 
-  // The next pair books the columns only after this one has left them and
-  // its tags have been taken for the first vector
-  assert property (@(posedge clk) disable iff (rst) grant_last |-> !busy || count >= 5'(CYCLES + 6));
+  // ==========================================================================
+  // Compute schedule
+  // ==========================================================================
+
+  // Two pairs overlap: while one pair is in the columns the reads of the next
+  // fill the incoming buffers. Each slot counts from the cycle after its
+  // booking, and its first column cycle comes four cycles after the booking
+  // so that search rows already granted keep their cycles. Side B repeats
+  // its last cycle four cycles after side A, so that the two vectors of a
+  // pair are four cycles apart for the motion-compensated reads.
+  logic [1:0]        slot_busy;
+  logic [1:0][4:0]   slot_count;
+  logic [1:0][4:0]   slot_dx_ok;
+  logic [1:0][4:0]   slot_dy_ok;
+  vector_tag_t [1:0] slot_tag;
+  logic              slot_next;
+  logic              book;
+  logic [3:0]        side_b_select;
+  logic [1:0]        slot_select;
+
+  assign book = incoming_full && !slot_busy[slot_next] &&
+                (!slot_busy[!slot_next] || slot_count[!slot_next] >= 5'(CYCLES + 3));
+
+  always_comb begin
+    booked = 1'b0;
+    copy   = 1'b0;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_busy[slot] && (slot_count[slot] < 5'(CYCLES) || slot_count[slot] == 5'(CYCLES + 3))) begin
+        booked = 1'b1;
+      end
+      if (slot_busy[slot] && slot_count[slot] == 5'd2) begin
+        copy = 1'b1;
+      end
+      slot_select[slot] = slot_busy[slot] && slot_count[slot] == 5'(CYCLES + 5);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      incoming_full <= 1'b0;
+      slot_busy     <= '0;
+      slot_count    <= '0;
+      slot_next     <= 1'b0;
+      refine_valid  <= '0;
+      refine_rest   <= 1'b0;
+      refine_step   <= '0;
+      refine_first  <= 1'b0;
+      select_valid  <= 1'b0;
+      select_side   <= 1'b0;
+      side_b_select <= '0;
+    end else begin
+      if (grant_last) begin
+        incoming_full <= 1'b1;
+      end else if (copy) begin
+        incoming_full <= 1'b0;
+      end
+      if (book) begin
+        slot_next <= !slot_next;
+      end
+
+      refine_valid <= '0;
+      refine_first <= 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (book && slot_next == 1'(slot)) begin
+          slot_busy[slot]  <= 1'b1;
+          slot_count[slot] <= '0;
+          slot_dx_ok[slot] <= incoming_dx_ok;
+          slot_dy_ok[slot] <= incoming_dy_ok;
+          slot_tag[slot]   <= incoming_tag;
+        end else if (slot_busy[slot]) begin
+          slot_count[slot] <= slot_count[slot] + 5'd1;
+          slot_busy[slot]  <= slot_count[slot] != 5'(CYCLES + 5);
+        end
+
+        // Column cycle of the next clock, numbered from the first one
+        if (slot_busy[slot] && slot_count[slot] >= 5'd2 && slot_count[slot] - 5'd2 < 5'(CYCLES)) begin
+          refine_valid <= {slot_count[slot] - 5'd2 < 5'(CYCLES - 1), 1'b1};
+          refine_first <= slot_count[slot] == 5'd2;
+          refine_rest  <= slot_count[slot] >= 5'd7;
+          refine_step  <= slot_count[slot] >= 5'd7 ? 4'(slot_count[slot] - 5'd7) : 4'(slot_count[slot] - 5'd2);
+          refine_dx_ok <= slot_dx_ok[slot];
+          refine_dy_ok <= slot_dy_ok[slot];
+        end
+        if (slot_busy[slot] && slot_count[slot] == 5'(CYCLES + 5)) begin
+          refine_valid <= 2'b10;
+        end
+      end
+
+      side_b_select <= {side_b_select[2:0], slot_select != 2'b00};
+      select_valid  <= slot_select != 2'b00 || side_b_select[3];
+      select_side   <= side_b_select[3];
+    end
+  end
+
+  // Vector tags of the pair whose first side is selected
+  vector_tag_t selected_tag;
+
+  assign selected_tag = slot_select[1] ? slot_tag[1] : slot_tag[0];
+
+  always_ff @(posedge clk) begin
+    if (slot_select != 2'b00) begin
+      tag_vector_x  <= selected_tag.vector_x;
+      tag_vector_y  <= selected_tag.vector_y;
+      tag_band      <= selected_tag.band;
+      tag_pair      <= selected_tag.pair;
+      tag_last_band <= selected_tag.last_band;
+      tag_k_zero    <= selected_tag.k_zero;
+      tag_j         <= selected_tag.j;
+      tag_mode      <= selected_tag.mode;
+    end
+  end
+
+  // Column cycles of the two slots never meet
+  assert property (@(posedge clk) disable iff (rst)
+                   !(slot_busy == 2'b11 && slot_count[0] >= 5'd2 && slot_count[1] >= 5'd2 &&
+                     (slot_count[0] < 5'(CYCLES + 2) || slot_count[0] == 5'(CYCLES + 5)) &&
+                     (slot_count[1] < 5'(CYCLES + 2) || slot_count[1] == 5'(CYCLES + 5))));
 
 endmodule

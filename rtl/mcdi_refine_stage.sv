@@ -7,6 +7,7 @@ module mcdi_refine_stage (
   input  logic                  test_mode,
   input  logic [3:0][59:0]      lp_data,
 
+  input  logic                  copy,
   input  logic                  write,
   input  logic                  write_half,
   input  logic [1:0]            write_slot,
@@ -17,22 +18,37 @@ module mcdi_refine_stage (
   output logic [3:0][11:0][9:0] window_rows
 );
 
-  logic staging_clk;
+  // Reads of the next pair fill the incoming rows while the columns work on
+  // the copy
+  logic [7:0][11:0][9:0] incoming;
+  logic                  incoming_clk;
+  logic                  staging_clk;
 
-  mcdi_clock_gate u_gate (
+  mcdi_clock_gate u_incoming_gate (
     .clk         (clk),
     .enable      (write),
+    .test_enable (test_mode),
+    .gated_clk   (incoming_clk)
+  );
+
+  mcdi_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (copy),
     .test_enable (test_mode),
     .gated_clk   (staging_clk)
   );
 
-  // Pixel p of the staging comes from group slot (offset + p) / 6
   always_ff @(posedge staging_clk) begin
+    staging <= incoming;
+  end
+
+  // Pixel p of the staging comes from group slot (offset + p) / 6
+  always_ff @(posedge incoming_clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int pixel = 0; pixel < 12; pixel++) begin
         for (int offset = 0; offset < 6; offset++) begin
           if (write_offset == 3'(offset) && (offset + pixel) / 6 == int'(write_slot)) begin
-            staging[4 * int'(write_half) + row][pixel] <= lp_data[row][10 * ((offset + pixel) % 6) +: 10];
+            incoming[4 * int'(write_half) + row][pixel] <= lp_data[row][10 * ((offset + pixel) % 6) +: 10];
           end
         end
       end

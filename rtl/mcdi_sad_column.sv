@@ -79,7 +79,7 @@ module mcdi_sad_column #(
     localparam int TAP   = POINT < 8 ? point_dy(POINT) + 1 : 0;
 
     if (POINT < 8) begin : g_point
-      assign point_used[pass]      = POINT == 0 || !search_centre;
+      assign point_used[pass]      = POINT == 3 || !search_centre;
       assign point_row_ok[pass]    = search_rows_valid[TAP];
       assign point_reference[pass] = tap_rows[TAP];
 

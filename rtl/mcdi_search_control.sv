@@ -122,7 +122,8 @@ module mcdi_search_control
   logic              two_words;
   logic [2:0]        base_offset;
   logic [3:0]        base_group;
-  logic [3:0]        load_index;
+  logic [4:0]        load_rows;
+  logic [4:0]        centre_rows;
 
   // Reads in flight and rotation of the block reference
   logic [1:0]  rows_outstanding;
@@ -180,7 +181,7 @@ module mcdi_search_control
     endcase
   end
 
-  assign pass_last       = step == STEP_CENTRE || PASSES == 1 || pass;
+  assign pass_last       = PASSES == 1 || pass;
   assign step_needs_late = step == STEP_ONE;
 
   // ==========================================================================
@@ -216,6 +217,7 @@ module mcdi_search_control
     logic       last;
     logic [2:0] rows_valid;
     logic       pass;
+    logic       centre;
     logic [1:0] step;
   } row_tag_t;
 
@@ -225,6 +227,7 @@ module mcdi_search_control
     logic       last;
     logic [2:0] rows_valid;
     logic       pass;
+    logic       centre;
     logic [1:0] step;
   } column_tag_t;
 
@@ -234,6 +237,8 @@ module mcdi_search_control
   column_tag_t tag_row;
   logic      load_granted;
   logic      load_arrival;
+  logic      lp_taken;
+  logic      ln_taken;
 
   logic [4:0] rows_after;
   logic       row_last_word;
@@ -245,6 +250,7 @@ module mcdi_search_control
   // Row t is inside the block for the points above, level and below
   assign rows_after = height + 5'(2 * step_size);
 
+  // The centre rows come with the reference rows, both reads granted together
   always_comb begin
     tag_issue.valid         = 1'b1;
     tag_issue.second        = word;
@@ -256,12 +262,33 @@ module mcdi_search_control
     tag_issue.rows_valid[1] = row_index >= 5'(step_size) && row_index < height + 5'(step_size);
     tag_issue.rows_valid[2] = row_index >= 5'(2 * step_size);
     tag_issue.pass          = pass;
+    tag_issue.centre        = state == LOAD;
     tag_issue.step          = step;
+    if (state == LOAD) begin
+      tag_issue.second     = 1'b0;
+      tag_issue.last_word  = 1'b1;
+      tag_issue.offset     = 3'(2 * reference_offset);
+      tag_issue.first      = centre_rows == 5'd0;
+      tag_issue.last       = centre_rows == height - 5'd1;
+      tag_issue.rows_valid = 3'b010;
+      tag_issue.step       = centre_tap_next ? 2'd2 : 2'd1;
+    end
   end
 
-  assign lp_req = state == PASS_ISSUE && (step_needs_late ? ready_late : ready_early) &&
-                  !(row_last_word && refine_booked);
-  assign ln_req = state == LOAD && ready_early;
+  // A centre row follows its reference row by at least one cycle, and the
+  // reference stays at most one row ahead, so the centre row finds its
+  // reference row at position 15, or at position 14 when the next one has
+  // already come in.
+  logic centre_tap_next;
+
+  assign lp_req   = ((state == LOAD && ready_early && centre_rows < load_rows) ||
+                     (state == PASS_ISSUE && (step_needs_late ? ready_late : ready_early))) &&
+                    !((row_last_word || state == LOAD) && refine_booked);
+  assign ln_req   = state == LOAD && ready_early && load_rows < height && load_rows <= centre_rows + 5'd1;
+  assign lp_taken = lp_req && lp_gnt;
+  assign ln_taken = ln_req && ln_gnt;
+
+  assign centre_tap_next = load_rows >= centre_rows + 5'd2 || ln_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,15 +298,16 @@ module mcdi_search_control
       load_granted <= 1'b0;
       load_arrival <= 1'b0;
     end else begin
-      tag_granted        <= lp_req && lp_gnt ? tag_issue : '0;
+      tag_granted        <= lp_taken ? tag_issue : '0;
       tag_arrival        <= tag_granted;
       tag_row.valid      <= tag_arrival.valid && tag_arrival.last_word;
       tag_row.first      <= tag_arrival.first;
       tag_row.last       <= tag_arrival.last;
       tag_row.rows_valid <= tag_arrival.rows_valid;
       tag_row.pass       <= tag_arrival.pass;
+      tag_row.centre     <= tag_arrival.centre;
       tag_row.step       <= tag_arrival.step;
-      load_granted       <= ln_req && ln_gnt;
+      load_granted       <= ln_taken;
       load_arrival       <= load_granted;
     end
   end
@@ -291,7 +319,7 @@ module mcdi_search_control
   assign search_valid      = tag_row.valid;
   assign search_pass       = tag_row.pass;
   assign search_step       = tag_row.step;
-  assign search_centre     = tag_row.step == STEP_CENTRE;
+  assign search_centre     = tag_row.centre;
   assign search_rows_valid = tag_row.rows_valid;
   assign search_first      = tag_row.first;
 
@@ -305,7 +333,8 @@ module mcdi_search_control
   assign restore = rotation != 4'd0 && !pass_open && loads_outstanding == 5'd0 &&
                    state != LOAD && !load_arrival && !tag_row.valid;
 
-  assign reference_shift = load_arrival || tag_row.valid || restore;
+  // Centre rows read the newest reference row at position 15 and do not turn it
+  assign reference_shift = load_arrival || (tag_row.valid && !tag_row.centre) || restore;
   assign reference_load  = load_arrival;
 
   always_ff @(posedge clk) begin
@@ -323,8 +352,9 @@ module mcdi_search_control
       if (tag_row.valid) begin
         pass_open <= !tag_row.last;
       end
-      rows_outstanding  <= rows_outstanding + 2'(lp_req && lp_gnt && row_last_word) - 2'(tag_row.valid);
-      loads_outstanding <= loads_outstanding + 5'(ln_req && ln_gnt) - 5'(load_arrival);
+      rows_outstanding  <= rows_outstanding + 2'(lp_taken && (row_last_word || state == LOAD)) -
+                           2'(tag_row.valid);
+      loads_outstanding <= loads_outstanding + 5'(ln_taken) - 5'(load_arrival);
     end
   end
 
@@ -354,9 +384,9 @@ module mcdi_search_control
       end_pipe <= '0;
     end else begin
       end_pipe[0].valid    <= tag_row.valid && tag_row.last;
-      end_pipe[0].centre   <= tag_row.step == STEP_CENTRE;
+      end_pipe[0].centre   <= tag_row.centre;
       end_pipe[0].pass     <= tag_row.pass;
-      end_pipe[0].step_end <= tag_row.step == STEP_CENTRE || int'(tag_row.pass) == PASSES - 1;
+      end_pipe[0].step_end <= tag_row.centre || int'(tag_row.pass) == PASSES - 1;
       end_pipe[0].step     <= tag_row.step;
       end_pipe[4:1]        <= end_pipe[3:0];
     end
@@ -437,9 +467,7 @@ module mcdi_search_control
 
   // A new centre waits for the selection of the step before
   always_comb begin
-    if (step == STEP_CENTRE) begin
-      pass_ready = loads_outstanding == 5'd0 && rotation_ready && ready_early;
-    end else if (step == STEP_FOUR || pass) begin
+    if (step == STEP_FOUR || pass) begin
       pass_ready = rows_outstanding == 2'd0 && !pass_open && rotation_ready;
     end else begin
       pass_ready = pipeline_idle && rotation_ready;
@@ -465,7 +493,7 @@ module mcdi_search_control
       block_last_row <= 1'b0;
       threshold_early <= '0;
       threshold_late <= '0;
-      step           <= STEP_CENTRE;
+      step           <= STEP_FOUR;
       pass           <= 1'b0;
       centre_x       <= '0;
       centre_y       <= '0;
@@ -475,7 +503,8 @@ module mcdi_search_control
       two_words      <= 1'b0;
       base_offset    <= '0;
       base_group     <= '0;
-      load_index     <= '0;
+      load_rows      <= '0;
+      centre_rows    <= '0;
       best_sum       <= '0;
       move_valid     <= 1'b0;
       move_point     <= '0;
@@ -490,7 +519,7 @@ module mcdi_search_control
 
       // Selection at the end of every pass
       if (end_pipe[3].valid && end_pipe[3].centre) begin
-        best_sum   <= block_sums[0];
+        best_sum   <= block_sums[3];
         move_valid <= 1'b0;
       end
       if (end_pipe[4].valid && !end_pipe[4].centre) begin
@@ -527,17 +556,24 @@ module mcdi_search_control
             threshold_late  <= block_index - 16'(block_j) + (block_j[1] ? 16'd4 : 16'd3);
             centre_x   <= '0;
             centre_y   <= '0;
-            step       <= STEP_CENTRE;
+            step       <= STEP_FOUR;
             pass       <= 1'b0;
-            load_index <= '0;
+            load_rows   <= '0;
+            centre_rows <= '0;
+            lp_row     <= {block_k[0], 4'd0};
+            lp_group   <= reference_group;
             state      <= LOAD;
           end
         end
 
         LOAD: begin
-          if (ln_req && ln_gnt) begin
-            load_index <= load_index + 4'd1;
-            if (5'(load_index) == height - 5'd1) begin
+          if (ln_taken) begin
+            load_rows <= load_rows + 5'd1;
+          end
+          if (lp_taken) begin
+            centre_rows <= centre_rows + 5'd1;
+            lp_row      <= lp_row + 5'd1;
+            if (centre_rows == height - 5'd1) begin
               state <= PASS_WAIT;
             end
           end
@@ -558,7 +594,7 @@ module mcdi_search_control
         end
 
         PASS_ISSUE: begin
-          if (lp_req && lp_gnt) begin
+          if (lp_taken) begin
             if (row_last_word) begin
               row_index <= row_index + 5'd1;
               lp_row    <= lp_row + 5'd1;
@@ -571,7 +607,7 @@ module mcdi_search_control
             if (row_is_last) begin
               pass <= !pass_last;
               if (pass_last) begin
-                step <= step == STEP_CENTRE ? STEP_FOUR : step - 2'd1;
+                step <= step - 2'd1;
               end
               state <= step == STEP_ONE && pass_last ? FINISH : PASS_WAIT;
             end
@@ -609,7 +645,7 @@ module mcdi_search_control
     end
   end
 
-  assign ln_row   = {block_k[0], load_index};
+  assign ln_row   = {block_k[0], load_rows[3:0]};
   assign ln_group = reference_group;
 
 endmodule
