@@ -8,6 +8,7 @@ module mcdi_job_queue
   input  logic      clk,
   input  logic      rst,
 
+  input  logic      store,
   input  logic      push,
   input  job_info_t push_info,
   output job_info_t tail_info,
@@ -33,8 +34,10 @@ module mcdi_job_queue
   assign job_b_info  = entries[blender_pointer[0]];
   assign tail_info   = entries[~write_pointer[0]];
 
+  // The free entry is written at every offered first beat and kept by push,
+  // which keeps the acceptance decision off the entry enables
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (store) begin
       entries[write_pointer[0]] <= push_info;
     end
   end
@@ -57,8 +60,8 @@ module mcdi_job_queue
     end
   end
 
-  // Gating keeps at most one job waiting, so a push never meets a full store
-  push_with_room : assert property (@(posedge clk) disable iff (rst)
-    push |-> (2'(write_pointer - engine_pointer) != 2'd2) && (2'(write_pointer - blender_pointer) != 2'd2));
+  // Gating keeps at most one job waiting, so the free entry is never in use
+  store_with_room : assert property (@(posedge clk) disable iff (rst)
+    store |-> (2'(write_pointer - engine_pointer) != 2'd2) && (2'(write_pointer - blender_pointer) != 2'd2));
 
 endmodule

@@ -302,6 +302,7 @@ module mcdi_loader
   mcdi_job_queue u_job_queue (
     .clk         (clk),
     .rst         (rst),
+    .store       (in_valid & at_job_start),
     .push        (push),
     .push_info   (push_info),
     .tail_info   (tail_info),
@@ -358,6 +359,7 @@ module mcdi_loader
   mcdi_window_writer u_writer (
     .clk               (clk),
     .rst               (rst),
+    .fill_present      (in_valid),
     .fill_valid        (fill_valid),
     .fill_window       (window),
     .fill_group        (group),
@@ -391,15 +393,26 @@ module mcdi_loader
     .previous_written  (previous_written)
   );
 
+  // The retirement flags are registered first, because they come late in
+  // the cycle from the write grants
+  logic phase_retired;
+  logic previous_retired;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase_count  <= 16'd0;
-      phase_p_done <= 1'b0;
-    end else if (phase_written) begin
-      phase_count  <= phase_count + 16'd1;
-      phase_p_done <= 1'b0;
-    end else if (previous_written) begin
-      phase_p_done <= 1'b1;
+      phase_retired    <= 1'b0;
+      previous_retired <= 1'b0;
+      phase_count      <= 16'd0;
+      phase_p_done     <= 1'b0;
+    end else begin
+      phase_retired    <= phase_written;
+      previous_retired <= previous_written;
+      if (phase_retired) begin
+        phase_count  <= phase_count + 16'd1;
+        phase_p_done <= 1'b0;
+      end else if (previous_retired) begin
+        phase_p_done <= 1'b1;
+      end
     end
   end
 

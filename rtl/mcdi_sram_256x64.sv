@@ -27,10 +27,13 @@ module mcdi_sram_256x64 (
     read_issued <= ce & ~we;
   end
 
+  // Bits 63:60 of every window word are written as zero
   always_ff @(posedge clk) begin
     if (read_issued) begin
-      rdata <= macro_data;
+      rdata[59:0] <= macro_data[59:0];
     end
   end
+
+  assign rdata[63:60] = 4'd0;
 
 endmodule

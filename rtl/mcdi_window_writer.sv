@@ -9,6 +9,7 @@ module mcdi_window_writer
   input  logic             rst,
 
   // Beats of kept jobs
+  input  logic             fill_present,
   input  logic             fill_valid,
   input  logic [1:0]       fill_window,
   input  logic [3:0]       fill_group,
@@ -131,8 +132,11 @@ module mcdi_window_writer
     end
   end
 
+  // Every presented beat is stored while the buffer is not draining, so the
+  // enable of the store stays clear of the acceptance and discard decision;
+  // a beat that is not taken is stored again when it is
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
+    if (fill_present && fill_free) begin
       luma_store[fill_buffer][fill_slot]   <= slot_luma;
       chroma_store[fill_buffer][fill_slot] <= slot_chroma;
       // Group 0 of a left-edge tile lies wholly outside the field
@@ -180,8 +184,9 @@ module mcdi_window_writer
     return {row_pair, 4'd0} + {1'b0, row_pair, 3'd0} + {3'd0, first_group, 1'b0};
   endfunction
 
+  // Written like the store, from any first beat offered to a free buffer
   always_ff @(posedge clk) begin
-    if (allocate) begin
+    if (fill_present && fill_free && fill_slot == 3'd0) begin
       desc_next[fill_buffer]         <= fill_window == BUFFER_NEXT;
       desc_first_group[fill_buffer]  <= fill_first_group;
       desc_last_slot[fill_buffer]    <= fill_last_slot;
