@@ -473,6 +473,11 @@ module mcdi_tb;
   longint      last_out_cycle     = -1;
   int          out_taken          = 0;
   int          block_position     = 0;
+  int          out_job            = 0;
+  bit          idle_report        = 1'b0;
+  longint      idle_cycles       [JOBS_MAX];
+  longint      idle_longest      [JOBS_MAX];
+  int          idle_longest_beat [JOBS_MAX];
   bit          hold_pending       = 1'b0;
   logic [72:0] hold_beat          = '0;
 
@@ -521,6 +526,17 @@ module mcdi_tb;
       mismatches++;
       if (mismatches >= MISMATCH_MAX)
         fail($sformatf("%0d output mismatches, the first ones listed above", mismatches));
+    end
+    while (out_job + 1 < job_count && expect_index >= int'(job_first_out[out_job + 1])) out_job++;
+    if (last_out_cycle >= 0 && core_cycle - last_out_cycle > 1) begin
+      idle_cycles[out_job] += core_cycle - last_out_cycle - 1;
+      if (idle_report && core_cycle - last_out_cycle > 16)
+        $display("output idle %0d cycles before output beat %0d (%s) at core edge %0d", core_cycle - last_out_cycle - 1,
+                 expect_index, job_position(expect_index), core_cycle);
+      if (core_cycle - last_out_cycle - 1 > idle_longest[out_job]) begin
+        idle_longest[out_job] = core_cycle - last_out_cycle - 1;
+        idle_longest_beat[out_job] = expect_index;
+      end
     end
     if (first_out_cycle < 0) first_out_cycle = core_cycle;
     last_out_cycle = core_cycle;
@@ -961,6 +977,10 @@ module mcdi_tb;
     if (per_block) begin
       per_block_cycles = 256.0 * real'(last_out_cycle - first_out_cycle + 1) / real'(out_taken);
       $display("FIGURE cycles_per_block %0.2f", per_block_cycles);
+      for (int j = 0; j < job_count; j++)
+        if (idle_cycles[j] > 0)
+          $display("output idle in job %0d: %0d cycles, longest %0d cycles before output beat %0d (%s)", j, idle_cycles[j],
+                   idle_longest[j], idle_longest_beat[j], job_position(idle_longest_beat[j]));
       if (per_block_cycles > 256.0)
         fail($sformatf("cycles_per_block %0.2f is over the limit of 256 (%0d beats in %0d cycles)",
                        per_block_cycles, out_taken, last_out_cycle - first_out_cycle + 1));
@@ -1582,10 +1602,16 @@ module mcdi_tb;
     string run_kind;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    idle_report = $test$plusargs("idle_report");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     source_rng = xorshift(32'h1357_9BDF ^ 32'(seed));
     sink_rng   = xorshift(32'h2468_ACE1 ^ (32'(seed) << 7));
+    for (int j = 0; j < JOBS_MAX; j++) begin
+      idle_cycles[j] = 0;
+      idle_longest[j] = 0;
+      idle_longest_beat[j] = 0;
+    end
     irq_masked   = '{0, 0, 0};
     irq_unmasked = '{0, 0, 0};
     cycle_limit  = 300000;
