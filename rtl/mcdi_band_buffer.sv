@@ -5,6 +5,7 @@
 module mcdi_band_buffer (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_mode,
 
   // Band credits
   input  logic                 eng_band_start,
@@ -69,16 +70,27 @@ module mcdi_band_buffer (
     end
   end
 
-  // Sample storage
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 4; column++) begin
-          luma[write_slot][row][4 * write_sub + column]   <= write_luma[row][column];
-          weight[write_slot][row][4 * write_sub + column] <= write_weight[row][column];
-        end
-        for (int pair = 0; pair < 2; pair++) begin
-          chroma[write_slot][row][2 * write_sub + pair] <= write_chroma[row][pair];
+  // Sample storage, one clock gate per slot and sub-block
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      logic gated_clk;
+
+      mcdi_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_valid & (write_slot == 1'(slot)) & (write_sub == 2'(column))),
+        .test_enable (test_mode),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        for (int row = 0; row < 4; row++) begin
+          for (int pixel = 0; pixel < 4; pixel++) begin
+            luma[slot][row][4 * column + pixel]   <= write_luma[row][pixel];
+            weight[slot][row][4 * column + pixel] <= write_weight[row][pixel];
+          end
+          for (int pair = 0; pair < 2; pair++) begin
+            chroma[slot][row][2 * column + pair] <= write_chroma[row][pair];
+          end
         end
       end
     end

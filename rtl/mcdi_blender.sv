@@ -7,6 +7,7 @@ module mcdi_blender
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
 
   // Jobs
   input  logic             job_b_valid,
@@ -176,6 +177,7 @@ module mcdi_blender
   mcdi_band_buffer u_band_buffer (
     .clk             (clk),
     .rst             (rst),
+    .test_mode       (test_mode),
     .eng_band_start  (eng_band_start),
     .bld_band_free   (bld_band_free),
     .write_valid     (band_write),
@@ -332,10 +334,10 @@ module mcdi_blender
   logic            blend_last;
   logic [3:0]      blend_user;
   logic [3:0]      blend_dest;
-  logic            blend_field_end;
-  logic [1:0][9:0] blend_luma;
-  logic [1:0][4:0] blend_weight;
-  logic [19:0]     blend_chroma;
+  logic             blend_field_end;
+  logic [1:0][13:0] blend_luma;
+  logic [1:0][13:0] blend_chroma;
+  logic [1:0][4:0]  blend_weight;
 
   mcdi_intra u_intra (
     .clk          (clk),
@@ -348,7 +350,7 @@ module mcdi_blender
     .intra_chroma (intra_chroma)
   );
 
-  // Samples and flags wait one stage for the intra values
+  // Products of the weights wait one stage for the intra values
   always_ff @(posedge clk) begin
     if (rst) begin
       blend_valid <= 1'b0;
@@ -364,9 +366,11 @@ module mcdi_blender
       blend_user      <= beat_user;
       blend_dest      <= beat_dest;
       blend_field_end <= beat_field_end;
-      blend_luma      <= mc_luma;
-      blend_weight    <= mc_weight;
-      blend_chroma    <= mc_chroma;
+      for (int e = 0; e < 2; e++) begin
+        blend_luma[e]   <= mc_weight[e] * mc_luma[e];
+        blend_chroma[e] <= mc_weight[0] * mc_chroma[10 * e +: 10];
+        blend_weight[e] <= 5'd16 - mc_weight[e];
+      end
     end
   end
 
@@ -381,8 +385,8 @@ module mcdi_blender
     .beat_dest      (blend_dest),
     .beat_field_end (blend_field_end),
     .mc_luma        (blend_luma),
-    .mc_weight      (blend_weight),
     .mc_chroma      (blend_chroma),
+    .intra_weight   (blend_weight),
     .intra_luma     (intra_luma),
     .intra_chroma   (intra_chroma),
     .pix_valid      (pix_valid),

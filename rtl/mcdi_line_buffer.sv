@@ -54,14 +54,25 @@ module mcdi_line_buffer (
     end
   end
 
+  // Beat window of every slot, then the slots of lines A and B
+  logic [3:0][3:0][9:0] slot_luma;
+  logic [3:0][19:0]     slot_chroma;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int k = 0; k < 4; k++) begin
+        slot_luma[slot][k] = luma[slot][2 * read_beat + k];
+      end
+      slot_chroma[slot] = chroma[slot][read_beat];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int k = 0; k < 4; k++) begin
-        a_luma[k] <= luma[read_slot_a][2 * read_beat + k];
-        b_luma[k] <= luma[read_slot_b][2 * read_beat + k];
-      end
-      a_chroma <= chroma[read_slot_a][read_beat];
-      b_chroma <= chroma[read_slot_b][read_beat];
+      a_luma   <= slot_luma[read_slot_a];
+      b_luma   <= slot_luma[read_slot_b];
+      a_chroma <= slot_chroma[read_slot_a];
+      b_chroma <= slot_chroma[read_slot_b];
     end
   end
 

@@ -78,26 +78,42 @@ module mcdi_mc_fetch
   assign job_take       = ~loaded & job_available;
   assign row_base       = {block_row[0], band, 2'b00};
 
-  // Window column 16j + 8 + 4a as group and remainder
+  // Window column 16j + 8 + 4a of the next vector as group and remainder,
+  // held in flops to keep the table off the path to the memory pins
+  logic [1:0] next_column;
+  logic [1:0] next_sub;
+  logic [3:0] next_group_base;
+  logic [3:0] next_remainder_base;
+
+  assign next_sub    = rst ? 2'd0 : sub + 2'd1;
+  assign next_column = rst ? 2'd0 : block_column + {1'b0, sub_block_last};
+
   always_comb begin
-    case ({block_column, sub})
-      4'd0:    {group_base, remainder_base} = {4'd1,  4'd2};
-      4'd1:    {group_base, remainder_base} = {4'd2,  4'd0};
-      4'd2:    {group_base, remainder_base} = {4'd2,  4'd4};
-      4'd3:    {group_base, remainder_base} = {4'd3,  4'd2};
-      4'd4:    {group_base, remainder_base} = {4'd4,  4'd0};
-      4'd5:    {group_base, remainder_base} = {4'd4,  4'd4};
-      4'd6:    {group_base, remainder_base} = {4'd5,  4'd2};
-      4'd7:    {group_base, remainder_base} = {4'd6,  4'd0};
-      4'd8:    {group_base, remainder_base} = {4'd6,  4'd4};
-      4'd9:    {group_base, remainder_base} = {4'd7,  4'd2};
-      4'd10:   {group_base, remainder_base} = {4'd8,  4'd0};
-      4'd11:   {group_base, remainder_base} = {4'd8,  4'd4};
-      4'd12:   {group_base, remainder_base} = {4'd9,  4'd2};
-      4'd13:   {group_base, remainder_base} = {4'd10, 4'd0};
-      4'd14:   {group_base, remainder_base} = {4'd10, 4'd4};
-      default: {group_base, remainder_base} = {4'd11, 4'd2};
+    case ({next_column, next_sub})
+      4'd0:    {next_group_base, next_remainder_base} = {4'd1,  4'd2};
+      4'd1:    {next_group_base, next_remainder_base} = {4'd2,  4'd0};
+      4'd2:    {next_group_base, next_remainder_base} = {4'd2,  4'd4};
+      4'd3:    {next_group_base, next_remainder_base} = {4'd3,  4'd2};
+      4'd4:    {next_group_base, next_remainder_base} = {4'd4,  4'd0};
+      4'd5:    {next_group_base, next_remainder_base} = {4'd4,  4'd4};
+      4'd6:    {next_group_base, next_remainder_base} = {4'd5,  4'd2};
+      4'd7:    {next_group_base, next_remainder_base} = {4'd6,  4'd0};
+      4'd8:    {next_group_base, next_remainder_base} = {4'd6,  4'd4};
+      4'd9:    {next_group_base, next_remainder_base} = {4'd7,  4'd2};
+      4'd10:   {next_group_base, next_remainder_base} = {4'd8,  4'd0};
+      4'd11:   {next_group_base, next_remainder_base} = {4'd8,  4'd4};
+      4'd12:   {next_group_base, next_remainder_base} = {4'd9,  4'd2};
+      4'd13:   {next_group_base, next_remainder_base} = {4'd10, 4'd0};
+      4'd14:   {next_group_base, next_remainder_base} = {4'd10, 4'd4};
+      default: {next_group_base, next_remainder_base} = {4'd11, 4'd2};
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || vec_valid) begin
+      group_base     <= next_group_base;
+      remainder_base <= next_remainder_base;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -114,13 +130,13 @@ module mcdi_mc_fetch
         weight_shift <= job_weight_shift;
       end
       if (vec_valid) begin
-        sub <= sub + 2'd1;
+        sub <= next_sub;
         if (band_last) begin
           band <= band + 2'd1;
         end
         if (sub_block_last) begin
           band         <= '0;
-          block_column <= block_column + 2'd1;
+          block_column <= next_column;
           if (block_column == 2'd3) begin
             block_row <= block_row + 6'd1;
           end
