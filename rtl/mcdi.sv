@@ -487,6 +487,7 @@ module mcdi
     .job_b_valid    (job_b_valid),
     .job_b_ready    (job_b_ready),
     .job_b_info     (job_b_info),
+    .phase_count    (phase_count),
     .vec_valid      (vec_valid),
     .vec_fx         (vec_fx),
     .vec_fy         (vec_fy),

@@ -44,7 +44,7 @@ module mcdi_cadence
   localparam int CHANNELS = 16;
 
   // Captured block
-  logic        add_valid;
+  logic        read_valid;
   logic [3:0]  channel;
   logic [15:0] block_same;
   logic [15:0] block_comb_prev;
@@ -57,12 +57,17 @@ module mcdi_cadence
   logic [3:0]  unlock_n;
 
   // Pipeline
+  logic        add_valid;
   logic        compare_valid;
   logic        decide_valid;
   logic        update_valid;
   logic        still;
   logic        prev;
-  logic [31:0] comb_distance;
+  logic [32:0] comb_difference;
+  logic [33:0] difference_wide;
+  logic [33:0] threshold_wide;
+  logic [33:0] below_threshold;
+  logic [33:0] above_threshold;
   logic        decisive;
 
   // Context storage
@@ -103,18 +108,26 @@ module mcdi_cadence
   logic [3:0]  count22_step;
 
   // Saturating add of a 16-bit block sum to a 32-bit field sum
+  // The upper half can only step by one, so its increment is built beside
+  // the lower add and selected by the lower carry.
   function automatic logic [31:0] saturating_add(input logic [31:0] total, input logic [15:0] value);
-    logic [32:0] sum;
-    sum = {1'b0, total} + {17'd0, value};
-    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    logic [16:0] low;
+    low = {1'b0, total[15:0]} + {1'b0, value};
+    if (!low[16]) begin
+      return {total[31:16], low[15:0]};
+    end
+    if (&total[31:16]) begin
+      return 32'hFFFF_FFFF;
+    end
+    return {total[31:16] + 16'd1, low[15:0]};
   endfunction
 
   // Input capture
   always_ff @(posedge clk) begin
     if (rst) begin
-      add_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      add_valid <= cad_valid;
+      read_valid <= cad_valid;
     end
   end
 
@@ -134,7 +147,13 @@ module mcdi_cadence
   end
 
   // Field sums
-  assign sums_old = sums[channel];
+  // The context of the channel is read into a register one cycle before it
+  // is used, to keep the sixteen-way selection out of the adder stage.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      sums_old <= sums[channel];
+    end
+  end
 
   assign same_total      = saturating_add(sums_old.same, block_same);
   assign comb_prev_total = saturating_add(sums_old.comb_prev, block_comb_prev);
@@ -164,30 +183,38 @@ module mcdi_cadence
   // Field decision
   always_ff @(posedge clk) begin
     if (rst) begin
+      add_valid     <= 1'b0;
       compare_valid <= 1'b0;
       decide_valid  <= 1'b0;
       update_valid  <= 1'b0;
     end else begin
+      add_valid     <= read_valid;
       compare_valid <= add_valid;
       decide_valid  <= compare_valid;
       update_valid  <= decide_valid;
     end
   end
 
+  // The comparison of |CP - CN| with the threshold is split into two sign
+  // tests, so that each stage holds a single carry chain.
+  assign difference_wide = {comb_difference[32], comb_difference};
+  assign threshold_wide  = {2'b00, comb_threshold};
+  assign below_threshold = difference_wide + threshold_wide;
+  assign above_threshold = threshold_wide - difference_wide;
+
   always_ff @(posedge clk) begin
     if (compare_valid && field_end) begin
-      still         <= (last_same <= still_threshold);
-      prev          <= (last_comb_prev <= last_comb_next);
-      comb_distance <= (last_comb_prev <= last_comb_next) ? last_comb_next - last_comb_prev
-                                                           : last_comb_prev - last_comb_next;
+      still           <= (last_same <= still_threshold);
+      comb_difference <= {1'b0, last_comb_prev} - {1'b0, last_comb_next};
     end
     if (decide_valid && field_end) begin
-      decisive <= (comb_distance > comb_threshold);
+      prev      <= comb_difference[32] | (comb_difference == 33'd0);
+      decisive  <= below_threshold[33] | above_threshold[33];
+      state_old <= state[channel];
     end
   end
 
   // Channel state update
-  assign state_old = state[channel];
 
   // One still field among the newest five, repeated five fields later
   assign newest_still = {state_old.history_still[3:0], still};
@@ -300,6 +327,6 @@ module mcdi_cadence
   end
 
   // The captured block must stay until its update is written
-  assert property (@(posedge clk) disable iff (rst) cad_valid |-> !(add_valid | compare_valid | decide_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cad_valid |-> !(read_valid | add_valid | compare_valid | decide_valid));
 
 endmodule

@@ -49,8 +49,10 @@ module mcdi_stream_in (
     end
   end
 
+  // The skid entry loads whenever it is empty, so its enable does not wait
+  // for the loader's ready.
   always_ff @(posedge clk) begin
-    if (!main_free && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= s_axis_tdata;
       skid_user <= s_axis_tuser;
       skid_dest <= s_axis_tdest;
