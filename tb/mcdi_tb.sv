@@ -1126,6 +1126,10 @@ module mcdi_tb;
             if (m_axis_tvalid !== 1'b0)
               fail($sformatf("m_axis_tvalid high at core edge %0d while the core is in reset", core_cycle));
           end
+          if (release_cycle >= 0 && core_cycle == release_cycle + 4 && source_index != resume_index)
+            fail($sformatf("input beats accepted while the core was in reset (beat %0d, frozen at %0d)",
+                           source_index, resume_index));
+
           // Ready rises at E4 with the loader empty, so the held beat goes at E5
           if (release_cycle >= 0 && core_cycle == release_cycle + 5) begin
             if (s_axis_tvalid !== 1'b1) fail("no beat presented across the core reset release");
@@ -1159,8 +1163,6 @@ module mcdi_tb;
         release_cycle = core_cycle;
       end
     join
-    if (source_index != resume_index)
-      fail($sformatf("input beats accepted while the core was in reset (beat %0d, frozen at %0d)", source_index, resume_index));
     sink_hold_check = 1'b1;
 
     // Beats ahead of the resync job are discarded at full rate
