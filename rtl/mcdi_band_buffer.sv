@@ -82,15 +82,23 @@ module mcdi_band_buffer (
         .gated_clk   (gated_clk)
       );
 
+      logic [3:0][3:0][9:0]  luma_store;
+      logic [3:0][3:0][4:0]  weight_store;
+      logic [3:0][1:0][19:0] chroma_store;
+
       always_ff @(posedge gated_clk) begin
-        for (int row = 0; row < 4; row++) begin
-          for (int pixel = 0; pixel < 4; pixel++) begin
-            luma[slot][row][4 * column + pixel]   <= write_luma[row][pixel];
-            weight[slot][row][4 * column + pixel] <= write_weight[row][pixel];
-          end
-          for (int pair = 0; pair < 2; pair++) begin
-            chroma[slot][row][2 * column + pair] <= write_chroma[row][pair];
-          end
+        luma_store   <= write_luma;
+        weight_store <= write_weight;
+        chroma_store <= write_chroma;
+      end
+
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pixel
+          assign luma[slot][row][4 * column + pixel]   = luma_store[row][pixel];
+          assign weight[slot][row][4 * column + pixel] = weight_store[row][pixel];
+        end
+        for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+          assign chroma[slot][row][2 * column + pair] = chroma_store[row][pair];
         end
       end
     end
