@@ -1535,6 +1535,7 @@ module mcdi_tb;
     if (cadence_count[0] != cadence_count[1])
       fail($sformatf("CADENCE_CHANGE seen %0d times with one axil_clk phase and %0d with the other",
                      cadence_count[0], cadence_count[1]));
+    $display("marker errors accepted on %0d even and %0d odd core edges", parity_seen[0], parity_seen[1]);
     if (parity_seen[0] == 0 || parity_seen[1] == 0)
       fail("marker errors were accepted on one core edge parity only");
     for (int c = 0; c < 3; c++)
