@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count $threads
 set reports $::env(REPORTS_DIR)
+set start [clock seconds]
 
 # ============================================================================
 # Design
@@ -299,3 +300,4 @@ check_macros $reports/floorplan_macros.rpt
 check_supplies $reports -floorplanning
 report_design_area
 write_stage
+puts "floorplan stage run time [expr {[clock seconds] - $start}] s"
