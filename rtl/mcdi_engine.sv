@@ -221,6 +221,7 @@ module mcdi_engine
     .result_tile_last  (result_tile_last),
     .result_mode_force (result_mode_force),
     .phase_count       (phase_count),
+    .phase_p_done      (phase_p_done),
     .bld_band_free     (bld_band_free),
     .eng_band_start    (eng_band_start),
     .eng_block_done    (eng_block_done),

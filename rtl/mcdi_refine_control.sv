@@ -27,6 +27,7 @@ module mcdi_refine_control
 
   // Readiness, bands and mode
   input  logic [15:0]         phase_count,
+  input  logic                phase_p_done,
   input  logic                bld_band_free,
   output logic                eng_band_start,
   output logic                eng_block_done,
@@ -152,17 +153,22 @@ module mcdi_refine_control
   // ==========================================================================
 
   logic [15:0] margin;
+  logic        early;
   logic        last_band;
   logic        cadence_wait;
 
   assign margin    = phase_count - row_base - (block_j[1] ? 16'd4 : 16'd3);
+
+  // Block column 0 reads only groups up to 5 of the previous field, so it may
+  // start as soon as those lines of the third phase are in
+  assign early     = block_j == 2'd0 && margin == 16'hffff && phase_p_done;
   assign last_band = band == (last_row ? 2'd2 : 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst || state == IDLE) begin
       ready <= 1'b0;
     end else begin
-      ready <= !margin[15];
+      ready <= !margin[15] || early;
     end
   end
 
@@ -522,7 +528,7 @@ module mcdi_refine_control
   end
 
   // Column cycles of the two slots never meet
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(slot_busy == 2'b11 && slot_count[0] >= 5'd2 && slot_count[1] >= 5'd2 &&
                      (slot_count[0] < 5'(CYCLES + 2) || slot_count[0] == 5'(CYCLES + 5)) &&
                      (slot_count[1] < 5'(CYCLES + 2) || slot_count[1] == 5'(CYCLES + 5))));

@@ -79,6 +79,6 @@ module mcdi_sad_array #(
   end
 
   // Search rows and refinement cycles share the first stage
-  assert property (@(posedge clk) disable iff (rst) !(search_valid && refine_valid != 2'b00));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(search_valid && refine_valid != 2'b00));
 
 endmodule

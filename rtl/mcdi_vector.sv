@@ -185,8 +185,8 @@ module mcdi_vector
   end
 
   // The motion-compensated reads of a vector take four cycles
-  assert property (@(posedge clk) disable iff (rst) vec_valid == $past(select_valid, 2));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) vec_valid == $past(select_valid, 2));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    vec_valid |-> !$past(vec_valid, 1) && !$past(vec_valid, 2) && !$past(vec_valid, 3));
 
 endmodule
