@@ -484,6 +484,7 @@ module mcdi
   mcdi_blender u_blender (
     .clk            (core_clk),
     .rst            (core_reset),
+    .test_mode      (test_mode),
     .job_b_valid    (job_b_valid),
     .job_b_ready    (job_b_ready),
     .job_b_info     (job_b_info),
