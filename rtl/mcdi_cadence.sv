@@ -57,17 +57,28 @@ module mcdi_cadence
   logic [3:0]  unlock_n;
 
   // Pipeline
+  // Every carry chain is cut at 16 bits, so a field sum takes two adder
+  // stages and the field decision four.
+  logic        low_valid;
   logic        add_valid;
   logic        compare_valid;
+  logic        difference_valid;
+  logic        threshold_valid;
   logic        decide_valid;
   logic        update_valid;
+  logic [16:0] same_low;
+  logic [16:0] comb_prev_low;
+  logic [16:0] comb_next_low;
   logic        still;
-  logic        prev;
+  logic [16:0] difference_low;
   logic [32:0] comb_difference;
-  logic [33:0] difference_wide;
-  logic [33:0] threshold_wide;
-  logic [33:0] below_threshold;
-  logic [33:0] above_threshold;
+  logic [16:0] below_low;
+  logic [16:0] above_low;
+  logic        below_carry;
+  logic        above_borrow;
+  logic [17:0] below_high;
+  logic [17:0] above_high;
+  logic        prev;
   logic        decisive;
 
   // Context storage
@@ -107,12 +118,8 @@ module mcdi_cadence
   logic [3:0]  count32_step;
   logic [3:0]  count22_step;
 
-  // Saturating add of a 16-bit block sum to a 32-bit field sum
-  // The upper half can only step by one, so its increment is built beside
-  // the lower add and selected by the lower carry.
-  function automatic logic [31:0] saturating_add(input logic [31:0] total, input logic [15:0] value);
-    logic [16:0] low;
-    low = {1'b0, total[15:0]} + {1'b0, value};
+  // Upper half of a saturating field sum, from the registered lower add
+  function automatic logic [31:0] saturating_high(input logic [31:0] total, input logic [16:0] low);
     if (!low[16]) begin
       return {total[31:16], low[15:0]};
     end
@@ -146,18 +153,42 @@ module mcdi_cadence
     end
   end
 
+  // Pipeline valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid        <= 1'b0;
+      add_valid        <= 1'b0;
+      compare_valid    <= 1'b0;
+      difference_valid <= 1'b0;
+      threshold_valid  <= 1'b0;
+      decide_valid     <= 1'b0;
+      update_valid     <= 1'b0;
+    end else begin
+      low_valid        <= read_valid;
+      add_valid        <= low_valid;
+      compare_valid    <= add_valid;
+      difference_valid <= compare_valid;
+      threshold_valid  <= difference_valid;
+      decide_valid     <= threshold_valid;
+      update_valid     <= decide_valid;
+    end
+  end
+
   // Field sums
-  // The context of the channel is read into a register one cycle before it
-  // is used, to keep the sixteen-way selection out of the adder stage.
   always_ff @(posedge clk) begin
     if (read_valid) begin
       sums_old <= sums[channel];
     end
+    if (low_valid) begin
+      same_low      <= {1'b0, sums_old.same[15:0]} + {1'b0, block_same};
+      comb_prev_low <= {1'b0, sums_old.comb_prev[15:0]} + {1'b0, block_comb_prev};
+      comb_next_low <= {1'b0, sums_old.comb_next[15:0]} + {1'b0, block_comb_next};
+    end
   end
 
-  assign same_total      = saturating_add(sums_old.same, block_same);
-  assign comb_prev_total = saturating_add(sums_old.comb_prev, block_comb_prev);
-  assign comb_next_total = saturating_add(sums_old.comb_next, block_comb_next);
+  assign same_total      = saturating_high(sums_old.same, same_low);
+  assign comb_prev_total = saturating_high(sums_old.comb_prev, comb_prev_low);
+  assign comb_next_total = saturating_high(sums_old.comb_next, comb_next_low);
 
   assign sums_write = field_end ? '0 : {same_total, comb_prev_total, comb_next_total};
 
@@ -181,38 +212,36 @@ module mcdi_cadence
   end
 
   // Field decision
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      add_valid     <= 1'b0;
-      compare_valid <= 1'b0;
-      decide_valid  <= 1'b0;
-      update_valid  <= 1'b0;
-    end else begin
-      add_valid     <= read_valid;
-      compare_valid <= add_valid;
-      decide_valid  <= compare_valid;
-      update_valid  <= decide_valid;
-    end
-  end
-
-  // The comparison of |CP - CN| with the threshold is split into two sign
-  // tests, so that each stage holds a single carry chain.
-  assign difference_wide = {comb_difference[32], comb_difference};
-  assign threshold_wide  = {2'b00, comb_threshold};
-  assign below_threshold = difference_wide + threshold_wide;
-  assign above_threshold = threshold_wide - difference_wide;
-
+  // CP - CN is formed in two halves, then |CP - CN| > CAD_COMB is tested as
+  // CP - CN + CAD_COMB < 0 or CAD_COMB - (CP - CN) < 0, again in halves.
   always_ff @(posedge clk) begin
     if (compare_valid && field_end) begin
-      still           <= (last_same <= still_threshold);
-      comb_difference <= {1'b0, last_comb_prev} - {1'b0, last_comb_next};
+      still          <= (last_same[31:16] < still_threshold[31:16])
+                        | ((last_same[31:16] == still_threshold[31:16]) & (last_same[15:0] <= still_threshold[15:0]));
+      difference_low <= {1'b0, last_comb_prev[15:0]} - {1'b0, last_comb_next[15:0]};
+    end
+    if (difference_valid && field_end) begin
+      comb_difference[32:16] <= {1'b0, last_comb_prev[31:16]} - {1'b0, last_comb_next[31:16]}
+                                - {16'd0, difference_low[16]};
+      comb_difference[15:0]  <= difference_low[15:0];
+    end
+    if (threshold_valid && field_end) begin
+      below_carry  <= below_low[16];
+      above_borrow <= above_low[16];
+      prev         <= comb_difference[32] | (comb_difference == 33'd0);
+      state_old    <= state[channel];
     end
     if (decide_valid && field_end) begin
-      prev      <= comb_difference[32] | (comb_difference == 33'd0);
-      decisive  <= below_threshold[33] | above_threshold[33];
-      state_old <= state[channel];
+      decisive <= below_high[17] | above_high[17];
     end
   end
+
+  assign below_low  = {1'b0, comb_difference[15:0]} + {1'b0, comb_threshold[15:0]};
+  assign above_low  = {1'b0, comb_threshold[15:0]} - {1'b0, comb_difference[15:0]};
+  assign below_high = {comb_difference[32], comb_difference[32:16]} + {2'b00, comb_threshold[31:16]}
+                      + {17'd0, below_carry};
+  assign above_high = {2'b00, comb_threshold[31:16]} - {comb_difference[32], comb_difference[32:16]}
+                      - {17'd0, above_borrow};
 
   // Channel state update
 
@@ -327,6 +356,8 @@ module mcdi_cadence
   end
 
   // The captured block must stay until its update is written
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) cad_valid |-> !(read_valid | add_valid | compare_valid | decide_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   cad_valid |-> !(read_valid | low_valid | add_valid | compare_valid | difference_valid
+                                   | threshold_valid | decide_valid));
 
 endmodule
