@@ -1596,6 +1596,48 @@ module mcdi_tb;
     $display("run %s: %0d marker errors, outputs equal to the model", test_name, errors);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Configuration written mid-field
+  // --------------------------------------------------------------------------
+
+  // Other CTRL and CAD values are written once a field start has sampled the
+  // configuration, and stay until the field has ended in the cadence update.
+  // The configuration of the case is then written back before the next field
+  // start. Every output and the final cadence state must equal the model.
+  // FIELD_ROWS is left alone, because it may change only between jobs.
+  task automatic run_config();
+    int fields;
+    int next_start;
+    fields = 0;
+    load_case("texture");
+    power_on();
+    configure_case();
+    stream_begin(0);
+    for (int j = 0; j < job_count; j++) begin
+      if (!job_flags[j][4]) continue;
+      next_start = job_count;
+      for (int n = j + 1; n < job_count; n++)
+        if (next_start == job_count && job_flags[n][4]) next_start = n;
+      while (source_index <= int'(job_first_in[j])) @(posedge core_clk);
+      @(negedge core_clk);
+      source_hold_field = 1'b1;
+      reg_write(ADDR_CTRL, case_cfg[4] ^ 32'h0000_0052);
+      reg_write(ADDR_CAD_STILL, ~case_cfg[5]);
+      reg_write(ADDR_CAD_COMB, 32'h0000_0000);
+      reg_write(ADDR_CAD_LOCK, 32'h0000_0101);
+      while (expect_index < int'(job_first_out[next_start])) @(posedge core_clk);
+      repeat (64) @(posedge core_clk);
+      configure_case();
+      @(negedge core_clk);
+      source_hold_field = 1'b0;
+      fields++;
+    end
+    stream_finish();
+    check_case_registers();
+    print_figures(1'b0);
+    $display("run %s: configuration changed in %0d fields, outputs equal to the model", test_name, fields);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1639,6 +1681,7 @@ module mcdi_tb;
       "registers":    run_registers();
       "errors":       run_errors();
       "irq":          run_irq();
+      "config":       run_config();
       default:        fail($sformatf("unknown run '+test=%s'", test_name));
     endcase
     pass();

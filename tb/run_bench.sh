@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 OUT=${OUT:-build/tb}
 JOBS=${JOBS:-3}
 PERIOD_NS=${PERIOD_NS:-0.909}
-RUNS=${*:-"workload backpressure reset_core reset_axil registers cadence32 cadence22 edges texture errors irq"}
+RUNS=${*:-"workload backpressure reset_core reset_axil registers cadence32 cadence22 edges texture errors irq config"}
 
 # Package first, top last, models and bench after the RTL
 RTL=${RTL:-rtl}
