@@ -3,9 +3,6 @@
 # run_bench.sh  Build the testbench with Verilator and run it
 # ============================================================================
 
-# Usage: tb/run_bench.sh [run ...]   (default: every run of the testbench)
-# OUT sets the build folder, JOBS the compile threads, RTL the source folder.
-
 set -e
 cd "$(dirname "$0")/.."
 
