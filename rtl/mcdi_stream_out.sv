@@ -1,5 +1,5 @@
 // ============================================================================
-// mcdi_stream_out.sv  Encoder stream output with eight-beat skid buffer
+// mcdi_stream_out.sv  Encoder stream output with two-entry skid buffer
 // ============================================================================
 
 module mcdi_stream_out (
@@ -23,88 +23,77 @@ module mcdi_stream_out (
   output logic        ev_field_done
 );
 
-  // Seven entries behind the output register make eight beats in total
-  localparam int ENTRIES = 7;
-  localparam int WIDTH   = 74;
-
-  typedef logic [WIDTH-1:0] beat_t;
-
-  beat_t       storage [ENTRIES];
-  beat_t       pix_beat;
-  beat_t       head_beat;
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [2:0]  count;
-  logic [2:0]  count_next;
-  logic        push;
-  logic        output_free;
-  logic        output_load;
-  logic        fifo_pop;
-  logic        fifo_push;
-  logic        tvalid_next;
+  logic        accept;
   logic        handshake;
+  logic        output_free;
+  logic        tvalid_next;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic [3:0]  skid_user;
+  logic [3:0]  skid_dest;
+  logic        skid_field_end;
   logic        field_end;
 
-  assign pix_beat  = {pix_field_end, pix_dest, pix_user, pix_last, pix_data};
-  assign head_beat = storage[read_pointer];
-
-  assign push        = pix_valid & pix_ready;
+  assign accept      = pix_valid & pix_ready;
   assign handshake   = m_axis_tvalid & m_axis_tready;
   assign output_free = ~m_axis_tvalid | m_axis_tready;
-  assign fifo_pop    = output_free & (count != 3'd0);
-  assign fifo_push   = push & ~(output_free & count == 3'd0);
-  assign output_load = output_free & ((count != 3'd0) | push);
-  assign tvalid_next = output_free ? ((count != 3'd0) | push) : 1'b1;
 
+  // Skid entry
   always_comb begin
-    count_next = count;
-    if (fifo_push && !fifo_pop) begin
-      count_next = count + 3'd1;
-    end else if (fifo_pop && !fifo_push) begin
-      count_next = count - 3'd1;
+    if (output_free) begin
+      skid_valid_next = 1'b0;
+    end else begin
+      skid_valid_next = skid_valid | accept;
     end
   end
 
-  // Buffer pointers
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
+      skid_valid <= 1'b0;
     end else begin
-      if (fifo_push) begin
-        write_pointer <= (write_pointer == 3'(ENTRIES - 1)) ? 3'd0 : write_pointer + 3'd1;
-      end
-      if (fifo_pop) begin
-        read_pointer <= (read_pointer == 3'(ENTRIES - 1)) ? 3'd0 : read_pointer + 3'd1;
-      end
-      count <= count_next;
+      skid_valid <= skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      storage[write_pointer] <= pix_beat;
+    if (!skid_valid) begin
+      skid_data      <= pix_data;
+      skid_last      <= pix_last;
+      skid_user      <= pix_user;
+      skid_dest      <= pix_dest;
+      skid_field_end <= pix_field_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    pix_ready <= (count_next != 3'(ENTRIES));
+    pix_ready <= ~skid_valid_next;
   end
 
   // Output register
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      if (count != 3'd0) begin
-        {field_end, m_axis_tdest, m_axis_tuser, m_axis_tlast, m_axis_tdata} <= head_beat;
-      end else begin
-        {field_end, m_axis_tdest, m_axis_tuser, m_axis_tlast, m_axis_tdata} <= pix_beat;
-      end
-    end
-  end
+  assign tvalid_next = output_free ? (skid_valid | accept) : 1'b1;
 
   always_ff @(posedge clk) begin
     m_axis_tvalid <= tvalid_next & ~reset_port;
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      if (skid_valid) begin
+        m_axis_tdata <= skid_data;
+        m_axis_tlast <= skid_last;
+        m_axis_tuser <= skid_user;
+        m_axis_tdest <= skid_dest;
+        field_end    <= skid_field_end;
+      end else begin
+        m_axis_tdata <= pix_data;
+        m_axis_tlast <= pix_last;
+        m_axis_tuser <= pix_user;
+        m_axis_tdest <= pix_dest;
+        field_end    <= pix_field_end;
+      end
+    end
   end
 
   // Block count and field event
