@@ -7,6 +7,7 @@ BUILD        ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 6
 
+.DEFAULT_GOAL := all
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 

@@ -105,13 +105,18 @@ if {$core_width - $width_min > 1e-6 && $core_width - $width_min < $channel_full}
 }
 set core_width  [snap_up $core_width $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+
+# Row snapping may leave the core taller than wide
+if {$core_width / $core_height < $aspect_min} {
+    set core_width [snap_up [expr {$core_height * $aspect_min}] $site_width]
+}
 set aspect [expr {$core_width / $core_height}]
 
 set height_min [expr {$chroma_height + $channel_min + [llength $luma_prev] * $luma_height + $channel_min}]
 if {$core_height < $height_min} {
     error [format "core height %.2f um leaves no room for the luma columns (%.2f um)" $core_height $height_min]
 }
-if {$aspect < $aspect_min - 0.01 || $aspect > $aspect_max} {
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
     error [format "core aspect %.3f is outside %.1f to %.1f" $aspect $aspect_min $aspect_max]
 }
 
