@@ -239,6 +239,7 @@ module mcdi_search_control
   logic      load_arrival;
   logic      lp_taken;
   logic      ln_taken;
+  logic      centre_tap_next;
 
   logic [4:0] rows_after;
   logic       row_last_word;
@@ -279,8 +280,6 @@ module mcdi_search_control
   // reference stays at most one row ahead, so the centre row finds its
   // reference row at position 15, or at position 14 when the next one has
   // already come in.
-  logic centre_tap_next;
-
   assign lp_req   = ((state == LOAD && ready_early && centre_rows < load_rows) ||
                      (state == PASS_ISSUE && (step_needs_late ? ready_late : ready_early))) &&
                     !((row_last_word || state == LOAD) && refine_booked);
