@@ -78,11 +78,18 @@ set rail_width       0.018
 set m5_width         0.12
 set m5_pitch         5.4
 set macro_m5_pitch   2.16
+
+# Narrower than the row halo, so that core straps still cross the rails
+# of the rows beside a macro
 set macro_grid_halo  0.54
+
 set m6_width         0.288
 set m7_width         0.544
 set strap_share      0.20
 set strap_share_max  0.25
+
+# V6 cuts are 32 nm square and the DRC deck wants 45 nm between them, while
+# the technology LEF allows 34 nm. A 78 nm cut pitch leaves 46 nm.
 set m6m7_cut_pitch   {0.078 0.078}
 
 # ============================================================================
