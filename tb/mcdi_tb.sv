@@ -812,6 +812,7 @@ module mcdi_tb;
   int          request_delay [5] = '{0, 0, 0, 0, 0};
   logic [31:0] request_result    = '0;
   bit          request_completed = 1'b0;
+  int          access_count      = 0;
 
   initial begin : axil_master
     forever begin
@@ -820,6 +821,7 @@ module mcdi_tb;
       axil_access(request_read, request_read_addr, request_result, request_write, request_write_addr,
                   request_data, request_strb, request_delay[0], request_delay[1], request_delay[2],
                   request_delay[3], request_delay[4], request_completed);
+      if (request_completed) access_count++;
       request_pending = 1'b0;
     end
   end
@@ -1301,6 +1303,8 @@ module mcdi_tb;
     logic [11:0] rw_list [6];
     bit          completed;
     int          kind;
+    longint      edge_core;
+    longint      edge_axil;
 
     power_on();
     rw_list = '{ADDR_CTRL, ADDR_FIELD_ROWS, ADDR_CAD_STILL, ADDR_CAD_COMB, ADDR_CAD_LOCK, ADDR_IRQ_ENABLE};
@@ -1398,8 +1402,57 @@ module mcdi_tb;
     reg_expect(ADDR_CAD_LOCK, 32'h0000_0105, "after core reset");
     reg_expect(ADDR_FIELD_ROWS, 32'h0000_0005, "after core reset");
     reg_expect(ADDR_ID, ID_VALUE, "after core reset");
+
+    // In test_mode the pins reset the logic without the synchronizers, so the
+    // ports go quiet from E1 and a waiting request is taken by E3.
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge axil_clk);
+    @(posedge core_clk);
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready low with the core idle before the test_mode reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    edge_core = core_cycle;
+    while (core_cycle < edge_core + 2) @(posedge core_clk);
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready not low at E2 of a core reset in test_mode");
+    repeat (6) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    edge_core = core_cycle;
+    while (core_cycle < edge_core + 3) @(posedge core_clk);
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready not high at E3 after a core reset release in test_mode");
+
+    reg_write(ADDR_CAD_STILL, 32'h4444_4444);
+    axil_sync();
+    axil_rst_n = 1'b0;
+    axil_monitor_on = 1'b0;
+    edge_axil = axil_cycle;
+    @(posedge axil_clk);
+    @(negedge core_clk);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr  = ADDR_ID;
+    s_axil_rready  = 1'b1;
+    for (int k = 2; k < 8; k++) begin
+      @(posedge axil_clk);
+      if (s_axil_arready !== 1'b0 || s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail($sformatf("AXI4-Lite port active at E%0d of a register reset in test_mode", k));
+    end
+    @(negedge core_clk);
+    axil_idle();
+    axil_sync();
+    axil_rst_n = 1'b1;
+    edge_axil = axil_cycle;
+    axil_request(1'b1, ADDR_CAD_STILL, data, 1'b0, 12'h000, 32'h0, 4'h0, 0, 0, 0, 0, 0, 1'b0, completed);
+    if (ar_edge > edge_axil + 3)
+      fail($sformatf("read presented at a test_mode register reset release taken at E%0d, not by E3", ar_edge - edge_axil));
+    if (data !== reg_reset(ADDR_CAD_STILL)) fail($sformatf("CAD_STILL 0x%08h after a test_mode register reset", data));
+    axil_monitor_restart();
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge axil_clk);
+    reg_expect(ADDR_ID, ID_VALUE, "after test_mode");
     if (register_errors > 0) fail($sformatf("%0d register mismatches, listed above", register_errors));
-    $display("run %s: %0d AXI4-Lite reads and %0d writes", test_name, r_total, b_total);
+    $display("run %s: %0d AXI4-Lite accesses", test_name, access_count);
   endtask
 
   // --------------------------------------------------------------------------
