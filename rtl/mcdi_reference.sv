@@ -60,7 +60,7 @@ module mcdi_reference (
 
   always_comb begin
     case (search_step)
-      2'd0, 2'd1: begin
+      2'd1: begin
         tap_rows[1] = rows[15];
         tap_rows[2] = rows[14];
       end

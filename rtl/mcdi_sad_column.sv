@@ -88,8 +88,7 @@ module mcdi_sad_column #(
         case (search_step)
           2'd1:    point_previous[pass] = search_row[SHIFT +: 16];
           2'd2:    point_previous[pass] = search_row[2 * SHIFT +: 16];
-          2'd3:    point_previous[pass] = search_row[4 * SHIFT +: 16];
-          default: point_previous[pass] = search_row[15:0];
+          default: point_previous[pass] = search_row[4 * SHIFT +: 16];
         endcase
       end
     end else begin : g_idle

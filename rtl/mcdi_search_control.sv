@@ -63,8 +63,7 @@ module mcdi_search_control
 
   localparam int PASSES = SAD_COLUMNS < 8 ? 2 : 1;
 
-  // Step codes: 0 centre, 1 step 1, 2 step 2, 3 step 4
-  localparam logic [1:0] STEP_CENTRE = 2'd0;
+  // Step codes: 1 step 1, 2 step 2, 3 step 4
   localparam logic [1:0] STEP_ONE    = 2'd1;
   localparam logic [1:0] STEP_FOUR   = 2'd3;
 
@@ -155,8 +154,7 @@ module mcdi_search_control
     case (step)
       2'd1:    step_size = 4'd1;
       2'd2:    step_size = 4'd2;
-      2'd3:    step_size = 4'd4;
-      default: step_size = 4'd0;
+      default: step_size = 4'd4;
     endcase
   end
 
@@ -525,7 +523,7 @@ module mcdi_search_control
         if (pass_better) begin
           best_sum <= pass_minimum[20:3];
         end
-        if (end_pipe[4].step_end) begin
+        if (end_pipe[4].step_end || PASSES == 1) begin
           move_valid <= 1'b0;
           if (final_move) begin
             centre_x <= 4'(5'(centre_x) + move_x);
