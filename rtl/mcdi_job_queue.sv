@@ -61,7 +61,7 @@ module mcdi_job_queue
   end
 
   // Gating keeps at most one job waiting, so the free entry is never in use
-  store_with_room : assert property (@(posedge clk) disable iff (rst)
+  store_with_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     store |-> (2'(write_pointer - engine_pointer) != 2'd2) && (2'(write_pointer - blender_pointer) != 2'd2));
 
 endmodule

@@ -45,6 +45,7 @@ module mcdi_loader
 
   // Window writes
   output logic [3:0]       wr_luma_valid,
+  output logic             wr_luma_urgent,
   output logic             wr_luma_next,
   output logic [3:0][6:0]  wr_luma_addr,
   output logic [3:0][59:0] wr_luma_data,
@@ -376,6 +377,7 @@ module mcdi_loader
     .fill_previous_end (window == BUFFER_PREV & line == last_line),
     .fill_free         (fill_free),
     .wr_luma_valid     (wr_luma_valid),
+    .wr_luma_urgent    (wr_luma_urgent),
     .wr_luma_next      (wr_luma_next),
     .wr_luma_addr      (wr_luma_addr),
     .wr_luma_data      (wr_luma_data),
@@ -420,10 +422,10 @@ module mcdi_loader
   // Checks
   // ==========================================================================
 
-  credit_in_range : assert property (@(posedge clk) disable iff (rst)
+  credit_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credit <= 3'd4);
 
-  lead_in_range : assert property (@(posedge clk) disable iff (rst)
+  lead_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     block_lead != 4'sd7 && block_lead != -4'sd8);
 
 endmodule

@@ -23,6 +23,7 @@ module mcdi_luma_port (
   output logic [3:0][59:0] read_data,
 
   input  logic [3:0]       wr_valid,
+  input  logic             wr_urgent,
   input  logic [3:0][6:0]  wr_addr,
   input  logic [3:0][59:0] wr_data,
   output logic             wr_gnt,
@@ -68,11 +69,12 @@ module mcdi_luma_port (
   logic [1:0] rotation_capture;
   logic [1:0] rotation_data;
 
-  // Priority: motion compensation, cadence rows, engine, loader writes
+  // Priority: motion compensation, cadence rows, engine, loader writes;
+  // a write that holds up the fabric stream goes ahead of the engine
   assign select_mc = mc_req;
   assign select_bx = bx_req & ~mc_req;
-  assign select_en = en_req & ~mc_req & ~bx_req;
-  assign reading   = mc_req | bx_req | en_req;
+  assign select_en = en_req & ~mc_req & ~bx_req & ~wr_urgent;
+  assign reading   = mc_req | bx_req | select_en;
 
   assign bx_gnt = select_bx;
   assign en_gnt = select_en;

@@ -56,6 +56,7 @@ module mcdi_window_ports (
 
   // Loader writes
   input  logic [3:0]       wr_luma_valid,
+  input  logic             wr_luma_urgent,
   input  logic             wr_luma_next,
   input  logic [3:0][6:0]  wr_luma_addr,
   input  logic [3:0][59:0] wr_luma_data,
@@ -122,6 +123,7 @@ module mcdi_window_ports (
     .en_gnt     (en_lp_gnt),
     .read_data  (lp_data),
     .wr_valid   (wr_luma_valid & {4{~wr_luma_next}}),
+    .wr_urgent  (wr_luma_urgent & ~wr_luma_next),
     .wr_addr    (wr_luma_addr),
     .wr_data    (wr_luma_data),
     .wr_gnt     (lp_wr_gnt),
@@ -148,6 +150,7 @@ module mcdi_window_ports (
     .en_gnt     (en_ln_gnt),
     .read_data  (ln_data),
     .wr_valid   (wr_luma_valid & {4{wr_luma_next}}),
+    .wr_urgent  (wr_luma_urgent & wr_luma_next),
     .wr_addr    (wr_luma_addr),
     .wr_data    (wr_luma_data),
     .wr_gnt     (ln_wr_gnt),

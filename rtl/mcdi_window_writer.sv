@@ -28,6 +28,7 @@ module mcdi_window_writer
 
   // Writes
   output logic [3:0]       wr_luma_valid,
+  output logic             wr_luma_urgent,
   output logic             wr_luma_next,
   output logic [3:0][6:0]  wr_luma_addr,
   output logic [3:0][59:0] wr_luma_data,
@@ -51,25 +52,56 @@ module mcdi_window_writer
   // Buffers
   // ==========================================================================
 
-  logic [59:0]     luma_store        [2][6];
-  logic [59:0]     chroma_store      [2][6];
+  // Three buffers let the stream run on while one segment writes its
+  // replicated rows and another waits for a port
+  localparam int BUFFERS = 3;
 
-  logic [1:0]      busy;
-  logic [1:0]      complete;
-  logic [1:0]      luma_pending;
-  logic [1:0]      chroma_pending;
-  logic [1:0][1:0] cf_pending;
-  logic [1:0]      desc_next;
-  logic [3:0]      desc_first_group  [2];
-  logic [2:0]      desc_last_slot    [2];
-  logic [4:0]      desc_row          [2];
-  logic [1:0]      desc_replicate;
-  logic [7:0]      desc_cf_base      [2][2];
-  logic [1:0]      desc_phase_end;
-  logic [1:0]      desc_previous_end;
+  logic [59:0]             luma_store        [BUFFERS][6];
+  logic [59:0]             chroma_store      [BUFFERS][6];
 
-  logic            fill_buffer;
-  logic            oldest;
+  logic [BUFFERS-1:0]      busy;
+  logic [BUFFERS-1:0]      complete;
+  logic [BUFFERS-1:0]      luma_pending;
+  logic [BUFFERS-1:0]      chroma_pending;
+  logic [1:0][BUFFERS-1:0] cf_pending;
+  logic [BUFFERS-1:0]      desc_next;
+  logic [3:0]              desc_first_group  [BUFFERS];
+  logic [2:0]              desc_last_slot    [BUFFERS];
+  logic [4:0]              desc_row          [BUFFERS];
+  logic [BUFFERS-1:0]      desc_replicate;
+  logic [7:0]              desc_cf_base      [BUFFERS][2];
+  logic [BUFFERS-1:0]      desc_phase_end;
+  logic [BUFFERS-1:0]      desc_previous_end;
+
+  logic [1:0]              fill_buffer;
+  logic [1:0]              oldest;
+
+  function automatic logic [1:0] next_buffer(
+    input logic [1:0] buffer
+  );
+    return buffer == 2'(BUFFERS - 1) ? 2'd0 : buffer + 2'd1;
+  endfunction
+
+  // Segments are taken in the order they arrived
+  function automatic logic [1:0] first_pending(
+    input logic [BUFFERS-1:0] pending,
+    input logic [1:0]         first
+  );
+    logic [1:0] buffer;
+    logic [1:0] found;
+    logic       seen;
+    buffer = first;
+    found  = first;
+    seen   = 1'b0;
+    for (int age = 0; age < BUFFERS; age++) begin
+      if (pending[buffer] && !seen) begin
+        found = buffer;
+        seen  = 1'b1;
+      end
+      buffer = next_buffer(buffer);
+    end
+    return found;
+  endfunction
 
   // ==========================================================================
   // Fill with edge columns replaced
@@ -204,7 +236,7 @@ module mcdi_window_writer
   // Luma writes, four banks a cycle, row by row
   // ==========================================================================
 
-  logic       luma_buffer;
+  logic [1:0] luma_buffer;
   logic       luma_active;
   logic       luma_half;
   logic [3:0] luma_row_index;
@@ -213,10 +245,12 @@ module mcdi_window_writer
   logic       luma_last_row;
   logic       luma_done;
 
-  assign luma_buffer    = luma_pending[oldest] ? oldest : ~oldest;
+  assign luma_buffer    = first_pending(luma_pending, oldest);
   assign luma_active    = luma_pending[luma_buffer] & complete[luma_buffer];
   assign luma_row       = desc_row[luma_buffer] + 5'(luma_row_index);
   assign wr_luma_next   = desc_next[luma_buffer];
+  // Both buffers wait, so the fabric stream stops until this write is done
+  assign wr_luma_urgent = luma_active & ~fill_free;
   assign luma_last_half = luma_half == desc_last_slot[luma_buffer][2];
   assign luma_last_row  = luma_row_index == (desc_replicate[luma_buffer] ? 4'd8 : 4'd0);
   assign luma_done      = luma_active & wr_luma_gnt & luma_last_half & luma_last_row;
@@ -249,7 +283,7 @@ module mcdi_window_writer
   // Chroma writes, two banks a cycle, row by row
   // ==========================================================================
 
-  logic       chroma_buffer;
+  logic [1:0] chroma_buffer;
   logic       chroma_active;
   logic [1:0] chroma_step;
   logic [3:0] chroma_row_index;
@@ -258,7 +292,7 @@ module mcdi_window_writer
   logic       chroma_last_row;
   logic       chroma_done;
 
-  assign chroma_buffer    = chroma_pending[oldest] ? oldest : ~oldest;
+  assign chroma_buffer    = first_pending(chroma_pending, oldest);
   assign chroma_active    = chroma_pending[chroma_buffer] & complete[chroma_buffer];
   assign chroma_row       = desc_row[chroma_buffer] + 5'(chroma_row_index);
   assign wr_chroma_next   = desc_next[chroma_buffer];
@@ -294,7 +328,7 @@ module mcdi_window_writer
   // Current-field writes, luma then chroma word of each group, per bank
   // ==========================================================================
 
-  logic [1:0]      cf_buffer;
+  logic [1:0][1:0] cf_buffer;
   logic [1:0]      cf_active;
   logic [1:0][2:0] cf_word;
   logic [1:0]      cf_last;
@@ -303,7 +337,7 @@ module mcdi_window_writer
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic [2:0] slot;
-      cf_buffer[bank]   = cf_pending[bank][oldest] ? oldest : ~oldest;
+      cf_buffer[bank]   = first_pending(cf_pending[bank], oldest);
       slot              = {1'b0, cf_word[bank][2:1]};
       cf_active[bank]   = cf_pending[bank][cf_buffer[bank]]
                         & (complete[cf_buffer[bank]] | slot < fill_slot);
@@ -347,13 +381,13 @@ module mcdi_window_writer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy           <= 2'b00;
-      complete       <= 2'b00;
-      luma_pending   <= 2'b00;
-      chroma_pending <= 2'b00;
+      busy           <= '0;
+      complete       <= '0;
+      luma_pending   <= '0;
+      chroma_pending <= '0;
       cf_pending     <= '0;
-      fill_buffer    <= 1'b0;
-      oldest         <= 1'b0;
+      fill_buffer    <= 2'd0;
+      oldest         <= 2'd0;
     end else begin
       if (luma_done) begin
         luma_pending[luma_buffer] <= 1'b0;
@@ -368,7 +402,7 @@ module mcdi_window_writer
       end
       if (retire) begin
         busy[oldest] <= 1'b0;
-        oldest       <= ~oldest;
+        oldest       <= next_buffer(oldest);
       end
       if (allocate) begin
         busy[fill_buffer]           <= 1'b1;
@@ -380,7 +414,7 @@ module mcdi_window_writer
       end
       if (handoff) begin
         complete[fill_buffer] <= 1'b1;
-        fill_buffer           <= ~fill_buffer;
+        fill_buffer           <= next_buffer(fill_buffer);
       end
     end
   end
@@ -389,7 +423,7 @@ module mcdi_window_writer
   // Checks
   // ==========================================================================
 
-  fill_into_free_buffer : assert property (@(posedge clk) disable iff (rst)
+  fill_into_free_buffer : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fill_valid |-> fill_free);
 
 endmodule
