@@ -108,7 +108,7 @@ module mcdi_refine_control
   logic [15:0]       row_base;
   logic              tile_last;
   logic [1:0]        mode_force;
-  logic [3:0]        result_channel_held;
+  logic [3:0]        job_channel;
   logic              ready;
 
   // Job order for the cadence wait
@@ -172,10 +172,10 @@ module mcdi_refine_control
     end
   end
 
-  assign eng_mode_channel = result_channel_held;
+  assign eng_mode_channel = job_channel;
 
   // The next field of a channel waits for the cadence update of the last one
-  assign cadence_wait = previous_valid && previous_channel == result_channel_held &&
+  assign cadence_wait = previous_valid && previous_channel == job_channel &&
                         previous_tile_last && cad_jobs_done != jobs_started;
 
   // ==========================================================================
@@ -272,7 +272,7 @@ module mcdi_refine_control
       row_base            <= '0;
       tile_last           <= 1'b0;
       mode_force          <= '0;
-      result_channel_held <= '0;
+      job_channel <= '0;
       jobs_started        <= '0;
       previous_valid      <= 1'b0;
       previous_channel    <= '0;
@@ -307,7 +307,7 @@ module mcdi_refine_control
             row_base            <= result_row_base;
             tile_last           <= result_tile_last;
             mode_force          <= result_mode_force;
-            result_channel_held <= result_channel;
+            job_channel <= result_channel;
             band                <= '0;
             state               <= result_job_first ? MODE_WAIT : BAND_WAIT;
           end
@@ -322,7 +322,7 @@ module mcdi_refine_control
             endcase
             jobs_started       <= jobs_started + 8'd1;
             previous_valid     <= 1'b1;
-            previous_channel   <= result_channel_held;
+            previous_channel   <= job_channel;
             previous_tile_last <= tile_last;
             state              <= BAND_WAIT;
           end
