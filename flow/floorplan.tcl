@@ -87,11 +87,10 @@ set luma_height   [ord::dbu_to_microns [$luma_master getHeight]]
 set chroma_width  [ord::dbu_to_microns [$chroma_master getWidth]]
 set chroma_height [ord::dbu_to_microns [$chroma_master getHeight]]
 
-# Pair channels hold a full 14 um row piece inside the macro halos
-set pair_channel [snap_up [expr {$channel_min + 2 * $macro_halo_x}] $site_width]
+set pair_channel [snap_up $channel_min $site_width]
 set pair_count   [expr {[llength $chroma_row] / 2}]
 set pair_width   [expr {[snap_up $chroma_width $site_width] * 2 + $pair_channel}]
-set row_start    [expr {$keepout_width - $core_margin}]
+set row_start    [snap_up [expr {$keepout_width - $core_margin}] $site_width]
 set width_min    [expr {$row_start + $pair_count * $pair_width}]
 
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -170,6 +169,14 @@ foreach {west east} $chroma_row {
     set x [expr {$x + $pair_width}]
 }
 set chroma_top [expr {$core_ly + [snap_up $chroma_height $row_height]}]
+
+# Channels between facing pins carry wires only
+set x [expr {$core_lx + $row_start + [snap_up $chroma_width $site_width]}]
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+    odb::dbBlockage_create $block [um $x] [um $core_ly] [um [expr {$x + $pair_channel}]] \
+        [um [expr {$chroma_top + $macro_halo_y}]]
+    set x [expr {$x + $pair_width}]
+}
 
 # Luma columns centred in the height above the chroma row and its channel
 set column_height [expr {[llength $luma_prev] * [snap_up $luma_height $row_height]}]
