@@ -100,6 +100,7 @@ module mcdi
   logic               wr_luma_next;
   logic [3:0][6:0]    wr_luma_addr;
   logic [3:0][59:0]   wr_luma_data;
+  logic               wr_luma_urgent;
   logic               wr_luma_gnt;
   logic [1:0]         wr_chroma_valid;
   logic               wr_chroma_next;
@@ -317,6 +318,7 @@ module mcdi
     .wr_luma_next        (wr_luma_next),
     .wr_luma_addr        (wr_luma_addr),
     .wr_luma_data        (wr_luma_data),
+    .wr_luma_urgent      (wr_luma_urgent),
     .wr_luma_gnt         (wr_luma_gnt),
     .wr_chroma_valid     (wr_chroma_valid),
     .wr_chroma_next      (wr_chroma_next),
@@ -339,6 +341,7 @@ module mcdi
     .wr_luma_next    (wr_luma_next),
     .wr_luma_addr    (wr_luma_addr),
     .wr_luma_data    (wr_luma_data),
+    .wr_luma_urgent  (wr_luma_urgent),
     .wr_luma_gnt     (wr_luma_gnt),
     .wr_chroma_valid (wr_chroma_valid),
     .wr_chroma_next  (wr_chroma_next),
