@@ -116,7 +116,7 @@ module mcdi_band_buffer (
   end
 
   // The engine commits a band only while a slot is free
-  assert property (@(posedge clk) disable iff (rst) eng_band_start |-> bld_band_free);
-  assert property (@(posedge clk) disable iff (rst) write_valid |-> !full[write_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) eng_band_start |-> bld_band_free);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_valid |-> !full[write_slot]);
 
 endmodule

@@ -441,6 +441,6 @@ module mcdi_blender
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) fetch_ahead != 2'd3 && mc_ahead != 2'd3);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_ahead != 2'd3 && mc_ahead != 2'd3);
 
 endmodule

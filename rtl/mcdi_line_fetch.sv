@@ -322,7 +322,7 @@ module mcdi_line_fetch (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) bx_consume |-> bx_ready);
-  assert property (@(posedge clk) disable iff (rst) allocated <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) bx_consume |-> bx_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) allocated <= 3'd4);
 
 endmodule

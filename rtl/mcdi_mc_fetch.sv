@@ -441,10 +441,10 @@ module mcdi_mc_fetch
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) stage[5] |-> data_seen || data_last);
-  assert property (@(posedge clk) disable iff (rst) vec_valid |-> !stage[1] && !stage[2] && !stage[3]);
-  assert property (@(posedge clk) disable iff (rst) vec_valid |-> loaded);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) stage[5] |-> data_seen || data_last);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) vec_valid |-> !stage[1] && !stage[2] && !stage[3]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) vec_valid |-> loaded);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    vec_valid |-> (vec_band == band) && (vec_sub == sub) && (vec_block_last == sub_block_last));
 
 endmodule
