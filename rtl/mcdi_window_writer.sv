@@ -249,7 +249,7 @@ module mcdi_window_writer
   assign luma_active    = luma_pending[luma_buffer] & complete[luma_buffer];
   assign luma_row       = desc_row[luma_buffer] + 5'(luma_row_index);
   assign wr_luma_next   = desc_next[luma_buffer];
-  // Both buffers wait, so the fabric stream stops until this write is done
+  // Every buffer is taken, so the fabric stream waits for this write
   assign wr_luma_urgent = luma_active & ~fill_free;
   assign luma_last_half = luma_half == desc_last_slot[luma_buffer][2];
   assign luma_last_row  = luma_row_index == (desc_replicate[luma_buffer] ? 4'd8 : 4'd0);
