@@ -97,13 +97,15 @@ module mcdi_engine
   // First column stage
   logic                             search_valid;
   logic                             search_pass;
-  logic [1:0]                       search_step;
+  logic [3:0][2:0]                  tap_select;
+  logic [SAD_COLUMNS-1:0][2:0]      shift_select;
   logic                             search_centre;
   logic [2:0]                       search_rows_valid;
   logic                             search_first;
   logic [1:0]                       refine_valid;
   logic                             refine_rest;
   logic [3:0]                       refine_step;
+  logic [3:0][4:0]                  window_select;
   logic                             refine_first;
   logic [4:0]                       refine_dx_ok;
   logic [4:0]                       refine_dy_ok;
@@ -182,7 +184,8 @@ module mcdi_engine
     .row_offset        (row_offset),
     .search_valid      (search_valid),
     .search_pass       (search_pass),
-    .search_step       (search_step),
+    .tap_select        (tap_select),
+    .shift_select      (shift_select),
     .search_centre     (search_centre),
     .search_rows_valid (search_rows_valid),
     .search_first      (search_first),
@@ -248,6 +251,7 @@ module mcdi_engine
     .refine_valid      (refine_valid),
     .refine_rest       (refine_rest),
     .refine_step       (refine_step),
+    .window_select     (window_select),
     .refine_first      (refine_first),
     .refine_dx_ok      (refine_dx_ok),
     .refine_dy_ok      (refine_dy_ok),
@@ -270,7 +274,7 @@ module mcdi_engine
     .shift          (reference_shift),
     .load           (reference_load),
     .load_offset    (reference_offset),
-    .search_step    (search_step),
+    .tap_select     (tap_select),
     .tap_rows       (tap_rows),
     .pair_copy      (copy),
     .pair_write     (pair_write),
@@ -290,17 +294,17 @@ module mcdi_engine
   );
 
   mcdi_refine_stage u_stage (
-    .clk          (clk),
-    .test_mode    (test_mode),
-    .lp_data      (en_lp_data),
-    .copy         (copy),
-    .write        (stage_write),
-    .write_half   (stage_half),
-    .write_slot   (stage_slot),
-    .write_offset (stage_offset),
-    .window_step  (refine_step[2:0]),
-    .staging      (staging),
-    .window_rows  (window_rows)
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .lp_data       (en_lp_data),
+    .copy          (copy),
+    .write         (stage_write),
+    .write_half    (stage_half),
+    .write_slot    (stage_slot),
+    .write_offset  (stage_offset),
+    .window_select (window_select),
+    .staging       (staging),
+    .window_rows   (window_rows)
   );
 
   mcdi_sad_array #(
@@ -316,7 +320,7 @@ module mcdi_engine
     .pair_reference    (pair_reference),
     .search_valid      (search_valid),
     .search_pass       (search_pass),
-    .search_step       (search_step),
+    .shift_select      (shift_select),
     .search_centre     (search_centre),
     .search_rows_valid (search_rows_valid),
     .search_first      (search_first),

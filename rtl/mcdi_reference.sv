@@ -11,7 +11,7 @@ module mcdi_reference (
   input  logic                  shift,
   input  logic                  load,
   input  logic [1:0]            load_offset,
-  input  logic [1:0]            search_step,
+  input  logic [3:0][2:0]       tap_select,
   output logic [2:0][15:0][9:0] tap_rows,
 
   // Pair reference
@@ -58,21 +58,16 @@ module mcdi_reference (
   // Taps for the rows s and 2s above
   assign tap_rows[0] = rows[0];
 
+  // Taps by step size 1, 2 and 4, one select copy for each quarter row
   always_comb begin
-    case (search_step)
-      2'd1: begin
-        tap_rows[1] = rows[15];
-        tap_rows[2] = rows[14];
-      end
-      2'd2: begin
-        tap_rows[1] = rows[14];
-        tap_rows[2] = rows[12];
-      end
-      default: begin
-        tap_rows[1] = rows[12];
-        tap_rows[2] = rows[8];
-      end
-    endcase
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      tap_rows[1][pixel] = ({10{tap_select[pixel / 4][0]}} & rows[15][pixel]) |
+                           ({10{tap_select[pixel / 4][1]}} & rows[14][pixel]) |
+                           ({10{tap_select[pixel / 4][2]}} & rows[12][pixel]);
+      tap_rows[2][pixel] = ({10{tap_select[pixel / 4][0]}} & rows[14][pixel]) |
+                           ({10{tap_select[pixel / 4][1]}} & rows[12][pixel]) |
+                           ({10{tap_select[pixel / 4][2]}} & rows[8][pixel]);
+    end
   end
 
   // ==========================================================================

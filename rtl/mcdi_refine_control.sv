@@ -60,6 +60,7 @@ module mcdi_refine_control
   output logic [1:0]          refine_valid,
   output logic                refine_rest,
   output logic [3:0]          refine_step,
+  output logic [3:0][4:0]     window_select,
   output logic                refine_first,
   output logic [4:0]          refine_dx_ok,
   output logic [4:0]          refine_dy_ok,
@@ -461,6 +462,7 @@ module mcdi_refine_control
       refine_valid  <= '0;
       refine_rest   <= 1'b0;
       refine_step   <= '0;
+      window_select <= '0;
       refine_first  <= 1'b0;
       select_valid  <= 1'b0;
       select_side   <= 1'b0;
@@ -495,6 +497,11 @@ module mcdi_refine_control
           refine_first <= slot_count[slot] == 5'd2;
           refine_rest  <= slot_count[slot] >= 5'd7;
           refine_step  <= slot_count[slot] >= 5'd7 ? 4'(slot_count[slot] - 5'd7) : 4'(slot_count[slot] - 5'd2);
+          // One copy of the window choice for each window row keeps the load
+          // of the first column stage small
+          for (int row = 0; row < 4; row++) begin
+            window_select[row] <= 5'd1 << (slot_count[slot] - 5'd2);
+          end
           refine_dx_ok <= slot_dx_ok[slot];
           refine_dy_ok <= slot_dy_ok[slot];
         end

@@ -13,7 +13,7 @@ module mcdi_refine_stage (
   input  logic [1:0]            write_slot,
   input  logic [2:0]            write_offset,
 
-  input  logic [2:0]            window_step,
+  input  logic [3:0][4:0]       window_select,
   output logic [7:0][11:0][9:0] staging,
   output logic [3:0][11:0][9:0] window_rows
 );
@@ -57,13 +57,14 @@ module mcdi_refine_stage (
 
   // Rows of the current vertical offset
   always_comb begin
-    case (window_step)
-      3'd1:    window_rows = staging[4:1];
-      3'd2:    window_rows = staging[5:2];
-      3'd3:    window_rows = staging[6:3];
-      3'd4:    window_rows = staging[7:4];
-      default: window_rows = staging[3:0];
-    endcase
+    window_rows = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int step = 0; step < 5; step++) begin
+        if (window_select[row][step]) begin
+          window_rows[row] = window_rows[row] | staging[step + row];
+        end
+      end
+    end
   end
 
 endmodule

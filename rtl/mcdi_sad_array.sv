@@ -19,7 +19,7 @@ module mcdi_sad_array #(
   // Search row
   input  logic                              search_valid,
   input  logic                              search_pass,
-  input  logic [1:0]                        search_step,
+  input  logic [SAD_COLUMNS-1:0][2:0]       shift_select,
   input  logic                              search_centre,
   input  logic [2:0]                        search_rows_valid,
   input  logic                              search_first,
@@ -61,7 +61,7 @@ module mcdi_sad_array #(
       .pair_reference    (pair_reference),
       .search_valid      (search_valid),
       .search_pass       (search_pass),
-      .search_step       (search_step),
+      .shift_select      (shift_select[column]),
       .search_centre     (search_centre),
       .search_rows_valid (search_rows_valid),
       .search_first      (search_first),

@@ -19,7 +19,7 @@ module mcdi_sad_column #(
   // Search row
   input  logic                   search_valid,
   input  logic                   search_pass,
-  input  logic [1:0]             search_step,
+  input  logic [2:0]             shift_select,
   input  logic                   search_centre,
   input  logic [2:0]             search_rows_valid,
   input  logic                   search_first,
@@ -84,13 +84,9 @@ module mcdi_sad_column #(
       assign point_reference[pass] = tap_rows[TAP];
 
       // Offset of the point is the step size times its column shift
-      always_comb begin
-        case (search_step)
-          2'd1:    point_previous[pass] = search_row[SHIFT +: 16];
-          2'd2:    point_previous[pass] = search_row[2 * SHIFT +: 16];
-          default: point_previous[pass] = search_row[4 * SHIFT +: 16];
-        endcase
-      end
+      assign point_previous[pass] = ({160{shift_select[0]}} & search_row[SHIFT +: 16]) |
+                                    ({160{shift_select[1]}} & search_row[2 * SHIFT +: 16]) |
+                                    ({160{shift_select[2]}} & search_row[4 * SHIFT +: 16]);
     end else begin : g_idle
       assign point_used[pass]      = 1'b0;
       assign point_row_ok[pass]    = 1'b0;

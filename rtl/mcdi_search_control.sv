@@ -39,7 +39,8 @@ module mcdi_search_control
   // Search row in the first column stage
   output logic                          search_valid,
   output logic                          search_pass,
-  output logic [1:0]                    search_step,
+  output logic [3:0][2:0]               tap_select,
+  output logic [SAD_COLUMNS-1:0][2:0]   shift_select,
   output logic                          search_centre,
   output logic [2:0]                    search_rows_valid,
   output logic                          search_first,
@@ -292,6 +293,8 @@ module mcdi_search_control
       tag_granted  <= '0;
       tag_arrival  <= '0;
       tag_row      <= '0;
+      tap_select   <= '0;
+      shift_select <= '0;
       load_granted <= 1'b0;
       load_arrival <= 1'b0;
     end else begin
@@ -304,6 +307,15 @@ module mcdi_search_control
       tag_row.pass       <= tag_arrival.pass;
       tag_row.centre     <= tag_arrival.centre;
       tag_row.step       <= tag_arrival.step;
+
+      // One-hot copies of the step for the taps and the column shifts keep
+      // the load of the first column stage small
+      for (int copy = 0; copy < 4; copy++) begin
+        tap_select[copy] <= 3'd1 << (tag_arrival.step - 2'd1);
+      end
+      for (int column = 0; column < SAD_COLUMNS; column++) begin
+        shift_select[column] <= 3'd1 << (tag_arrival.step - 2'd1);
+      end
       load_granted       <= ln_taken;
       load_arrival       <= load_granted;
     end
@@ -315,7 +327,6 @@ module mcdi_search_control
 
   assign search_valid      = tag_row.valid;
   assign search_pass       = tag_row.pass;
-  assign search_step       = tag_row.step;
   assign search_centre     = tag_row.centre;
   assign search_rows_valid = tag_row.rows_valid;
   assign search_first      = tag_row.first;

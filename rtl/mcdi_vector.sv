@@ -44,23 +44,27 @@ module mcdi_vector
     return second < first ? second : first;
   endfunction
 
-  logic [7:0][18:0] level_0;
-  logic [3:0][18:0] level_1;
-  logic [1:0][18:0] level_2;
-  logic [18:0]      side_minimum;
+  // Both sides are reduced at once, so the side choice only picks the
+  // index at the end of the stage
+  logic [1:0][7:0][18:0] level_0;
+  logic [1:0][3:0][18:0] level_1;
+  logic [1:0][1:0][18:0] level_2;
+  logic [1:0][18:0]      side_minimum;
 
   always_comb begin
     level_0 = '1;
-    for (int column = 0; column < USED; column++) begin
-      level_0[column] = select_side ? minima[HALF + column] : minima[column];
+    for (int side = 0; side < 2; side++) begin
+      for (int column = 0; column < USED; column++) begin
+        level_0[side][column] = minima[side * HALF + column];
+      end
+      for (int index = 0; index < 4; index++) begin
+        level_1[side][index] = lower(level_0[side][2 * index], level_0[side][2 * index + 1]);
+      end
+      for (int index = 0; index < 2; index++) begin
+        level_2[side][index] = lower(level_1[side][2 * index], level_1[side][2 * index + 1]);
+      end
+      side_minimum[side] = lower(level_2[side][0], level_2[side][1]);
     end
-    for (int index = 0; index < 4; index++) begin
-      level_1[index] = lower(level_0[2 * index], level_0[2 * index + 1]);
-    end
-    for (int index = 0; index < 2; index++) begin
-      level_2[index] = lower(level_1[2 * index], level_1[2 * index + 1]);
-    end
-    side_minimum = lower(level_2[0], level_2[1]);
   end
 
   logic              chosen_valid;
@@ -86,7 +90,7 @@ module mcdi_vector
   always_ff @(posedge clk) begin
     if (select_valid) begin
       chosen_side  <= select_side;
-      chosen_index <= side_minimum[4:0];
+      chosen_index <= select_side ? side_minimum[1][4:0] : side_minimum[0][4:0];
     end
     if (select_valid && !select_side) begin
       held_vector_x  <= tag_vector_x;
