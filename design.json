@@ -86,7 +86,8 @@
       "+test=edges",
       "+test=texture",
       "+test=errors",
-      "+test=irq"
+      "+test=irq",
+      "+test=config"
     ],
     "timescale": "1ns/1ps"
   },
