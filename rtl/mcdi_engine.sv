@@ -63,6 +63,7 @@ module mcdi_engine
   logic                             search_lp_req;
   logic [4:0]                       search_lp_row;
   logic [3:0]                       search_lp_group;
+  logic                             search_lp_tile;
 
   // Refinement reads
   logic                             refine_ln_req;
@@ -78,8 +79,9 @@ module mcdi_engine
   logic                             reference_load;
   logic [1:0]                       reference_offset;
   logic                             row_write;
-  logic                             row_second;
   logic [2:0]                       row_offset;
+  logic [1:0]                       row_spill;
+  logic                             spill_write;
   logic                             copy;
   logic                             pair_write;
   logic                             pair_slot;
@@ -145,7 +147,7 @@ module mcdi_engine
 
   // The refinement goes first, the blender's band is waiting for it
   assign en_lp_req   = refine_lp_req || search_lp_req;
-  assign en_lp_tile  = refine_lp_req;
+  assign en_lp_tile  = refine_lp_req || search_lp_tile;
   assign en_lp_row   = refine_lp_req ? refine_lp_row : search_lp_row;
   assign en_lp_group = refine_lp_req ? refine_lp_group : search_lp_group;
   assign en_ln_req   = refine_ln_req || search_ln_req;
@@ -174,14 +176,16 @@ module mcdi_engine
     .lp_req            (search_lp_req),
     .lp_row            (search_lp_row),
     .lp_group          (search_lp_group),
+    .lp_tile           (search_lp_tile),
     .lp_gnt            (en_lp_gnt && !refine_lp_req),
     .refine_booked     (refine_booked),
     .reference_shift   (reference_shift),
     .reference_load    (reference_load),
     .reference_offset  (reference_offset),
     .row_write         (row_write),
-    .row_second        (row_second),
     .row_offset        (row_offset),
+    .row_spill         (row_spill),
+    .spill_write       (spill_write),
     .search_valid      (search_valid),
     .search_pass       (search_pass),
     .tap_select        (tap_select),
@@ -284,13 +288,14 @@ module mcdi_engine
   );
 
   mcdi_search_row u_search_row (
-    .clk          (clk),
-    .test_mode    (test_mode),
-    .lp_data      (en_lp_data),
-    .write        (row_write),
-    .write_second (row_second),
-    .write_offset (row_offset),
-    .row          (search_row)
+    .clk             (clk),
+    .test_mode       (test_mode),
+    .lp_data         (en_lp_data),
+    .write           (row_write),
+    .write_offset    (row_offset),
+    .write_spill_row (row_spill),
+    .spill_write     (spill_write),
+    .row             (search_row)
   );
 
   mcdi_refine_stage u_stage (

@@ -25,6 +25,7 @@ module mcdi_search_control
   output logic                          lp_req,
   output logic [4:0]                    lp_row,
   output logic [3:0]                    lp_group,
+  output logic                          lp_tile,
   input  logic                          lp_gnt,
   input  logic                          refine_booked,
 
@@ -33,8 +34,9 @@ module mcdi_search_control
   output logic                          reference_load,
   output logic [1:0]                    reference_offset,
   output logic                          row_write,
-  output logic                          row_second,
   output logic [2:0]                    row_offset,
+  output logic [1:0]                    row_spill,
+  output logic                          spill_write,
 
   // Search row in the first column stage
   output logic                          search_valid,
@@ -118,8 +120,8 @@ module mcdi_search_control
   logic signed [3:0] centre_y;
   logic [4:0]        row_count;
   logic [4:0]        row_index;
-  logic              word;
-  logic              two_words;
+  logic              spill_next;
+  logic              spill_mode;
   logic [2:0]        base_offset;
   logic [3:0]        base_group;
   logic [4:0]        load_rows;
@@ -209,8 +211,8 @@ module mcdi_search_control
 
   typedef struct packed {
     logic       valid;
-    logic       second;
-    logic       last_word;
+    logic       spill;
+    logic [1:0] spill_row;
     logic [2:0] offset;
     logic       first;
     logic       last;
@@ -241,11 +243,11 @@ module mcdi_search_control
   logic      centre_tap_next;
 
   logic [4:0] rows_after;
-  logic       row_last_word;
+  logic       row_read;
   logic       row_is_last;
 
-  assign row_last_word = !two_words || word;
-  assign row_is_last   = row_index == row_count - 5'd1 && row_last_word;
+  assign row_read      = !spill_next;
+  assign row_is_last   = row_index == row_count - 5'd1 && row_read;
 
   // Row t is inside the block for the points above, level and below
   assign rows_after = height + 5'(2 * step_size);
@@ -253,8 +255,8 @@ module mcdi_search_control
   // The centre rows come with the reference rows, both reads granted together
   always_comb begin
     tag_issue.valid         = 1'b1;
-    tag_issue.second        = word;
-    tag_issue.last_word     = row_last_word;
+    tag_issue.spill         = spill_next;
+    tag_issue.spill_row     = row_index[1:0];
     tag_issue.offset        = base_offset;
     tag_issue.first         = row_index == 5'd0;
     tag_issue.last          = row_is_last;
@@ -265,8 +267,7 @@ module mcdi_search_control
     tag_issue.centre        = state == LOAD;
     tag_issue.step          = step;
     if (state == LOAD) begin
-      tag_issue.second     = 1'b0;
-      tag_issue.last_word  = 1'b1;
+      tag_issue.spill      = 1'b0;
       tag_issue.offset     = 3'(2 * reference_offset);
       tag_issue.first      = centre_rows == 5'd0;
       tag_issue.last       = centre_rows == height - 5'd1;
@@ -281,7 +282,7 @@ module mcdi_search_control
   // already come in.
   assign lp_req   = ((state == LOAD && ready_early && centre_rows < load_rows) ||
                      (state == PASS_ISSUE && (step_needs_late ? ready_late : ready_early))) &&
-                    !((row_last_word || state == LOAD) && refine_booked);
+                    !((row_read || state == LOAD) && refine_booked);
   assign ln_req   = state == LOAD && ready_early && load_rows < height && load_rows <= centre_rows + 5'd1;
   assign lp_taken = lp_req && lp_gnt;
   assign ln_taken = ln_req && ln_gnt;
@@ -300,7 +301,7 @@ module mcdi_search_control
     end else begin
       tag_granted        <= lp_taken ? tag_issue : '0;
       tag_arrival        <= tag_granted;
-      tag_row.valid      <= tag_arrival.valid && tag_arrival.last_word;
+      tag_row.valid      <= tag_arrival.valid && !tag_arrival.spill;
       tag_row.first      <= tag_arrival.first;
       tag_row.last       <= tag_arrival.last;
       tag_row.rows_valid <= tag_arrival.rows_valid;
@@ -321,9 +322,11 @@ module mcdi_search_control
     end
   end
 
-  assign row_write  = tag_arrival.valid;
-  assign row_second = tag_arrival.second;
-  assign row_offset = tag_arrival.offset;
+  assign lp_tile     = spill_next;
+  assign row_write   = tag_arrival.valid && !tag_arrival.spill;
+  assign row_offset  = tag_arrival.offset;
+  assign row_spill   = tag_arrival.spill_row;
+  assign spill_write = tag_arrival.valid && tag_arrival.spill;
 
   assign search_valid      = tag_row.valid;
   assign search_pass       = tag_row.pass;
@@ -360,7 +363,7 @@ module mcdi_search_control
       if (tag_row.valid) begin
         pass_open <= !tag_row.last;
       end
-      rows_outstanding  <= rows_outstanding + 2'(lp_taken && (row_last_word || state == LOAD)) -
+      rows_outstanding  <= rows_outstanding + 2'(lp_taken && (row_read || state == LOAD)) -
                            2'(tag_row.valid);
       loads_outstanding <= loads_outstanding + 5'(ln_taken) - 5'(load_arrival);
     end
@@ -507,8 +510,8 @@ module mcdi_search_control
       centre_y       <= '0;
       row_count      <= '0;
       row_index      <= '0;
-      word           <= 1'b0;
-      two_words      <= 1'b0;
+      spill_next     <= 1'b0;
+      spill_mode     <= 1'b0;
       base_offset    <= '0;
       base_group     <= '0;
       load_rows      <= '0;
@@ -591,26 +594,27 @@ module mcdi_search_control
           if (pass_ready) begin
             base_group  <= 4'(pass_column / 7'd6);
             base_offset <= 3'(pass_column % 7'd6);
-            two_words   <= 4'(pass_column % 7'd6) + 4'(2 * step_size) >= 4'd9;
+            spill_mode  <= 4'(pass_column % 7'd6) + 4'(2 * step_size) >= 4'd9;
+            spill_next  <= 4'(pass_column % 7'd6) + 4'(2 * step_size) >= 4'd9;
             row_count   <= rows_after;
             row_index   <= '0;
-            word        <= 1'b0;
             lp_row      <= pass_line;
-            lp_group    <= 4'(pass_column / 7'd6);
+            lp_group    <= 4'(pass_column / 7'd6) +
+                           (4'(pass_column % 7'd6) + 4'(2 * step_size) >= 4'd9 ? 4'd4 : 4'd0);
             state       <= PASS_ISSUE;
           end
         end
 
         PASS_ISSUE: begin
           if (lp_taken) begin
-            if (row_last_word) begin
-              row_index <= row_index + 5'd1;
-              lp_row    <= lp_row + 5'd1;
-              lp_group  <= base_group;
-              word      <= 1'b0;
+            if (row_read) begin
+              row_index  <= row_index + 5'd1;
+              lp_row     <= lp_row + 5'd1;
+              spill_next <= spill_mode && row_index[1:0] == 2'd3 && !row_is_last;
+              lp_group   <= spill_mode && row_index[1:0] == 2'd3 ? base_group + 4'd4 : base_group;
             end else begin
-              lp_group  <= base_group + 4'd4;
-              word      <= 1'b1;
+              spill_next <= 1'b0;
+              lp_group   <= base_group;
             end
             if (row_is_last) begin
               pass <= !pass_last;
