@@ -10,6 +10,7 @@ THREADS      ?= 6
 .DEFAULT_GOAL := all
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
+include flow/checks.mk
 
 SDC_FUNC     ?= constraints/mcdi_func.sdc
 SDC_SHIFT    ?= constraints/mcdi_shift.sdc

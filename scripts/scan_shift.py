@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# scan_shift.py  Scan chain shift simulation of a netlist
+# ==============================================================================
+"""Shift a pattern through every scan chain of a netlist and compare it.
+
+The standard cells are simulated with zero-delay models that are written at
+run time from the function statements of the kit's Liberty files, for the L,
+SL and R flavours alike. Flip-flops in these models update with nonblocking
+assignments, so a clock that passes a clock gate cannot race the data that
+the ungated flip-flops launch at the same edge.
+"""
+
+import argparse
+import glob
+import gzip
+import os
+import random
+import re
+import shlex
+import signal
+import subprocess
+import sys
+import time
+
+KIT_LIBERTY = "platforms/asap7/lib/NLDM"
+LIBERTY_GLOBS = ("asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*",)
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
+
+
+class ModelError(Exception):
+    pass
+
+
+def fail(message):
+    sys.stdout.flush()
+    sys.exit(message)
+
+
+# ------------------------------------------------------------------------------
+# Liberty reading
+# ------------------------------------------------------------------------------
+def liberty_files(flow_home):
+    folder = os.path.join(flow_home, KIT_LIBERTY)
+    files = sorted({path for pattern in LIBERTY_GLOBS for path in glob.glob(os.path.join(folder, pattern))})
+    if not files:
+        raise ModelError(f"no Liberty files under {folder}")
+    return files
+
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+GROUP_START = re.compile(r'^\s*(\w+)\s*\((.*?)\)\s*\{')
+ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
+CELL_ATTRIBUTES = ("direction", "function", "state_function", "clocked_on", "next_state",
+                   "clear", "preset", "clear_preset_var1", "enable", "data_in",
+                   "clock_gate_enable_pin", "clock_gate_test_pin", "clock_gate_clock_pin")
+
+
+def read_liberty(path, wanted, cells):
+    """Add the wanted cells of one Liberty file to cells."""
+    stack = []
+    cell = None
+    target = None
+    with open_text(path) as handle:
+        for line in handle:
+            opens, closes = line.count("{"), line.count("}")
+            match = GROUP_START.match(line)
+            if match:
+                kind, name = match.group(1), match.group(2).strip().strip('"')
+                stack.append(kind)
+                opens -= 1
+                if kind == "cell" and len(stack) == 2:
+                    cell = None
+                    if name in wanted:
+                        cell = {"pins": {}, "ff": None, "latch": None, "statetable": False, "icg": None}
+                        cells[name] = cell
+                elif cell is not None and len(stack) == 3:
+                    if kind == "pin":
+                        target = cell["pins"].setdefault(name, {})
+                    elif kind in ("ff", "latch"):
+                        cell[kind] = {"vars": [part.strip() for part in name.split(",")]}
+                        target = cell[kind]
+                    elif kind == "statetable":
+                        cell["statetable"] = True
+            elif cell is not None:
+                attribute = ATTRIBUTE.match(line)
+                if attribute:
+                    key, value = attribute.group(1), attribute.group(2).strip()
+                    if len(stack) == 2 and key == "clock_gating_integrated_cell":
+                        cell["icg"] = value
+                    elif len(stack) == 3 and target is not None and key in CELL_ATTRIBUTES:
+                        target[key] = value
+            stack.extend(["?"] * opens)
+            for _ in range(closes):
+                if not stack:
+                    raise ModelError(f"{path}: unbalanced braces")
+                stack.pop()
+                if len(stack) < 3:
+                    target = None
+                if len(stack) < 2:
+                    cell = None
+
+
+# ------------------------------------------------------------------------------
+# Netlist cells
+# ------------------------------------------------------------------------------
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
+
+
+def netlist_masters(paths):
+    """Masters instantiated in the netlists, with whether every instance is unconnected."""
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = INSTANCE.match(line)
+                if not match or match.group(1) in KEYWORDS:
+                    continue
+                empty = match.group(3).strip().startswith(");")
+                masters[match.group(1)] = masters.get(match.group(1), True) and empty
+    return masters
+
+
+# ------------------------------------------------------------------------------
+# Verilog writing
+# ------------------------------------------------------------------------------
+TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[01]|[!'*&+|^()])")
+
+
+def verilog_expression(text, names):
+    """Translate a Liberty Boolean expression, checking every name it uses."""
+    text = text.strip()
+    out = []
+    position = 0
+    previous = None
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise ModelError(f"cannot read function '{text}'")
+        token = match.group(1)
+        position = match.end()
+        if token == "'":
+            raise ModelError(f"postfix negation in '{text}' is not handled")
+        if re.match(r"[A-Za-z_]", token):
+            if token not in names:
+                raise ModelError(f"function '{text}' names unknown pin or state {token}")
+            if previous is not None and (re.match(r"[A-Za-z_0-9)]", previous)):
+                out.append("&")
+            out.append(token)
+        elif token in "01":
+            out.append("1'b" + token)
+        else:
+            out.append({"!": "~", "*": "&", "+": "|"}.get(token, token))
+        previous = token
+    return " ".join(out).replace("( ", "(").replace(" )", ")").replace("~ ", "~")
+
+
+def model_text(name, cell):
+    pins = cell["pins"]
+    inputs = sorted(pin for pin, attrs in pins.items() if attrs.get("direction") == "input")
+    outputs = sorted(pin for pin, attrs in pins.items() if attrs.get("direction") == "output")
+    if not outputs:
+        raise ModelError(f"{name} has no output pin")
+    lines = [f"module {name} ({', '.join(outputs + inputs)});"]
+    lines += [f"  input  {pin};" for pin in inputs]
+    lines += [f"  output {pin};" for pin in outputs]
+    state_names = set(inputs)
+
+    if cell["icg"]:
+        # Integrated clock gate: enable latch open while the clock is low
+        if cell["icg"] != "latch_posedge_precontrol":
+            raise ModelError(f"{name}: clock gate type {cell['icg']} is not handled")
+        clock = [p for p, a in pins.items() if a.get("clock_gate_clock_pin") == "true"]
+        enable = [p for p, a in pins.items() if a.get("clock_gate_enable_pin") == "true"]
+        test = [p for p, a in pins.items() if a.get("clock_gate_test_pin") == "true"]
+        if len(clock) != 1 or len(enable) != 1 or len(test) > 1:
+            raise ModelError(f"{name}: clock gate pins not found")
+        lines.append("  reg IQ;")
+        gate = enable[0] + (f" | {test[0]}" if test else "")
+        lines.append(f"  always @* if (!{clock[0]}) IQ = {gate};")
+        state_names |= {"IQ"}
+    elif cell["statetable"]:
+        raise ModelError(f"{name}: state table without clock gate type is not handled")
+
+    if cell["ff"]:
+        ff = cell["ff"]
+        state, inverse = ff["vars"]
+        state_names |= {state, inverse}
+        lines.append(f"  reg {state};")
+        lines.append(f"  wire {inverse} = ~{state};")
+        clocked = verilog_expression(ff["clocked_on"], state_names)
+        if clocked in inputs:
+            events = [f"posedge {clocked}"]
+        else:
+            lines.append(f"  wire clock_w = {clocked};")
+            events = ["posedge clock_w"]
+        body = []
+        if "clear" in ff:
+            lines.append(f"  wire clear_w = {verilog_expression(ff['clear'], state_names)};")
+            events.append("posedge clear_w")
+        if "preset" in ff:
+            lines.append(f"  wire preset_w = {verilog_expression(ff['preset'], state_names)};")
+            events.append("posedge preset_w")
+        if "clear" in ff and "preset" in ff:
+            both = {"L": "1'b0", "H": "1'b1"}.get(ff.get("clear_preset_var1"))
+            if both is None:
+                raise ModelError(f"{name}: clear_preset_var1 {ff.get('clear_preset_var1')} is not handled")
+            body.append(f"if (clear_w && preset_w) {state} <= {both};")
+            body.append("else ")
+        if "clear" in ff:
+            body.append(f"if (clear_w) {state} <= 1'b0;")
+            body.append("else ")
+        if "preset" in ff:
+            body.append(f"if (preset_w) {state} <= 1'b1;")
+            body.append("else ")
+        body.append(f"{state} <= {verilog_expression(ff['next_state'], state_names)};")
+        lines.append(f"  always @({' or '.join(events)}) {''.join(body)}")
+    if cell["latch"]:
+        latch = cell["latch"]
+        state, inverse = latch["vars"]
+        state_names |= {state, inverse}
+        if "clear" in latch or "preset" in latch:
+            raise ModelError(f"{name}: latch with clear or preset is not handled")
+        lines.append(f"  reg {state};")
+        lines.append(f"  wire {inverse} = ~{state};")
+        enable = verilog_expression(latch["enable"], state_names)
+        data = verilog_expression(latch["data_in"], state_names)
+        lines.append(f"  always @* if ({enable}) {state} = {data};")
+
+    for pin in outputs:
+        function = pins[pin].get("function") or pins[pin].get("state_function")
+        if function is None:
+            raise ModelError(f"{name}.{pin} has no function")
+        lines.append(f"  assign {pin} = {verilog_expression(function, state_names)};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def write_models(netlists, output, flow_home, skip=()):
+    masters = netlist_masters(netlists)
+    wanted = {name for name in masters if name not in skip}
+    cells = {}
+    for path in liberty_files(flow_home):
+        read_liberty(path, wanted, cells)
+    text = ["// Generated by scripts/scan_shift.py from the Liberty functions of the kit\n",
+            "`timescale 1ns/1ps\n"]
+    for name in sorted(wanted):
+        if name in cells:
+            text.append(model_text(name, cells[name]))
+        elif masters[name]:
+            # Physical-only cell (tap, filler): no pins to model
+            text.append(f"module {name} ();\nendmodule\n")
+        else:
+            raise ModelError(f"cell {name} is connected in the netlist but has no Liberty model")
+    os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
+    with open(output, "w") as handle:
+        handle.write("".join(text))
+    return len(wanted)
+
+
+# ------------------------------------------------------------------------------
+# Chain file and netlist ports
+# ------------------------------------------------------------------------------
+def netlist_instances(path):
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                names.add(match.group(2).lstrip("\\"))
+    return names
+
+
+def scan_port_width(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*input\s*\[(\d+):0\]\s*scan_in\s*;", line)
+            if match:
+                return int(match.group(1)) + 1
+    raise ModelError(f"{path} has no input scan_in[N:0]")
+
+
+def read_chains(path, chain_count):
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise ModelError(f"{path}:{number}: expected 'CHAIN POSITION INSTANCE', read '{line.strip()}'")
+            chains.setdefault(int(fields[0]), {})
+            position = int(fields[1])
+            if position in chains[int(fields[0])]:
+                raise ModelError(f"{path}:{number}: position {position} of chain {fields[0]} given twice")
+            chains[int(fields[0])][position] = fields[2]
+    missing = [chain for chain in range(chain_count) if chain not in chains]
+    extra = [chain for chain in chains if chain >= chain_count]
+    if missing or extra:
+        raise ModelError(f"{path}: chains missing {missing}, beyond scan_in {extra}")
+    ordered = []
+    for chain in range(chain_count):
+        positions = chains[chain]
+        if sorted(positions) != list(range(len(positions))):
+            raise ModelError(f"{path}: positions of chain {chain} are not 0 to {len(positions) - 1}")
+        ordered.append([positions[position] for position in range(len(positions))])
+    return ordered
+
+
+# ------------------------------------------------------------------------------
+# Testbench inputs
+# ------------------------------------------------------------------------------
+def write_bench_inputs(out, chains, margin, seed):
+    chain_count = len(chains)
+    segment = max(len(chain) for chain in chains) + margin
+    generators = [random.Random(seed * 1000 + chain) for chain in range(chain_count)]
+    words = [0] * segment + [(1 << chain_count) - 1] * segment
+    for _ in range(2 * segment):
+        word = 0
+        for chain in range(chain_count):
+            word |= generators[chain].getrandbits(1) << chain
+        words.append(word)
+    digits = (chain_count + 3) // 4
+    with open(os.path.join(out, "scan_stream.hex"), "w") as handle:
+        handle.writelines(f"{word:0{digits}x}\n" for word in words)
+
+    flops = [(chain, position, name) for chain, members in enumerate(chains)
+             for position, name in enumerate(members)]
+    with open(os.path.join(out, "scan_flop_chain.hex"), "w") as handle:
+        handle.writelines(f"{chain:x}\n" for chain, _, _ in flops)
+    with open(os.path.join(out, "scan_flop_position.hex"), "w") as handle:
+        handle.writelines(f"{position:x}\n" for _, position, _ in flops)
+
+    lengths = ", ".join(str(len(chain)) for chain in chains)
+    with open(os.path.join(out, "scan_setup.svh"), "w") as handle:
+        handle.write("// Generated by scripts/scan_shift.py from the chain file\n")
+        handle.write(f"localparam int CHAINS  = {chain_count};\n")
+        handle.write(f"localparam int SEGMENT = {segment};\n")
+        handle.write(f"localparam int FLOPS   = {len(flops)};\n")
+        handle.write(f"localparam int chain_length [CHAINS] = '{{{lengths}}};\n\n")
+        handle.write(f"task automatic sample_flops(output logic [FLOPS-1:0] qn);\n")
+        for index, (_, _, name) in enumerate(flops):
+            handle.write(f"  qn[{index}] = dut.\\{name} .QN;\n")
+        handle.write("endtask\n")
+    return segment, len(flops)
+
+
+# ------------------------------------------------------------------------------
+# Run and verdict
+# ------------------------------------------------------------------------------
+def run_simulation(simulator, out, sources, top, timeout):
+    with open(os.path.join(out, "files.f"), "w") as handle:
+        handle.write(f"+incdir+{os.path.abspath(out)}\n")
+        handle.writelines(os.path.abspath(path) + "\n" for path in sources)
+    command = shlex.split(simulator) + ["-f", "files.f", "--top", top, "--seed", "1"]
+    log_path = os.path.join(out, f"{top}.log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            process = subprocess.Popen(command, cwd=out, stdout=log, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+        except OSError as error:
+            raise ModelError(f"cannot start the simulator '{simulator}': {error}")
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            # Stop the compiler and simulation processes it started as well
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return None, log_path, time.time() - start
+    return status, log_path, time.time() - start
+
+
+def verdict(log_path, status, chain_count):
+    with open(log_path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    chain_lines = [line for line in lines if line.startswith("SCAN CHAIN ")]
+    detail = [line for line in lines if line.startswith("SCAN chain ")]
+    passed = [line for line in lines if line.startswith("SCAN PASS")]
+    problems = []
+    if status != 0:
+        problems.append(f"simulator exit status {status}")
+    if len(chain_lines) != chain_count:
+        problems.append(f"{len(chain_lines)} chain results for {chain_count} chains")
+    problems += [line for line in chain_lines if not line.endswith(" PASS")]
+    if not passed:
+        problems.append("no SCAN PASS line")
+    return chain_lines, detail, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True, help="chain order written by the stitching")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs (-f, --top)")
+    parser.add_argument("--bench", default="tests/scan/scan_tb.sv")
+    parser.add_argument("--sram-models", nargs="+", default=["tb/models/fakeram7_128x64.sv",
+                                                            "tb/models/fakeram_256x64.sv"])
+    parser.add_argument("--out", default="build/v/scan")
+    parser.add_argument("--margin", type=int, default=8, help="shift edges beyond the longest chain")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    args = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        fail("scan_shift: FLOW_HOME is not set")
+    for path in [args.netlist, args.chains, args.bench] + args.sram_models:
+        if not os.path.isfile(path):
+            fail(f"scan_shift: FAIL, input {path} not found")
+
+    os.makedirs(args.out, exist_ok=True)
+    try:
+        chain_count = scan_port_width(args.netlist)
+        chains = read_chains(args.chains, chain_count)
+        instances = netlist_instances(args.netlist)
+        absent = [name for chain in chains for name in chain if name not in instances]
+        if absent:
+            raise ModelError(f"{len(absent)} chain flops not in the netlist, first {absent[0]}")
+        sram_modules = [os.path.splitext(os.path.basename(path))[0] for path in args.sram_models]
+        models = os.path.join(args.out, "cells.v")
+        write_models([args.netlist], models, flow_home, set(sram_modules))
+        segment, flop_count = write_bench_inputs(args.out, chains, args.margin, args.seed)
+        status, log_path, seconds = run_simulation(args.simulator, args.out,
+                                                   [models] + args.sram_models + [args.netlist, args.bench],
+                                                   "scan_tb", args.timeout)
+    except ModelError as error:
+        fail(f"scan_shift: FAIL, {error}")
+
+    print(f"scan_shift: {args.netlist}, {chain_count} chains, {flop_count} flops, "
+          f"{4 * segment} shift edges, {seconds:.0f} s")
+    if status is None:
+        fail(f"scan_shift: FAIL, time-out after {args.timeout} s (log {log_path})")
+    chain_lines, detail, problems = verdict(log_path, status, chain_count)
+    for line in chain_lines + detail[:20]:
+        print("  " + line)
+    if problems:
+        for problem in problems[:20]:
+            print(f"scan_shift: {problem}")
+        fail(f"scan_shift: FAIL (log {log_path})")
+    print("scan_shift: PASS, every chain returned its pattern with the length of the chain file")
+
+
+if __name__ == "__main__":
+    main()
