@@ -260,7 +260,128 @@ def write_models(netlists, output, flow_home, skip=()):
     os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
     with open(output, "w") as handle:
         handle.write("".join(text))
-    return len(wanted)
+    return cells
+
+
+# ------------------------------------------------------------------------------
+# Models against the kit's R-flavour Verilog
+# ------------------------------------------------------------------------------
+KIT_VERILOG = "platforms/asap7/verilog/stdcell"
+FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+MODEL_STEPS = 1024
+
+
+def kit_verilog(flow_home):
+    files = sorted(glob.glob(os.path.join(flow_home, KIT_VERILOG, "asap7sc7p5t_*_RVT_*.v")))
+    if not files:
+        raise ModelError(f"no R-flavour cell Verilog under {os.path.join(flow_home, KIT_VERILOG)}")
+    modules = set()
+    for path in files:
+        with open(path) as handle:
+            modules.update(re.findall(r"^module\s+(\w+)", handle.read(), re.M))
+    return files, modules
+
+
+def write_model_check(cells, out, flow_home):
+    """Write a testbench that drives every modelled cell beside its kit twin."""
+    kit_files, kit_modules = kit_verilog(flow_home)
+    compared = []
+    for name in sorted(cells):
+        twin = FLAVOUR.sub("_ASAP7_75t_R", name)
+        if twin in kit_modules:
+            compared.append((name, twin))
+    models = ["`timescale 1ns/1ps\n"]
+    bench = ["`timescale 1ns/1ps\n", "module model_tb;\n", "  int errors = 0;\n",
+             "  bit [31:0] step;\n", "  bit phase;\n"]
+    stimulus = []
+    checks = []
+    for index, (name, twin) in enumerate(compared):
+        cell = cells[name]
+        models.append(model_text("model_" + name, cell))
+        pins = cell["pins"]
+        inputs = sorted(pin for pin, attrs in pins.items() if attrs.get("direction") == "input")
+        outputs = sorted(pin for pin, attrs in pins.items() if attrs.get("direction") == "output")
+        timed = cell["ff"] or cell["latch"] or cell["icg"]
+        clocks = set()
+        asynchronous = []
+        if cell["ff"]:
+            clocks = set(re.findall(r"\w+", cell["ff"]["clocked_on"]))
+            asynchronous = [pin for key in ("clear", "preset") if key in cell["ff"]
+                            for pin in re.findall(r"\w+", cell["ff"][key])]
+        elif cell["latch"]:
+            clocks = set(re.findall(r"\w+", cell["latch"]["enable"]))
+        elif cell["icg"]:
+            clocks = {pin for pin, attrs in pins.items() if attrs.get("clock_gate_clock_pin") == "true"}
+        for pin in inputs:
+            bench.append(f"  logic in{index}_{pin} = 1'b0;\n")
+        for pin in outputs:
+            bench.append(f"  wire kit{index}_{pin}, own{index}_{pin};\n")
+        ports_kit = ", ".join([f".{pin}(in{index}_{pin})" for pin in inputs] + [f".{pin}(kit{index}_{pin})" for pin in outputs])
+        ports_own = ", ".join([f".{pin}(in{index}_{pin})" for pin in inputs] + [f".{pin}(own{index}_{pin})" for pin in outputs])
+        bench.append(f"  {twin} kit{index} ({ports_kit});\n")
+        bench.append(f"  model_{name} own{index} ({ports_own});\n")
+        for bit, pin in enumerate(inputs):
+            if not timed:
+                # Every input combination first, then random words
+                stimulus.append(f"    if (!phase) in{index}_{pin} = step < {1 << len(inputs)} ? step[{bit}] : $urandom_range(1);\n")
+            elif pin in clocks:
+                stimulus.append(f"    if (phase) in{index}_{pin} = $urandom_range(1);\n")
+            elif pin in asynchronous:
+                # Asynchronous pins stay inactive (high) most of the time, never low together
+                others = [other for other in asynchronous if other != pin]
+                guard = "".join(f" && in{index}_{other}" for other in others)
+                stimulus.append(f"    if (!phase) in{index}_{pin} = !($urandom_range(15) == 0{guard});\n")
+            else:
+                stimulus.append(f"    if (!phase) in{index}_{pin} = $urandom_range(1);\n")
+        # Timed cells are compared once their state is known
+        settled = "step > 16 && " if timed else ""
+        for pin in outputs:
+            checks.append(f"    if ({settled}kit{index}_{pin} !== own{index}_{pin}) begin\n"
+                          f"      errors++;\n"
+                          f"      if (errors <= 10) $display(\"MODEL {name}.{pin} step %0d: kit %b, model %b\", step, kit{index}_{pin}, own{index}_{pin});\n"
+                          f"    end\n")
+    bench.append("  initial begin\n")
+    bench.append(f"    for (step = 0; step < {MODEL_STEPS}; step++) begin\n")
+    bench.append("      for (int half = 0; half < 2; half++) begin\n")
+    bench.append("        phase = half;\n")
+    bench.append("        drive();\n")
+    bench.append("        #1;\n")
+    bench.append("        compare();\n")
+    bench.append("      end\n")
+    bench.append("    end\n")
+    bench.append(f"    if (errors == 0) $display(\"MODEL PASS {len(compared)} cells\");\n")
+    bench.append("    else begin\n")
+    bench.append("      $display(\"MODEL FAIL %0d mismatches\", errors);\n")
+    bench.append("      $error(\"cell models differ from the kit\");\n")
+    bench.append("    end\n")
+    bench.append("    $finish;\n")
+    bench.append("  end\n")
+    bench.append("  task automatic drive();\n" + "".join(stimulus) + "  endtask\n")
+    bench.append("  task automatic compare();\n" + "".join(checks) + "  endtask\n")
+    bench.append("endmodule\n")
+    model_path = os.path.join(out, "model_cells.v")
+    bench_path = os.path.join(out, "model_tb.sv")
+    with open(model_path, "w") as handle:
+        handle.write("".join(models))
+    with open(bench_path, "w") as handle:
+        handle.write("".join(bench))
+    return kit_files + [model_path, bench_path], len(compared)
+
+
+def check_models(cells, out, flow_home, simulator, timeout):
+    """Compare the models with the kit's Verilog; raise on any difference."""
+    folder = os.path.join(out, "models")
+    os.makedirs(folder, exist_ok=True)
+    sources, count = write_model_check(cells, folder, flow_home)
+    status, log_path, _ = run_simulation(simulator, folder, sources, "model_tb", timeout)
+    if status is None:
+        raise ModelError(f"model comparison timed out (log {log_path})")
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    if status != 0 or f"MODEL PASS {count} cells" not in text:
+        detail = [line for line in text.splitlines() if line.startswith("MODEL")][:5]
+        raise ModelError(f"cell models differ from the kit's Verilog (log {log_path}): " + "; ".join(detail))
+    return count
 
 
 # ------------------------------------------------------------------------------
@@ -424,7 +545,9 @@ def main():
             raise ModelError(f"{len(absent)} chain flops not in the netlist, first {absent[0]}")
         sram_modules = [os.path.splitext(os.path.basename(path))[0] for path in args.sram_models]
         models = os.path.join(args.out, "cells.v")
-        write_models([args.netlist], models, flow_home, set(sram_modules))
+        cells = write_models([args.netlist], models, flow_home, set(sram_modules))
+        compared = check_models(cells, args.out, flow_home, args.simulator, args.timeout)
+        print(f"scan_shift: {len(cells)} cell models from Liberty, {compared} match the kit's Verilog")
         segment, flop_count = write_bench_inputs(args.out, chains, args.margin, args.seed)
         status, log_path, seconds = run_simulation(args.simulator, args.out,
                                                    [models] + args.sram_models + [args.netlist, args.bench],

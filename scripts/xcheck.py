@@ -11,7 +11,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import ModelError, fail, run_simulation, write_models  # noqa: E402
+from scan_shift import ModelError, check_models, fail, run_simulation, write_models  # noqa: E402
 
 SRAM_MODELS = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv"]
 
@@ -44,7 +44,9 @@ def main():
                 raise ModelError(f"netlist {args.netlist} not found")
             models = os.path.join(args.out, "cells.v")
             skip = {os.path.splitext(os.path.basename(path))[0] for path in SRAM_MODELS}
-            write_models([args.netlist], models, flow_home, skip)
+            cells = write_models([args.netlist], models, flow_home, skip)
+            compared = check_models(cells, args.out, flow_home, args.simulator, args.timeout)
+            print(f"xcheck: {len(cells)} cell models from Liberty, {compared} match the kit's Verilog")
             sources = [models] + SRAM_MODELS + [args.netlist]
             subject = args.netlist
         else:
