@@ -103,8 +103,6 @@ module xcheck_tb;
   int first_unknown [SIGNALS];
   int core_edges;
   int axil_edges;
-  int core_release_edge;
-  int axil_release_edge;
 
   always @(posedge core_clk) core_edges++;
   always @(posedge axil_clk) axil_edges++;
