@@ -97,15 +97,14 @@ module mcdi_engine
   logic [3:0][11:0][9:0]            window_rows;
 
   // First column stage
-  logic                             search_valid;
+  logic [SAD_COLUMNS-1:0]           search_select;
   logic                             search_pass;
   logic [3:0][2:0]                  tap_select;
   logic [SAD_COLUMNS-1:0][2:0]      shift_select;
-  logic                             search_centre;
   logic [2:0]                       search_rows_valid;
   logic                             search_first;
   logic [1:0]                       refine_valid;
-  logic                             refine_rest;
+  logic [SAD_COLUMNS-1:0][4:0]      refine_phase;
   logic [3:0]                       refine_step;
   logic [3:0][4:0]                  window_select;
   logic                             refine_first;
@@ -186,11 +185,10 @@ module mcdi_engine
     .row_offset        (row_offset),
     .row_spill         (row_spill),
     .spill_write       (spill_write),
-    .search_valid      (search_valid),
+    .search_select     (search_select),
     .search_pass       (search_pass),
     .tap_select        (tap_select),
     .shift_select      (shift_select),
-    .search_centre     (search_centre),
     .search_rows_valid (search_rows_valid),
     .search_first      (search_first),
     .block_sums        (block_sums),
@@ -253,7 +251,7 @@ module mcdi_engine
     .stage_slot        (stage_slot),
     .stage_offset      (stage_offset),
     .refine_valid      (refine_valid),
-    .refine_rest       (refine_rest),
+    .refine_phase      (refine_phase),
     .refine_step       (refine_step),
     .window_select     (window_select),
     .refine_first      (refine_first),
@@ -323,14 +321,13 @@ module mcdi_engine
     .window_rows       (window_rows),
     .staging           (staging),
     .pair_reference    (pair_reference),
-    .search_valid      (search_valid),
+    .search_select     (search_select),
     .search_pass       (search_pass),
     .shift_select      (shift_select),
-    .search_centre     (search_centre),
     .search_rows_valid (search_rows_valid),
     .search_first      (search_first),
     .refine_valid      (refine_valid),
-    .refine_rest       (refine_rest),
+    .refine_phase      (refine_phase),
     .refine_step       (refine_step),
     .refine_first      (refine_first),
     .refine_dx_ok      (refine_dx_ok),

@@ -58,7 +58,7 @@ module mcdi_refine_control
 
   // Refinement cycle in the first column stage
   output logic [1:0]          refine_valid,
-  output logic                refine_rest,
+  output logic [SAD_COLUMNS-1:0][4:0] refine_phase,
   output logic [3:0]          refine_step,
   output logic [3:0][4:0]     window_select,
   output logic                refine_first,
@@ -460,7 +460,7 @@ module mcdi_refine_control
       slot_count    <= '0;
       slot_next     <= 1'b0;
       refine_valid  <= '0;
-      refine_rest   <= 1'b0;
+      refine_phase  <= '0;
       refine_step   <= '0;
       window_select <= '0;
       refine_first  <= 1'b0;
@@ -495,7 +495,11 @@ module mcdi_refine_control
         if (slot_busy[slot] && slot_count[slot] >= 5'd2 && slot_count[slot] - 5'd2 < 5'(CYCLES)) begin
           refine_valid <= {slot_count[slot] - 5'd2 < 5'(CYCLES - 1), 1'b1};
           refine_first <= slot_count[slot] == 5'd2;
-          refine_rest  <= slot_count[slot] >= 5'd7;
+          // One-hot phase for every column: the five main cycles, then each
+          // remaining cycle
+          for (int column = 0; column < SAD_COLUMNS; column++) begin
+            refine_phase[column] <= slot_count[slot] >= 5'd7 ? 5'd2 << (slot_count[slot] - 5'd7) : 5'd1;
+          end
           refine_step  <= slot_count[slot] >= 5'd7 ? 4'(slot_count[slot] - 5'd7) : 4'(slot_count[slot] - 5'd2);
           // One copy of the window choice for each window row keeps the load
           // of the first column stage small

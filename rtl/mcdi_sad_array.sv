@@ -17,16 +17,15 @@ module mcdi_sad_array #(
   input  logic [3:0][7:0][9:0]              pair_reference,
 
   // Search row
-  input  logic                              search_valid,
+  input  logic [SAD_COLUMNS-1:0]            search_select,
   input  logic                              search_pass,
   input  logic [SAD_COLUMNS-1:0][2:0]       shift_select,
-  input  logic                              search_centre,
   input  logic [2:0]                        search_rows_valid,
   input  logic                              search_first,
 
   // Refinement cycle
   input  logic [1:0]                        refine_valid,
-  input  logic                              refine_rest,
+  input  logic [SAD_COLUMNS-1:0][4:0]       refine_phase,
   input  logic [3:0]                        refine_step,
   input  logic                              refine_first,
   input  logic [4:0]                        refine_dx_ok,
@@ -59,14 +58,13 @@ module mcdi_sad_array #(
       .window_rows       (window_rows),
       .staging           (staging),
       .pair_reference    (pair_reference),
-      .search_valid      (search_valid),
+      .search_select     (search_select[column]),
       .search_pass       (search_pass),
       .shift_select      (shift_select[column]),
-      .search_centre     (search_centre),
       .search_rows_valid (search_rows_valid),
       .search_first      (search_first),
       .refine_valid      (refine_valid),
-      .refine_rest       (refine_rest),
+      .refine_phase      (refine_phase[column]),
       .refine_step       (refine_step),
       .refine_first      (refine_first),
       .refine_dx_ok      (refine_dx_ok),
@@ -79,6 +77,6 @@ module mcdi_sad_array #(
   end
 
   // Search rows and refinement cycles share the first stage
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(search_valid && refine_valid != 2'b00));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(search_select != '0 && refine_valid != 2'b00));
 
 endmodule

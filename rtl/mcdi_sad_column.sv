@@ -17,16 +17,15 @@ module mcdi_sad_column #(
   input  logic [3:0][7:0][9:0]   pair_reference,
 
   // Search row
-  input  logic                   search_valid,
+  input  logic                   search_select,
   input  logic                   search_pass,
   input  logic [2:0]             shift_select,
-  input  logic                   search_centre,
   input  logic [2:0]             search_rows_valid,
   input  logic                   search_first,
 
   // Refinement cycle
   input  logic [1:0]             refine_valid,
-  input  logic                   refine_rest,
+  input  logic [4:0]             refine_phase,
   input  logic [3:0]             refine_step,
   input  logic                   refine_first,
   input  logic [4:0]             refine_dx_ok,
@@ -68,7 +67,6 @@ module mcdi_sad_column #(
   // Search operands
   // ==========================================================================
 
-  logic [PASSES-1:0]           point_used;
   logic [PASSES-1:0]           point_row_ok;
   logic [PASSES-1:0][15:0][9:0] point_previous;
   logic [PASSES-1:0][15:0][9:0] point_reference;
@@ -79,7 +77,6 @@ module mcdi_sad_column #(
     localparam int TAP   = POINT < 8 ? point_dy(POINT) + 1 : 0;
 
     if (POINT < 8) begin : g_point
-      assign point_used[pass]      = POINT == 3 || !search_centre;
       assign point_row_ok[pass]    = search_rows_valid[TAP];
       assign point_reference[pass] = tap_rows[TAP];
 
@@ -88,25 +85,21 @@ module mcdi_sad_column #(
                                     ({160{shift_select[1]}} & search_row[2 * SHIFT +: 16]) |
                                     ({160{shift_select[2]}} & search_row[4 * SHIFT +: 16]);
     end else begin : g_idle
-      assign point_used[pass]      = 1'b0;
       assign point_row_ok[pass]    = 1'b0;
       assign point_reference[pass] = '0;
       assign point_previous[pass]  = '0;
     end
   end
 
-  logic                 search_used;
   logic                 search_row_ok;
   logic [15:0][9:0]     search_previous;
   logic [15:0][9:0]     search_reference;
 
   if (PASSES == 2) begin : g_two_passes
-    assign search_used      = point_used[search_pass];
     assign search_row_ok    = point_row_ok[search_pass];
     assign search_previous  = point_previous[search_pass];
     assign search_reference = point_reference[search_pass];
   end else begin : g_one_pass
-    assign search_used      = point_used[0];
     assign search_row_ok    = point_row_ok[0];
     assign search_previous  = point_previous[0];
     assign search_reference = point_reference[0];
@@ -137,7 +130,7 @@ module mcdi_sad_column #(
     refine_previous = '0;
 
     // Main cycles: one horizontal offset per column, rows from the window
-    if (!refine_rest && LOCAL < 5) begin
+    if (refine_phase[0] && LOCAL < 5) begin
       refine_used  = refine_valid[SIDE];
       refine_ok    = refine_dx_ok[LOCAL] && refine_dy_ok[refine_step[2:0]];
       refine_index = 5'(5 * refine_step + LOCAL);
@@ -150,7 +143,7 @@ module mcdi_sad_column #(
 
     // Remaining cycles: the candidates of the offsets left over
     for (int cycle = 0; cycle < REST_CYCLES; cycle++) begin
-      if (refine_rest && refine_step == 4'(cycle) && cycle * HALF + LOCAL < REST) begin
+      if (refine_phase[1 + cycle] && cycle * HALF + LOCAL < REST) begin
         refine_used  = refine_valid[SIDE];
         refine_ok    = refine_dx_ok[HALF + (cycle * HALF + LOCAL) / 5] &&
                        refine_dy_ok[(cycle * HALF + LOCAL) % 5];
@@ -174,7 +167,7 @@ module mcdi_sad_column #(
   logic [15:0][9:0]     reference_pixels;
   logic [15:0][9:0]     difference;
 
-  assign search_op = search_valid && search_used;
+  assign search_op = search_select;
   assign active    = search_op || refine_used;
 
   assign previous_pixels  = search_op ? search_previous : refine_previous;

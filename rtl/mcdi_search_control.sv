@@ -39,11 +39,10 @@ module mcdi_search_control
   output logic                          spill_write,
 
   // Search row in the first column stage
-  output logic                          search_valid,
+  output logic [SAD_COLUMNS-1:0]        search_select,
   output logic                          search_pass,
   output logic [3:0][2:0]               tap_select,
   output logic [SAD_COLUMNS-1:0][2:0]   shift_select,
-  output logic                          search_centre,
   output logic [2:0]                    search_rows_valid,
   output logic                          search_first,
   input  logic [SAD_COLUMNS-1:0][17:0]  block_sums,
@@ -294,8 +293,9 @@ module mcdi_search_control
       tag_granted  <= '0;
       tag_arrival  <= '0;
       tag_row      <= '0;
-      tap_select   <= '0;
-      shift_select <= '0;
+      tap_select    <= '0;
+      shift_select  <= '0;
+      search_select <= '0;
       load_granted <= 1'b0;
       load_arrival <= 1'b0;
     end else begin
@@ -317,6 +317,19 @@ module mcdi_search_control
       for (int column = 0; column < SAD_COLUMNS; column++) begin
         shift_select[column] <= 3'd1 << (tag_arrival.step - 2'd1);
       end
+
+      // Columns that take the row: the centre point alone in the centre
+      // rows, else the points of the pass
+      for (int column = 0; column < SAD_COLUMNS; column++) begin
+        search_select[column] <= 1'b0;
+        for (int select_pass = 0; select_pass < PASSES; select_pass++) begin
+          if (tag_arrival.valid && !tag_arrival.spill && int'(tag_arrival.pass) == select_pass &&
+              (tag_arrival.centre ? select_pass * SAD_COLUMNS + column == 3 :
+                                    select_pass * SAD_COLUMNS + column < 8)) begin
+            search_select[column] <= 1'b1;
+          end
+        end
+      end
       load_granted       <= ln_taken;
       load_arrival       <= load_granted;
     end
@@ -328,9 +341,7 @@ module mcdi_search_control
   assign row_spill   = tag_arrival.spill_row;
   assign spill_write = tag_arrival.valid && tag_arrival.spill;
 
-  assign search_valid      = tag_row.valid;
   assign search_pass       = tag_row.pass;
-  assign search_centre     = tag_row.centre;
   assign search_rows_valid = tag_row.rows_valid;
   assign search_first      = tag_row.first;
 
@@ -410,7 +421,8 @@ module mcdi_search_control
     pass_values = '1;
     for (int column = 0; column < SAD_COLUMNS && column < 8; column++) begin
       for (int candidate_pass = 0; candidate_pass < PASSES; candidate_pass++) begin
-        if (candidate_pass * SAD_COLUMNS + column < 8 && int'(end_pipe[3].pass) == candidate_pass) begin
+        if (candidate_pass * SAD_COLUMNS + column < 8 &&
+            (PASSES == 1 || int'(end_pipe[3].pass) == candidate_pass)) begin
           pass_values[column / 4][column % 4] = {block_sums[column], 3'(candidate_pass * SAD_COLUMNS + column)};
         end
       end
