@@ -67,7 +67,7 @@ module mcdi_sad_column #(
   // Search operands
   // ==========================================================================
 
-  logic [PASSES-1:0]           point_row_ok;
+  logic [PASSES-1:0]            point_row_ok;
   logic [PASSES-1:0][15:0][9:0] point_previous;
   logic [PASSES-1:0][15:0][9:0] point_reference;
 
@@ -162,16 +162,14 @@ module mcdi_sad_column #(
   // Absolute differences
   // ==========================================================================
 
-  logic                 search_op;
   logic [15:0][9:0]     previous_pixels;
   logic [15:0][9:0]     reference_pixels;
   logic [15:0][9:0]     difference;
 
-  assign search_op = search_select;
-  assign active    = search_op || refine_used;
+  assign active = search_select || refine_used;
 
-  assign previous_pixels  = search_op ? search_previous : refine_previous;
-  assign reference_pixels = search_op ? search_reference : refine_reference;
+  assign previous_pixels  = search_select ? search_previous : refine_previous;
+  assign reference_pixels = search_select ? search_reference : refine_reference;
 
   always_comb begin
     for (int x = 0; x < 16; x++) begin
@@ -200,10 +198,10 @@ module mcdi_sad_column #(
   tag_t tag_c2;
   tag_t tag_c3;
 
-  assign tag_c0.search = search_op;
-  assign tag_c0.refine = !search_op && refine_used;
-  assign tag_c0.ok     = search_op ? search_row_ok : refine_ok;
-  assign tag_c0.first  = search_op ? search_first : refine_first;
+  assign tag_c0.search = search_select;
+  assign tag_c0.refine = !search_select && refine_used;
+  assign tag_c0.ok     = search_select ? search_row_ok : refine_ok;
+  assign tag_c0.first  = search_select ? search_first : refine_first;
   assign tag_c0.index  = refine_index;
 
   always_ff @(posedge clk) begin
