@@ -82,12 +82,26 @@ module mcdi_stream_out (
     if (output_free) begin
       if (skid_valid) begin
         m_axis_tdata <= skid_data;
+      end else begin
+        m_axis_tdata <= pix_data;
+      end
+    end
+  end
+
+  // Markers are known from reset, so no control output is ever unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+      m_axis_tdest <= '0;
+      field_end    <= 1'b0;
+    end else if (output_free && (skid_valid || accept)) begin
+      if (skid_valid) begin
         m_axis_tlast <= skid_last;
         m_axis_tuser <= skid_user;
         m_axis_tdest <= skid_dest;
         field_end    <= skid_field_end;
       end else begin
-        m_axis_tdata <= pix_data;
         m_axis_tlast <= pix_last;
         m_axis_tuser <= pix_user;
         m_axis_tdest <= pix_dest;
