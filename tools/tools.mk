@@ -69,9 +69,17 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/strip_outputs.py --top $(RTL_TOP) --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@TOP@|$(RTL_TOP)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case)[[:space:]]' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
+	sed -e 's|@TOP@|$(RTL_TOP)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence not proved (eqcheck exit $$status): $(EQUIV_NETLIST)"; exit 1; fi
 	@echo "equivalence proved: $(EQUIV_NETLIST) against the RTL"
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+# Four-state simulator for the scan shift and reset checks (flow/checks.mk)
+SIM ?= poppy sim --threads 4 --build-threads 4
