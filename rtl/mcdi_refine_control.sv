@@ -538,8 +538,19 @@ module mcdi_refine_control
     end
   end
 
+  // The checks start once a reset has been seen. The mark is a pattern, not
+  // a single bit, so that no all-ones, all-zeros or random start state before
+  // the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
   // Column cycles of the two slots never meet
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
                    !(slot_busy == 2'b11 && slot_count[0] >= 5'd2 && slot_count[1] >= 5'd2 &&
                      (slot_count[0] < 5'(CYCLES + 2) || slot_count[0] == 5'(CYCLES + 5)) &&
                      (slot_count[1] < 5'(CYCLES + 2) || slot_count[1] == 5'(CYCLES + 5))));

@@ -76,7 +76,19 @@ module mcdi_sad_array #(
     );
   end
 
+  // The checks start once a reset has been seen. The mark is a pattern, not
+  // a single bit, so that no all-ones, all-zeros or random start state before
+  // the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
   // Search rows and refinement cycles share the first stage
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(search_select != '0 && refine_valid != 2'b00));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
+                   !(search_select != '0 && refine_valid != 2'b00));
 
 endmodule

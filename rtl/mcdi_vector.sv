@@ -188,9 +188,28 @@ module mcdi_vector
     end
   end
 
+  // The checks start once a reset has been seen. The mark is a pattern, not
+  // a single bit, so that no all-ones, all-zeros or random start state before
+  // the first reset counts as seen. The histories restart with the reset.
+  logic [7:0] reset_mark;
+  logic [1:0] select_history;
+  logic [2:0] vector_history;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark     <= 8'ha5;
+      select_history <= '0;
+      vector_history <= '0;
+    end else begin
+      select_history <= {select_history[0], select_valid};
+      vector_history <= {vector_history[1:0], vec_valid};
+    end
+  end
+
   // The motion-compensated reads of a vector take four cycles
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) vec_valid == $past(select_valid, 2));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   vec_valid |-> !$past(vec_valid, 1) && !$past(vec_valid, 2) && !$past(vec_valid, 3));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
+                   vec_valid == select_history[1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
+                   vec_valid |-> vector_history == 3'b000);
 
 endmodule
