@@ -66,7 +66,9 @@ if {[file exists $reports/place_congestion.rpt]} {
 
 set out [open $reports/place_summary.rpt w]
 puts $out "Placement at the slow corner, func constraints"
-foreach line [split [string trim "$slack_text\n$area_text"] \n] { puts $out "  [string trim $line]" }
+foreach line [split "$slack_text\n$area_text" \n] {
+    if {[string trim $line] ne ""} { puts $out "  [string trim $line]" }
+}
 puts $out "  congested global cells $congested"
 puts $out "  stage run time $seconds s"
 close $out
