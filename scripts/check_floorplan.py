@@ -237,9 +237,22 @@ def check_pins(results, design, settings):
 # Macros
 # ============================================================================
 
-def pin_side(component):
-    """Fakeram pins are on the left edge of the view."""
-    return {"N": "west", "FN": "east"}.get(component.orient)
+def pin_edge_of(master):
+    """Edge of the view that holds every signal pin, or None."""
+    rects = [rect for pin, shapes in master.pins.items() if pin not in ("VDD", "VSS") for rect in shapes]
+    if not rects:
+        return None
+    if max(rect[2] for rect in rects) <= 0.1 * master.width:
+        return "left"
+    if min(rect[0] for rect in rects) >= 0.9 * master.width:
+        return "right"
+    return None
+
+
+def pin_side(component, master):
+    edge = pin_edge_of(master)
+    return {("left", "N"): "west", ("left", "FN"): "east",
+            ("right", "N"): "east", ("right", "FN"): "west"}.get((edge, component.orient))
 
 
 def check_macros(results, design, settings, macros, sites):
@@ -271,8 +284,9 @@ def check_macros(results, design, settings, macros, sites):
                 faults.append("%s overlaps %s" % (component.name, other.name))
 
         # Room in front of the pin edge, up to the next macro or the core edge
-        side = pin_side(component)
+        side = pin_side(component, macros[component.master])
         if side is None:
+            faults.append("%s has no single pin edge in %s" % (component.name, component.orient))
             continue
         if side == "west":
             free = box[0] - core[0]
@@ -325,12 +339,12 @@ def check_macros(results, design, settings, macros, sites):
         if boxes[component.name][1] != core[1]:
             faults.append("%s is not on the south edge of the core" % component.name)
     for component in grouped.get("west column", []):
-        if component.orient != "FN" or boxes[component.name][0] - core[0] >= site_step:
+        if pin_side(component, macros[component.master]) != "east" or boxes[component.name][0] - core[0] >= site_step:
             faults.append("%s is not in the west column facing east" % component.name)
         if boxes[component.name][1] < south_top + channel:
             faults.append("%s is not above the south row and its channel" % component.name)
     for component in grouped.get("east column", []):
-        if component.orient != "N" or core[2] - boxes[component.name][2] >= site_step:
+        if pin_side(component, macros[component.master]) != "west" or core[2] - boxes[component.name][2] >= site_step:
             faults.append("%s is not in the east column facing west" % component.name)
         if boxes[component.name][1] < south_top + channel:
             faults.append("%s is not above the south row and its channel" % component.name)
