@@ -122,11 +122,10 @@ $(REPORTS_DIR)/place.png: $(STAMPS)/place_picture.sha
 	    || { tail -20 $(LOGS)/place_picture.log; exit 1; }
 
 # ============================================================================
-# Clock tree, routing and GDS (stages to come)
+# Clock tree, routing, GDS and views
 # ============================================================================
 
-cts route gds:
-	@echo "make $@: this stage is not in the flow yet" >&2; exit 1
+include flow/backend.mk
 
 # ============================================================================
 # Project checks

@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# backend.mk : clock tree, routing, ECO, GDS, views and sign-off run
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route eco finish gds views power-sources signoff
+
+# Layout runs repeat exactly only at a fixed thread count
+BACKEND_THREADS := 8
+
+CTS_DB     := $(BUILD)/cts/$(DESIGN).odb
+ROUTE_DB   := $(BUILD)/route/$(DESIGN).odb
+ECO_DB     := $(BUILD)/eco/$(DESIGN).odb
+FINAL_DIR  := $(BUILD)/final
+FINAL_DB   := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF  := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS  := $(FINAL_DIR)/$(DESIGN).gds
+VIEWS_DIR  := $(BUILD)/views
+
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+SIGNOFF_OUT     ?= build/signoff/full
+POWER_SOURCES   := signoff/$(DESIGN).sources.toml
+PYTHON_EXE      ?= python3
+
+BACKEND_TCL  := $(FLOW_TCL) flow/backend.tcl
+SDC_FILES    := $(SDC_FUNC) constraints/mcdi_common.sdc
+CORNER_LIBS  := $(KIT_LIBS) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*)
+VIEW_LIBS    := $(CORNER_LIBS) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*)
+CELL_GDS     := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RL]_220121a.gds) \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+backend_run = mkdir -p $(@D) $(REPORTS_DIR) $(LOGS) && \
+    THREADS=$(BACKEND_THREADS) RESULTS_DIR=$(@D) $(2) $(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+    || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+cts: $(CTS_DB)
+
+$(STAMPS)/cts.sha: $(PLACE) FORCE
+	@$(STAMP) $@ $(PLACE) $(SDC_FILES) flow/cts.tcl $(BACKEND_TCL) $(CORNER_LIBS) \
+	    --text "$(PNR) $(BACKEND_THREADS)"
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	@$(call backend_run,cts,PLACE_DB=$(PLACE))
+	@cat $(REPORTS_DIR)/cts_summary.rpt
+
+# ============================================================================
+# Global and detailed route
+# ============================================================================
+
+route: $(ROUTE_DB)
+
+$(STAMPS)/route.sha: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(SDC_FILES) flow/route.tcl $(BACKEND_TCL) $(CORNER_LIBS) \
+	    --text "$(PNR) $(BACKEND_THREADS)"
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	@$(call backend_run,route,CTS_DB=$(CTS_DB))
+	@cat $(REPORTS_DIR)/route_global_summary.rpt $(REPORTS_DIR)/route_summary.rpt
+
+# ============================================================================
+# ECO round, a copy of the route when timing is met
+# ============================================================================
+
+eco: $(ECO_DB)
+
+$(STAMPS)/eco.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(SDC_FILES) flow/eco.tcl $(BACKEND_TCL) $(CORNER_LIBS) \
+	    --text "$(PNR) $(BACKEND_THREADS)"
+
+$(ECO_DB): $(STAMPS)/eco.sha
+	@$(call backend_run,eco,ROUTED_DB=$(ROUTE_DB) SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics)
+	@cat $(REPORTS_DIR)/eco_summary.rpt
+
+# ============================================================================
+# Fill and final views
+# ============================================================================
+
+finish: $(FINAL_DB)
+
+$(STAMPS)/finish.sha: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(SDC_FILES) flow/finish.tcl $(BACKEND_TCL) $(CORNER_LIBS) \
+	    --text "$(PNR) $(BACKEND_THREADS)"
+
+$(FINAL_DB): $(STAMPS)/finish.sha
+	@$(call backend_run,finish,ROUTED_DB=$(ECO_DB))
+	@cat $(REPORTS_DIR)/finish_summary.rpt
+
+$(FINAL_DEF): $(FINAL_DB)
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+gds: $(FINAL_GDS)
+
+$(STAMPS)/gds.sha: $(FINAL_DB) FORCE
+	@$(STAMP) $@ $(FINAL_DEF) flow/gds.py $(TECH_DIR)/mcdi.lyt $(TECH_DIR)/mcdi_tech.lef $(KIT_LEFS) $(CELL_GDS)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --lyt $(TECH_DIR)/mcdi.lyt \
+	    --lefs $(TECH_DIR)/mcdi_tech.lef $(KIT_LEFS) --cell-gds $(CELL_GDS) \
+	    --black-box 'fakeram*' --top $(DESIGN) --out $@ > $(LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -2 $(LOGS)/gds.log
+	python3 scripts/check_gds.py --gds $@ --settings flow/settings.tcl
+
+# ============================================================================
+# Hand-off views, one session a corner
+# ============================================================================
+
+VIEW_CORNERS := slow typical fast
+VIEW_OUT     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+                $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN).spef
+
+views: $(VIEW_OUT)
+
+# Constraints without the driving cell, which the model would count into
+# every arc
+$(VIEWS_DIR)/sdc/mcdi_common.sdc: constraints/mcdi_common.sdc
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' $< || { echo "no set_driving_cell in $<" >&2; exit 1; }
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_SDCS := $(VIEWS_DIR)/sdc/mcdi_common.sdc $(VIEWS_DIR)/sdc/mcdi_func.sdc $(VIEWS_DIR)/sdc/mcdi_shift.sdc
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_SDCS) flow/views.tcl $(FLOW_TCL)
+	@mkdir -p $(@D) $(LOGS)
+	THREADS=$(BACKEND_THREADS) VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(@D) FINAL_DIR=$(FINAL_DIR) \
+	    VIEW_SDC=$(VIEWS_DIR)/sdc/mcdi_func.sdc $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(FINAL_DB) $(VIEW_SDCS) flow/views.tcl $(FLOW_TCL)
+	@mkdir -p $(@D) $(LOGS)
+	THREADS=$(BACKEND_THREADS) VIEW_CORNER=slow VIEW_MODE=shift VIEWS_DIR=$(@D) FINAL_DIR=$(FINAL_DIR) \
+	    VIEW_SDC=$(VIEWS_DIR)/sdc/mcdi_shift.sdc $(PNR) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_shift.log; exit 1; }
+
+# One set of extraction rules serves every corner
+$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(DESIGN).spef $@
+
+# ============================================================================
+# Supply feed points and the sign-off run
+# ============================================================================
+
+power-sources: $(POWER_SOURCES)
+
+$(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $@
+
+# Outside CI: the whole run takes about half an hour and most of the memory
+signoff: $(FINAL_GDS) views $(POWER_SOURCES)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
+	    --floorplan-def $(FLOORPLAN:.odb=.def) --settings flow/settings.tcl \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
+	python3 scripts/check_straps.py --def $(FINAL_DEF) \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_gds.py --gds $(FINAL_GDS) --settings flow/settings.tcl || status=1; \
+	exit $$status
