@@ -83,9 +83,11 @@ module mcdi_line_order
   assign first_block  = (block_row == 6'd0) & (block_column == 2'd0);
   assign job_last     = last_row & (block_column == 2'd3);
 
-  // A missing line needs lines A and B, its band and at line 8 the cadence rows
+  // A missing line needs lines A and B, its band and at line 8 the cadence rows.
+  // A block also starts only with its first band in, so that a current first
+  // line does not leave a gap in the block while the vectors are computed.
   assign line_ready = (ring_lines >= (missing ? 3'd2 : 3'd1))
-                    & (~missing | band_full)
+                    & ((~missing & line != 5'd0) | band_full)
                     & (~cadence_line | bx_ready);
 
   assign issue = advance & loaded & ((beat != 3'd0) | line_ready);
