@@ -69,6 +69,7 @@ module mcdi_window_writer
   logic [2:0]              desc_last_slot    [BUFFERS];
   logic [4:0]              desc_row          [BUFFERS];
   logic [BUFFERS-1:0]      desc_replicate;
+  logic [BUFFERS-1:0]      desc_line_first;
   logic [7:0]              desc_cf_base      [BUFFERS][2];
   logic [BUFFERS-1:0]      desc_phase_end;
   logic [BUFFERS-1:0]      desc_previous_end;
@@ -225,6 +226,7 @@ module mcdi_window_writer
       // Line 0 also fills lines -8 to -1 (rows 24 to 31)
       desc_row[fill_buffer]          <= fill_line_first ? 5'd24 : fill_row;
       desc_replicate[fill_buffer]    <= replicate;
+      desc_line_first[fill_buffer]   <= fill_line_first;
       desc_cf_base[fill_buffer][0]   <= current_base(even_row_pair, fill_first_group);
       desc_cf_base[fill_buffer][1]   <= current_base(odd_row_pair, fill_first_group);
       desc_phase_end[fill_buffer]    <= fill_phase_end;
@@ -283,10 +285,15 @@ module mcdi_window_writer
   // Chroma writes, two banks a cycle, row by row
   // ==========================================================================
 
+  // Chroma is read only by the motion-compensated fetch, which reaches at
+  // most four lines beyond the field (half of a vector of 8). Line 0 is
+  // therefore copied to lines -4 to -1 only (rows 28 to 31), and line H-1 to
+  // lines H to H+3, which saves 12 of the 27 chroma cycles of a long line.
+
   logic [1:0] chroma_buffer;
   logic       chroma_active;
   logic [1:0] chroma_step;
-  logic [3:0] chroma_row_index;
+  logic [2:0] chroma_row_index;
   logic [4:0] chroma_row;
   logic       chroma_last_step;
   logic       chroma_last_row;
@@ -294,10 +301,11 @@ module mcdi_window_writer
 
   assign chroma_buffer    = first_pending(chroma_pending, oldest);
   assign chroma_active    = chroma_pending[chroma_buffer] & complete[chroma_buffer];
-  assign chroma_row       = desc_row[chroma_buffer] + 5'(chroma_row_index);
+  assign chroma_row       = desc_row[chroma_buffer] + {desc_line_first[chroma_buffer], 2'b00} +
+                            5'(chroma_row_index);
   assign wr_chroma_next   = desc_next[chroma_buffer];
   assign chroma_last_step = chroma_step == desc_last_slot[chroma_buffer][2:1];
-  assign chroma_last_row  = chroma_row_index == (desc_replicate[chroma_buffer] ? 4'd8 : 4'd0);
+  assign chroma_last_row  = chroma_row_index == (desc_replicate[chroma_buffer] ? 3'd4 : 3'd0);
   assign chroma_done      = chroma_active & wr_chroma_gnt & chroma_last_step & chroma_last_row;
 
   always_comb begin
@@ -313,13 +321,13 @@ module mcdi_window_writer
   always_ff @(posedge clk) begin
     if (rst) begin
       chroma_step      <= 2'd0;
-      chroma_row_index <= 4'd0;
+      chroma_row_index <= 3'd0;
     end else if (chroma_active && wr_chroma_gnt) begin
       if (!chroma_last_step) begin
         chroma_step <= chroma_step + 2'd1;
       end else begin
         chroma_step      <= 2'd0;
-        chroma_row_index <= chroma_last_row ? 4'd0 : chroma_row_index + 4'd1;
+        chroma_row_index <= chroma_last_row ? 3'd0 : chroma_row_index + 3'd1;
       end
     end
   end
