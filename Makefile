@@ -158,7 +158,24 @@ model-test:
 bench:
 	tb/run_bench.sh
 
-ci: model-test bench check-fail check
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function on the RTL, then the flow through placement with its own checks,
+# equivalence of the placed netlist and the early sign-off of the placed DEF
+
+SIGNOFF_CI    := build/signoff/ci
+SIGNOFF_EARLY := build/signoff/early
+
+.PHONY: signoff-ci early
+
+signoff-ci:
+	signoff run signoff/mcdi.toml --only lock,design,bench --out $(SIGNOFF_CI)
+
+early: $(PLACE)
+	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
+
+ci: model-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

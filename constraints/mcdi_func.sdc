@@ -22,9 +22,9 @@ functional_budgets
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
-# Scan inputs keep a zero budget here, so that the first stage of each chain
-# is held to hold checks in both modes.
-port_budget core_clk 0 {scan_in* scan_out*}
+# Scan ports take the fabric's budget in this mode. The minimum of zero keeps
+# the first stage of each chain held to its hold check.
+port_budget core_clk 455 {scan_in* scan_out*}
 
 # With scan_en held at 0 scan_out only mirrors the last stage of each chain
 # for a tester that is absent in this mode. Shift mode times it.

@@ -48,3 +48,75 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are swapped in and stitched after the floorplan"
+
+# ---------------------------------------------------------------------------
+# Ports that the specification's limits leave open
+# ---------------------------------------------------------------------------
+
+# Clocks, resets and test controls are driven like every other input
+[[timing.port]]
+name   = "*_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan data is idle in functional mode, with scan_en held at 0, and takes
+# the fabric's budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# Shift at 100 MHz: the tester strobes scan data 3 ns from its edge, and the
+# functional ports keep their functional budgets
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.820]
+output_ns = [0.0, 0.820]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 0.820]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
