@@ -18,11 +18,13 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -setup 50 [get_clocks axil_clk]
 set_clock_uncertainty -hold   8 [get_clocks {core_clk axil_clk}]
 
-# Paths between the two clocks take the larger axil_clk margin both ways.
-set_clock_uncertainty -setup 50 -from [get_clocks core_clk] -to [get_clocks axil_clk]
-set_clock_uncertainty -setup 50 -from [get_clocks axil_clk] -to [get_clocks core_clk]
-set_clock_uncertainty -hold   8 -from [get_clocks core_clk] -to [get_clocks axil_clk]
-set_clock_uncertainty -hold   8 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+# Paths between the two clocks take the larger axil_clk margin both ways,
+# plus the 20 ps that the integration notes allow between the two clock
+# ports, because registers cross between the domains directly.
+set_clock_uncertainty -setup 70 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 70 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks axil_clk] -to [get_clocks core_clk]
 
 # ------------------------------------------------------------------------------
 # On-chip variation
