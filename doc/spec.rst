@@ -202,24 +202,38 @@ position ``L = 16k + floor(i / 2)``. It is a current line ``C(L, cc)`` when
 4.1 Units
 ---------
 
-The units and their cell estimates at ``SAD_COLUMNS = 8`` are listed below.
-The estimates are replaced by the first synthesis count in the run records.
+The units are listed below with the plan's estimate and the first synthesis
+count at ``SAD_COLUMNS = 8`` (run record "first synthesis").
 
-.. table:: Units
+.. table:: Units and their size
 
-   ==================== ================================================================ =======
-   Unit                 Function                                                          Cells
-   ==================== ================================================================ =======
-   tile loader          unpack beats, write the 14 SRAMs, replicate edges, flow control    3,000
-   reference registers  16 x 16 next-field block, 4 x 8 sub-block pair reference           7,000
-   SAD array            ``SAD_COLUMNS`` columns of 16 absolute-difference units            25,600
-   search control       three-step search, refinement sequence, window port schedule       1,500
-   vector refinement    minimum select, median of three, scaling                            1,500
-   blender              motion-compensated fetch, band buffer, intra, weight, blend         6,000
-   cadence detector     per-channel sums, 3:2 and 2:2 lock, mode select                     3,500
-   output formatter     64-bit beats, 8-beat skid buffer                                    1,500
-   register file        AXI4-Lite slave, status, interrupt                                   1,500
-   ==================== ================================================================ =======
+   ==================== ================================================================ ======== ========
+   Unit                 Function                                                          Estimate Synthesis
+   ==================== ================================================================ ======== ========
+   tile loader          unpack beats, write the 14 SRAMs, replicate edges, flow control,    3,000    11,186
+                        window port arbitration
+   engine               reference registers, ``SAD_COLUMNS`` columns of 16                 35,600   38,508
+                        absolute-difference units, search and refinement control, minimum
+                        select, median of three, scaling
+   blender              motion-compensated fetch, band buffer, current-line ring, intra,    6,000    22,781
+                        weight, blend, comb sums, line order
+   cadence detector     per-channel sums, 3:2 and 2:2 lock, mode select                     3,500     4,941
+   output formatter     64-bit beats, skid buffer                                           1,500     2,375
+   register file        AXI4-Lite slave, status, interrupt                                  1,500       980
+   other                input stage, 14 SRAM wrappers, resets, events                           0     3,535
+   total                                                                                   53,600    84,306
+   ==================== ================================================================ ======== ========
+
+``SAD_COLUMNS`` stays at 8, the planned value. With 6 columns each search step
+of eight candidates needs two passes, which doubles the search reads on the
+previous-field luma port, already the port with the least spare (section 4.4).
+The block is therefore about 68% over the planned 50,000 cells. The excess is
+mostly storage, 20,855 flip-flops against the planned 9,000: two bands of
+motion-compensated samples and a ring of four current lines in the blender,
+three segment buffers in the loader, and the registered read data of every
+memory. The function was not cut to reach the estimate. The output skid
+buffer was reduced from the planned 8 beats to 2 after the workload run showed
+no change in cycle count.
 
 4.2 Memories
 ------------
@@ -248,15 +262,62 @@ A row-mode read takes one word from each of the four banks: 24 contiguous
 pixels of one line. A tile-mode read takes group ``g`` of four consecutive
 lines. The skewed bank map makes both conflict-free.
 
+On each macro group the read priority is: motion-compensated reads, then the
+blender's cadence rows, then the engine, then the loader's writes. A loader
+write that holds up the fabric stream (all three segment buffers full) goes
+ahead of the engine, never ahead of the blender.
+
 4.3 Block pipeline
 ------------------
 
 A full block takes one slot of 256 cycles and a block of the last block row
-takes 192, so that the output port never idles. In slot ``n`` the SAD array
-loads the reference of block ``n + 1`` and runs its three search steps, and
-refines block ``n`` band by band ahead of the output lines that need it. Two
-sub-blocks are refined at a time on half the columns each, started at least
-four cycles apart. Each column keeps a running minimum.
+takes 192, so that the output port never idles. In slot ``n`` the engine loads
+the reference of block ``n + 1`` with its centre candidate (16 rows, 12 in the
+last block row) and runs the three search steps (24, 20 and 18 rows). It
+refines block ``n`` pair by pair, two sub-blocks at a time on half the
+columns each, their final sums exactly four cycles apart. Each column keeps a
+running minimum. The blender fetches the motion-compensated samples of each
+vector, keeps two bands of them, reads the current lines into a ring of four
+and emits the block's lines in order.
+
+The engine and the blender each release a block when they have made their
+last window read for it. Phase ``q`` of block row ``k`` of the fabric stream
+(interface specification, section 4.3) is accepted once both have released
+block ``(k-1, q-1)``, which is the column range that the phase overwrites.
+A window read for block ``(k, j)`` waits until the phases that hold its
+columns are written: phase 3 of its row for ``j`` of 0 and 1, phase 4 for ``j``
+of 2 and 3. A block with ``j = 0`` may start its search and refinement once
+the previous-field part of phase 3 is in, because it reads no next-field or
+current column of that phase.
+
+4.4 Window port budget
+----------------------
+
+The port cycles per slot were counted by the slot model
+(``model/schedule.py``) on every test case. The worst slot of each group is
+listed below.
+
+.. table:: Worst port load per slot, on the test cases
+
+   ================ ======= ======= ======= ======= =========================================
+   Group            Cycles  Slot    Reads   Writes  Slot
+   ================ ======= ======= ======= ======= =========================================
+   luma previous    192     192     160     32      last slot of a job, (R-1, 3)
+   luma next        125     256     61      64      first slot of a job, (0, 0)
+   chroma previous  150     256     54      96      first slot of a job, (0, 0)
+   chroma next      148     256     52      96      first slot of a job, (0, 0)
+   current field    110     192     56      54      last block row
+   ================ ======= ======= ======= ======= =========================================
+
+The previous-field luma port is full in the last slot of a job, where it
+serves the search of the next job's first block, the refinement of the short
+last block and the priming writes of the next job. With vectors that maximise
+the reads it would need 215 cycles of 192 there, and 267 of 256 in the first
+slot of a job. Those slots can stretch, and the output then idles at the job
+boundary.
+
+4.5 Motion-compensated read path
+--------------------------------
 
 From a sub-block's final SAD to its last registered motion-compensated read
 the path takes at most eight cycles:
@@ -276,21 +337,103 @@ the path takes at most eight cycles:
 
 Motion-compensated reads take strict priority over the search and the loader
 on their macros. The mode comes from a register that is stable for the whole
-job, so it adds a multiplexer and no depth to cycle 2.
+job, so it adds a multiplexer and no depth to cycle 2. Assertions in the
+engine (final SAD to vector in two cycles) and in the blender (vector to last
+read data in five cycles) hold the path in every bench run.
 
 5. Clocks, resets and test
 ==========================
 
 ``core_clk`` (909 ps) and ``axil_clk`` (1818 ps) enter at separate ports and
-are timed together as synchronous clocks. Each reset is synchronized in its
-own domain by ``mcdi_reset_sync``, two flip-flops outside the scan chains. The
-reset timing at the ports is given in the interface specification, section 3.
+are timed together as synchronous clocks. Paths between them carry a 20 ps
+allowance for the skew between the two clock ports (integration notes,
+section 2).
 
-Core events reach the register domain as two-cycle pulses (interface
-specification, section 6.4).
+Each reset is synchronized in its own domain by ``mcdi_reset_sync``: two
+flip-flops of the kit's ``DFFASRHQNx1`` with their asynchronous pins tied off,
+outside the scan chains, and a third flip-flop that resets the logic one cycle
+after the port handshakes have dropped. Every ready and valid output takes
+``want & ~reset_port`` in its own flip-flop. The resulting cycles are those of
+the interface specification, section 3. Core events reach the register domain
+as two-cycle pulses (interface specification, section 6.4).
 
-Full scan: every flip-flop but the reset synchronizers is a scan flip-flop, in
-16 chains, each chain in one clock domain. Clock gates use the kit's ICG cell
-through ``mcdi_clock_gate``, with the test enable on ``test_mode``. In the
-``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-100 MHz.
+Full scan: every flip-flop but the reset synchronizers is a scan flip-flop,
+in 16 chains, each in one clock domain. The register domain has 176
+flip-flops and forms one chain. The core domain's 15 chains are balanced to
+within one flip-flop of each other. Balance across the two domains is not
+possible with one chain in the register domain. Clock gates use the kit's ICG
+cell through ``mcdi_clock_gate``, with the test enable on ``test_mode``. They
+gate the SAD columns, the reference registers, the refinement staging, the
+blender's band slots and the per-channel cadence contexts. In the ``shift``
+mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
+
+6. Floorplan and power
+======================
+
+6.1 Outline
+-----------
+
+The outline follows from the synthesized netlist at 50% utilization: 12,960
+um2 of standard cells and 7,103 um2 of macros give a core of 40,126 um2,
+200.3 x 200.3 um (aspect 1.0), and a die of 202.5 x 202.5 um with a 1.08 um
+margin. The south macro row needs 24 + 6 x 16.72 + 3 x 14 = 166 um, which
+fits. Layout adds scan, clock tree, repair and tap cells on top of the 50%.
+
+6.2 Macros and pins
+-------------------
+
+The macros are placed by query, in R0 or MY, so that their pins (all on one
+side, on M4) face the logic:
+
+- ``LP0`` to ``LP3`` in a column on the west edge, pins east, above the south
+  macro row;
+- ``LN0`` to ``LN3`` in a column on the east edge, pins west, facing the LP
+  column across the SAD array;
+- ``CP0``, ``CP1``, ``CN0``, ``CN1``, ``CF0``, ``CF1`` in a row along the south
+  edge, east of the keep-out, in face-to-face pairs with a 14 um wire-only
+  channel between the two macros of each pair.
+
+Each macro's origin lies on a multiple of the M4 pitch, so that its pins sit
+on the routing tracks. The southwest 24 x 24 um is a placement blockage and a
+routing blockage on every layer. Fabric stream pins are on the north edge with
+``core_clk`` and ``core_rst_n`` at its centre, encoder stream pins on the east
+edge below the LN column, AXI4-Lite, ``axil_clk``, ``axil_rst_n`` and ``irq``
+on the west edge and the test pins on the south edge.
+
+6.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 straps over the cells at a 5.4 um pitch,
+and M6 and M7 straps over the whole block. The M6 straps are 0.288 um wide
+on a 4.48 um pitch and the M7 straps 0.544 um on a 7.04 um pitch, sized for
+20% of each layer's tracks against the limit of 25%. The macros are joined at
+their M4 supply pins by a macro grid. The M6 to M7 vias use a 78 nm cut pitch,
+because the DRC deck wants 45 nm between V6 cuts where the technology LEF
+allows 34 nm. The feed points are the chip's bumps on M7: the M7 strap points
+under a 16 um pad on a 50 um grid for each rail, with the VDD and VSS grids
+offset by 25 um. The static drop limit is 3% of the supply for each rail,
+with 2.5 mW for each SRAM.
+
+7. Timing
+=========
+
+At the slow corner a stage has 909 ps minus 27 ps of uncertainty and the 5%
+derates, about 820 ps of logic. The port budgets leave 427 ps from the fabric
+inputs and 482 ps to the encoder outputs, so every stream port is registered
+at the boundary. AXI4-Lite ports leave 948 ps. LVT is the base flavour and
+SLVT is kept below 25% of cells. The SRAM inputs need 50 ps of hold at every
+corner. The macros have a single typical view and take a 10% derate.
+
+8. Verification
+===============
+
+The reference model (``model/``) implements sections 2 and 3 bit-exactly and
+writes the test cases: the fabric beats of every job and the expected output
+beats and registers. The self-checking testbench (``tb/``) runs twelve runs
+against them, listed with the review finding that each covers in its own
+notes. The ``workload`` run measures ``cycles_per_block``, 256 times the core
+cycles from the first output beat to the last divided by the output beats.
+The project's own checks cover the scan chains (a shift simulation through
+every chain), unknown control outputs after reset (a four-state
+simulation), the floorplan and scan targets on the placed design and the
+power strap track share.
