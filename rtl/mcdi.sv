@@ -91,6 +91,7 @@ module mcdi
   job_info_t          job_b_info;
   logic [15:0]        phase_count;
   logic               phase_p_done;
+  logic               phase_n_done;
   logic               eng_block_done;
   logic               bld_block_done;
   logic [15:0]        synced;
@@ -312,6 +313,7 @@ module mcdi
     .job_b_info          (job_b_info),
     .phase_count         (phase_count),
     .phase_p_done        (phase_p_done),
+    .phase_n_done        (phase_n_done),
     .synced              (synced),
     .ev_stream_error     (ev_stream_error),
     .wr_luma_valid       (wr_luma_valid),
@@ -469,6 +471,7 @@ module mcdi
     .en_ln_data       (en_ln_data),
     .phase_count      (phase_count),
     .phase_p_done     (phase_p_done),
+    .phase_n_done     (phase_n_done),
     .eng_block_done   (eng_block_done),
     .vec_valid        (vec_valid),
     .vec_fx           (vec_fx),

@@ -33,6 +33,7 @@ module mcdi_engine
   // Loader
   input  logic [15:0]        phase_count,
   input  logic               phase_p_done,
+  input  logic               phase_n_done,
   output logic               eng_block_done,
 
   // Vectors to the blender
@@ -168,6 +169,7 @@ module mcdi_engine
     .job_e_info        (job_e_info),
     .phase_count       (phase_count),
     .phase_p_done      (phase_p_done),
+    .phase_n_done      (phase_n_done),
     .ln_req            (search_ln_req),
     .ln_row            (search_ln_row),
     .ln_group          (search_ln_group),
@@ -227,6 +229,7 @@ module mcdi_engine
     .result_mode_force (result_mode_force),
     .phase_count       (phase_count),
     .phase_p_done      (phase_p_done),
+    .phase_n_done      (phase_n_done),
     .bld_band_free     (bld_band_free),
     .eng_band_start    (eng_band_start),
     .eng_block_done    (eng_block_done),

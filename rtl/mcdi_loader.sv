@@ -40,6 +40,7 @@ module mcdi_loader
   // Status
   output logic [15:0]      phase_count,
   output logic             phase_p_done,
+  output logic             phase_n_done,
   output logic [15:0]      synced,
   output logic             ev_stream_error,
 
@@ -351,6 +352,7 @@ module mcdi_loader
   logic [4:0] current_row;
   logic       phase_written;
   logic       previous_written;
+  logic       next_written;
 
   assign previous_first_row = first_block_row ? 5'd0 : {block_row[0], 4'b1000};
   assign previous_row       = previous_first_row + line;
@@ -375,6 +377,7 @@ module mcdi_loader
     .fill_line_last    (last_block_row & line == last_line),
     .fill_phase_end    (current & line == last_line),
     .fill_previous_end (window == BUFFER_PREV & line == last_line),
+    .fill_next_end     (window == BUFFER_NEXT & line == last_line),
     .fill_free         (fill_free),
     .wr_luma_valid     (wr_luma_valid),
     .wr_luma_urgent    (wr_luma_urgent),
@@ -392,28 +395,39 @@ module mcdi_loader
     .wr_cf_data        (wr_cf_data),
     .wr_cf_gnt         (wr_cf_gnt),
     .phase_written     (phase_written),
-    .previous_written  (previous_written)
+    .previous_written  (previous_written),
+    .next_written      (next_written)
   );
 
   // The retirement flags are registered first, because they come late in
   // the cycle from the write grants
   logic phase_retired;
   logic previous_retired;
+  logic next_retired;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase_retired    <= 1'b0;
       previous_retired <= 1'b0;
+      next_retired     <= 1'b0;
       phase_count      <= 16'd0;
       phase_p_done     <= 1'b0;
+      phase_n_done     <= 1'b0;
     end else begin
       phase_retired    <= phase_written;
       previous_retired <= previous_written;
+      next_retired     <= next_written;
       if (phase_retired) begin
         phase_count  <= phase_count + 16'd1;
         phase_p_done <= 1'b0;
-      end else if (previous_retired) begin
-        phase_p_done <= 1'b1;
+        phase_n_done <= 1'b0;
+      end else begin
+        if (previous_retired) begin
+          phase_p_done <= 1'b1;
+        end
+        if (next_retired) begin
+          phase_n_done <= 1'b1;
+        end
       end
     end
   end

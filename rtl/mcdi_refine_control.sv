@@ -28,6 +28,7 @@ module mcdi_refine_control
   // Readiness, bands and mode
   input  logic [15:0]         phase_count,
   input  logic                phase_p_done,
+  input  logic                phase_n_done,
   input  logic                bld_band_free,
   output logic                eng_band_start,
   output logic                eng_block_done,
@@ -165,11 +166,13 @@ module mcdi_refine_control
   assign early     = block_j == 2'd0 && margin == 16'hffff && phase_p_done;
   assign last_band = band == (last_row ? 2'd2 : 2'd3);
 
+  // The last phase also counts once its previous and next lines are in,
+  // because the refinement never reads the current field
   always_ff @(posedge clk) begin
     if (rst || state == IDLE) begin
       ready <= 1'b0;
     end else begin
-      ready <= !margin[15] || early;
+      ready <= !margin[15] || early || (margin == 16'hffff && phase_n_done);
     end
   end
 

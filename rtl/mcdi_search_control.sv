@@ -16,6 +16,7 @@ module mcdi_search_control
   input  job_info_t                     job_e_info,
   input  logic [15:0]                   phase_count,
   input  logic                          phase_p_done,
+  input  logic                          phase_n_done,
 
   // Reads
   output logic                          ln_req,
@@ -191,6 +192,8 @@ module mcdi_search_control
   logic [15:0] early_margin;
   logic [15:0] late_margin;
 
+  // The engine reads only the previous and next fields, so a phase is ready
+  // for it once those lines are in, ahead of the phase's current lines
   assign early_margin = phase_count - threshold_early;
   assign late_margin  = phase_count - threshold_late;
 
@@ -199,8 +202,9 @@ module mcdi_search_control
       ready_early <= 1'b0;
       ready_late  <= 1'b0;
     end else begin
-      ready_early <= !early_margin[15];
-      ready_late  <= !late_margin[15] || (block_j == 2'd0 && early_margin == 16'd0 && phase_p_done);
+      ready_early <= !early_margin[15] || (early_margin == 16'hffff && phase_n_done);
+      ready_late  <= !late_margin[15] || (late_margin == 16'hffff && phase_n_done) ||
+                     (block_j == 2'd0 && early_margin == 16'd0 && phase_p_done);
     end
   end
 

@@ -24,6 +24,7 @@ module mcdi_window_writer
   input  logic             fill_line_last,
   input  logic             fill_phase_end,
   input  logic             fill_previous_end,
+  input  logic             fill_next_end,
   output logic             fill_free,
 
   // Writes
@@ -45,7 +46,8 @@ module mcdi_window_writer
 
   // Segments retired in order
   output logic             phase_written,
-  output logic             previous_written
+  output logic             previous_written,
+  output logic             next_written
 );
 
   // ==========================================================================
@@ -73,6 +75,7 @@ module mcdi_window_writer
   logic [7:0]              desc_cf_base      [BUFFERS][2];
   logic [BUFFERS-1:0]      desc_phase_end;
   logic [BUFFERS-1:0]      desc_previous_end;
+  logic [BUFFERS-1:0]      desc_next_end;
 
   logic [1:0]              fill_buffer;
   logic [1:0]              oldest;
@@ -231,6 +234,7 @@ module mcdi_window_writer
       desc_cf_base[fill_buffer][1]   <= current_base(odd_row_pair, fill_first_group);
       desc_phase_end[fill_buffer]    <= fill_phase_end;
       desc_previous_end[fill_buffer] <= fill_previous_end;
+      desc_next_end[fill_buffer]     <= fill_next_end;
     end
   end
 
@@ -301,7 +305,7 @@ module mcdi_window_writer
 
   assign chroma_buffer    = first_pending(chroma_pending, oldest);
   assign chroma_active    = chroma_pending[chroma_buffer] & complete[chroma_buffer];
-  assign chroma_row       = desc_row[chroma_buffer] + {desc_line_first[chroma_buffer], 2'b00} +
+  assign chroma_row       = desc_row[chroma_buffer] + {2'b00, desc_line_first[chroma_buffer], 2'b00} +
                             5'(chroma_row_index);
   assign wr_chroma_next   = desc_next[chroma_buffer];
   assign chroma_last_step = chroma_step == desc_last_slot[chroma_buffer][2:1];
@@ -386,6 +390,7 @@ module mcdi_window_writer
 
   assign phase_written    = retire & desc_phase_end[oldest];
   assign previous_written = retire & desc_previous_end[oldest];
+  assign next_written     = retire & desc_next_end[oldest];
 
   always_ff @(posedge clk) begin
     if (rst) begin
