@@ -10,8 +10,8 @@ Run record: first synthesis (R9)
 ======
 
 Synthesis of the full RTL at ``SAD_COLUMNS = 8`` with ``tools/synth.tcl``
-(slow corner, 909 ps, LVT base, SLVT and RVT allowed), on the tree of commit
-``71536aa`` plus the units as first committed. The count is per top-level
+(slow corner, 909 ps, LVT base, SLVT and RVT allowed), on the units as first
+committed (commits ``cc59d64``, ``fd48475``, ``f488a2c`` and ``4535c05``). The count is per top-level
 unit; every storage bit is one flip-flop.
 
 2. Result

@@ -15,6 +15,6 @@ the functional constraints.
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
    Record                     Commit      Stage    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    Area (um2)
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
-   2026-12-20-synth-first     71536aa     synth    -225      -262,677  -         -        -      19,656
+   2026-12-20-synth-first     f488a2c     synth    -225      -262,677  -         -        -      19,656
    2026-12-20-place-first     379aa36     place    -0.55     -0.55     +2.04     0        -      22,252
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
