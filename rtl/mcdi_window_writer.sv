@@ -1,5 +1,5 @@
 // ============================================================================
-// mcdi_window_writer.sv  Segment buffers and window memory writes
+// mcdi_window_writer.sv  Segment slot ring and window memory writes
 // ============================================================================
 
 module mcdi_window_writer
@@ -51,61 +51,47 @@ module mcdi_window_writer
 );
 
   // ==========================================================================
-  // Buffers
+  // Slots and segments
   // ==========================================================================
 
-  // Three buffers let the stream run on while one segment writes its
-  // replicated rows and another waits for a port
-  localparam int BUFFERS = 3;
+  // Beats go to a ring of slots, one a group, and every segment holds as
+  // many slots as it has groups. Short segments of the first phases and of
+  // the current field can then queue many deep while a first line writes its
+  // copies or the current-field banks are busy with reads. Both rings wrap
+  // by overflow, so their sizes are powers of two.
+  localparam int SLOTS    = 16;
+  localparam int SEGMENTS = 8;
 
-  logic [59:0]             luma_store        [BUFFERS][6];
-  logic [59:0]             chroma_store      [BUFFERS][6];
+  typedef logic [$clog2(SLOTS)-1:0]    slot_t;
+  typedef logic [$clog2(SEGMENTS)-1:0] segment_t;
 
-  logic [BUFFERS-1:0]      busy;
-  logic [BUFFERS-1:0]      complete;
-  logic [BUFFERS-1:0]      luma_pending;
-  logic [BUFFERS-1:0]      chroma_pending;
-  logic [1:0][BUFFERS-1:0] cf_pending;
-  logic [BUFFERS-1:0]      desc_next;
-  logic [3:0]              desc_first_group  [BUFFERS];
-  logic [2:0]              desc_last_slot    [BUFFERS];
-  logic [4:0]              desc_row          [BUFFERS];
-  logic [BUFFERS-1:0]      desc_replicate;
-  logic [BUFFERS-1:0]      desc_line_first;
-  logic [7:0]              desc_cf_base      [BUFFERS][2];
-  logic [BUFFERS-1:0]      desc_phase_end;
-  logic [BUFFERS-1:0]      desc_previous_end;
-  logic [BUFFERS-1:0]      desc_next_end;
+  logic [59:0]               luma_store        [SLOTS];
+  logic [59:0]               chroma_store      [SLOTS];
 
-  logic [1:0]              fill_buffer;
-  logic [1:0]              oldest;
+  logic [SEGMENTS-1:0]       busy;
+  logic [SEGMENTS-1:0]       complete;
+  logic [SEGMENTS-1:0]       luma_pending;
+  logic [SEGMENTS-1:0]       chroma_pending;
+  logic [1:0][SEGMENTS-1:0]  cf_pending;
+  logic [SEGMENTS-1:0]       desc_next;
+  slot_t                     desc_start        [SEGMENTS];
+  logic [3:0]                desc_first_group  [SEGMENTS];
+  logic [2:0]                desc_last_slot    [SEGMENTS];
+  logic [4:0]                desc_row          [SEGMENTS];
+  logic [SEGMENTS-1:0]       desc_replicate;
+  logic [SEGMENTS-1:0]       desc_line_first;
+  logic [7:0]                desc_cf_base      [SEGMENTS][2];
+  logic [SEGMENTS-1:0]       desc_phase_end;
+  logic [SEGMENTS-1:0]       desc_previous_end;
+  logic [SEGMENTS-1:0]       desc_next_end;
 
-  function automatic logic [1:0] next_buffer(
-    input logic [1:0] buffer
-  );
-    return buffer == 2'(BUFFERS - 1) ? 2'd0 : buffer + 2'd1;
-  endfunction
-
-  // Segments are taken in the order they arrived
-  function automatic logic [1:0] first_pending(
-    input logic [BUFFERS-1:0] pending,
-    input logic [1:0]         first
-  );
-    logic [1:0] buffer;
-    logic [1:0] found;
-    logic       seen;
-    buffer = first;
-    found  = first;
-    seen   = 1'b0;
-    for (int age = 0; age < BUFFERS; age++) begin
-      if (pending[buffer] && !seen) begin
-        found = buffer;
-        seen  = 1'b1;
-      end
-      buffer = next_buffer(buffer);
-    end
-    return found;
-  endfunction
+  segment_t                  fill_segment;
+  segment_t                  oldest;
+  slot_t                     fill_position;
+  logic [$clog2(SLOTS):0]    slots_used;
+  logic [$clog2(SEGMENTS):0] segments_used;
+  logic                      slots_full;
+  logic                      segments_full;
 
   // ==========================================================================
   // Fill with edge columns replaced
@@ -133,9 +119,13 @@ module mcdi_window_writer
   assign right_window  = fill_right_edge & ~fill_current & fill_group >= 4'd12;
   assign right_current = fill_right_edge & fill_current & fill_group == 4'd11;
 
-  // Group 11 is slot 3 of the fourth phase
-  assign edge_luma   = luma_store[fill_buffer][3][59:50];
-  assign edge_chroma = chroma_store[fill_buffer][3][59:40];
+  // The last pixel of group 11 is kept for the columns right of a last tile
+  always_ff @(posedge clk) begin
+    if (fill_present && fill_free && !fill_current && fill_group == 4'd11) begin
+      edge_luma   <= slot_luma[5];
+      edge_chroma <= slot_chroma[5:4];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
@@ -168,17 +158,17 @@ module mcdi_window_writer
     end
   end
 
-  // Every presented beat is stored while the buffer is not draining, so the
-  // enable of the store stays clear of the acceptance and discard decision;
-  // a beat that is not taken is stored again when it is
+  // Every presented beat is stored while a slot is free, so the enable of
+  // the store stays clear of the acceptance and discard decision; a beat
+  // that is not taken is stored again when it is
   always_ff @(posedge clk) begin
     if (fill_present && fill_free) begin
-      luma_store[fill_buffer][fill_slot]   <= slot_luma;
-      chroma_store[fill_buffer][fill_slot] <= slot_chroma;
+      luma_store[fill_position]   <= slot_luma;
+      chroma_store[fill_position] <= slot_chroma;
       // Group 0 of a left-edge tile lies wholly outside the field
       if (left_window) begin
-        luma_store[fill_buffer][0]   <= outside_luma;
-        chroma_store[fill_buffer][0] <= outside_chroma;
+        luma_store[slot_t'(fill_position - 1'b1)]   <= outside_luma;
+        chroma_store[slot_t'(fill_position - 1'b1)] <= outside_chroma;
       end
     end
   end
@@ -193,11 +183,11 @@ module mcdi_window_writer
   logic [3:0] even_row_pair;
   logic [3:0] odd_row_pair;
 
-  // A buffer is taken at the first beat of a segment and drained once complete;
+  // A segment entry is taken at the first beat and drained once complete;
   // current-field words may leave while later beats are still arriving
   assign allocate  = fill_valid & fill_slot == 3'd0;
   assign handoff   = fill_valid & fill_segment_end;
-  assign fill_free = ~(busy[fill_buffer] & complete[fill_buffer]);
+  assign fill_free = ~slots_full & (fill_slot != 3'd0 | ~segments_full);
   assign replicate = fill_line_first | fill_line_last;
 
   // Line 0 is also written to line -1 (row 17), line H-1 to line H
@@ -220,21 +210,22 @@ module mcdi_window_writer
     return {row_pair, 4'd0} + {1'b0, row_pair, 3'd0} + {3'd0, first_group, 1'b0};
   endfunction
 
-  // Written like the store, from any first beat offered to a free buffer
+  // Written like the store, from any first beat offered while a slot is free
   always_ff @(posedge clk) begin
     if (fill_present && fill_free && fill_slot == 3'd0) begin
-      desc_next[fill_buffer]         <= fill_window == BUFFER_NEXT;
-      desc_first_group[fill_buffer]  <= fill_first_group;
-      desc_last_slot[fill_buffer]    <= fill_last_slot;
+      desc_start[fill_segment]        <= fill_position;
+      desc_next[fill_segment]         <= fill_window == BUFFER_NEXT;
+      desc_first_group[fill_segment]  <= fill_first_group;
+      desc_last_slot[fill_segment]    <= fill_last_slot;
       // Line 0 also fills lines -8 to -1 (rows 24 to 31)
-      desc_row[fill_buffer]          <= fill_line_first ? 5'd24 : fill_row;
-      desc_replicate[fill_buffer]    <= replicate;
-      desc_line_first[fill_buffer]   <= fill_line_first;
-      desc_cf_base[fill_buffer][0]   <= current_base(even_row_pair, fill_first_group);
-      desc_cf_base[fill_buffer][1]   <= current_base(odd_row_pair, fill_first_group);
-      desc_phase_end[fill_buffer]    <= fill_phase_end;
-      desc_previous_end[fill_buffer] <= fill_previous_end;
-      desc_next_end[fill_buffer]     <= fill_next_end;
+      desc_row[fill_segment]          <= fill_line_first ? 5'd24 : fill_row;
+      desc_replicate[fill_segment]    <= replicate;
+      desc_line_first[fill_segment]   <= fill_line_first;
+      desc_cf_base[fill_segment][0]   <= current_base(even_row_pair, fill_first_group);
+      desc_cf_base[fill_segment][1]   <= current_base(odd_row_pair, fill_first_group);
+      desc_phase_end[fill_segment]    <= fill_phase_end;
+      desc_previous_end[fill_segment] <= fill_previous_end;
+      desc_next_end[fill_segment]     <= fill_next_end;
     end
   end
 
@@ -242,7 +233,7 @@ module mcdi_window_writer
   // Luma writes, four banks a cycle, row by row
   // ==========================================================================
 
-  logic [1:0] luma_buffer;
+  segment_t   luma_segment;
   logic       luma_active;
   logic       luma_half;
   logic [3:0] luma_row_index;
@@ -251,23 +242,32 @@ module mcdi_window_writer
   logic       luma_last_row;
   logic       luma_done;
 
-  assign luma_buffer    = first_pending(luma_pending, oldest);
-  assign luma_active    = luma_pending[luma_buffer] & complete[luma_buffer];
-  assign luma_row       = desc_row[luma_buffer] + 5'(luma_row_index);
-  assign wr_luma_next   = desc_next[luma_buffer];
-  // Every buffer is taken, so the fabric stream waits for this write
+  assign luma_active    = luma_pending[luma_segment] & complete[luma_segment];
+  assign luma_row       = desc_row[luma_segment] + 5'(luma_row_index);
+  assign wr_luma_next   = desc_next[luma_segment];
+  // Every slot or segment entry is taken, so the fabric stream waits for this write
   assign wr_luma_urgent = luma_active & ~fill_free;
-  assign luma_last_half = luma_half == desc_last_slot[luma_buffer][2];
-  assign luma_last_row  = luma_row_index == (desc_replicate[luma_buffer] ? 4'd8 : 4'd0);
+  assign luma_last_half = luma_half == desc_last_slot[luma_segment][2];
+  assign luma_last_row  = luma_row_index == (desc_replicate[luma_segment] ? 4'd8 : 4'd0);
   assign luma_done      = luma_active & wr_luma_gnt & luma_last_half & luma_last_row;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic [2:0] slot;
-      slot                = {luma_half, 2'(bank) - luma_row[1:0] - desc_first_group[luma_buffer][1:0]};
-      wr_luma_valid[bank] = luma_active & slot <= desc_last_slot[luma_buffer];
-      wr_luma_addr[bank]  = {luma_row, 2'((desc_first_group[luma_buffer] + {1'b0, slot}) >> 2)};
-      wr_luma_data[bank]  = luma_store[luma_buffer][slot];
+      slot                = {luma_half, 2'(bank) - luma_row[1:0] - desc_first_group[luma_segment][1:0]};
+      wr_luma_valid[bank] = luma_active & slot <= desc_last_slot[luma_segment];
+      wr_luma_addr[bank]  = {luma_row, 2'((desc_first_group[luma_segment] + {1'b0, slot}) >> 2)};
+      wr_luma_data[bank]  = luma_store[slot_t'(desc_start[luma_segment] + slot)];
+    end
+  end
+
+  // The pointer steps over segments without luma and waits at the one
+  // being filled, so it reaches every segment in order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_segment <= '0;
+    end else if (luma_done || (!luma_pending[luma_segment] && luma_segment != fill_segment)) begin
+      luma_segment <= luma_segment + 1'b1;
     end
   end
 
@@ -294,7 +294,7 @@ module mcdi_window_writer
   // therefore copied to lines -4 to -1 only (rows 28 to 31), and line H-1 to
   // lines H to H+3, which saves 12 of the 27 chroma cycles of a long line.
 
-  logic [1:0] chroma_buffer;
+  segment_t   chroma_segment;
   logic       chroma_active;
   logic [1:0] chroma_step;
   logic [2:0] chroma_row_index;
@@ -303,22 +303,29 @@ module mcdi_window_writer
   logic       chroma_last_row;
   logic       chroma_done;
 
-  assign chroma_buffer    = first_pending(chroma_pending, oldest);
-  assign chroma_active    = chroma_pending[chroma_buffer] & complete[chroma_buffer];
-  assign chroma_row       = desc_row[chroma_buffer] + {2'b00, desc_line_first[chroma_buffer], 2'b00} +
+  assign chroma_active    = chroma_pending[chroma_segment] & complete[chroma_segment];
+  assign chroma_row       = desc_row[chroma_segment] + {2'b00, desc_line_first[chroma_segment], 2'b00} +
                             5'(chroma_row_index);
-  assign wr_chroma_next   = desc_next[chroma_buffer];
-  assign chroma_last_step = chroma_step == desc_last_slot[chroma_buffer][2:1];
-  assign chroma_last_row  = chroma_row_index == (desc_replicate[chroma_buffer] ? 3'd4 : 3'd0);
+  assign wr_chroma_next   = desc_next[chroma_segment];
+  assign chroma_last_step = chroma_step == desc_last_slot[chroma_segment][2:1];
+  assign chroma_last_row  = chroma_row_index == (desc_replicate[chroma_segment] ? 3'd4 : 3'd0);
   assign chroma_done      = chroma_active & wr_chroma_gnt & chroma_last_step & chroma_last_row;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic [2:0] slot;
-      slot                  = {chroma_step, 1'(bank) ^ chroma_row[0] ^ desc_first_group[chroma_buffer][0]};
-      wr_chroma_valid[bank] = chroma_active & slot <= desc_last_slot[chroma_buffer];
-      wr_chroma_addr[bank]  = {chroma_row, 3'((desc_first_group[chroma_buffer] + {1'b0, slot}) >> 1)};
-      wr_chroma_data[bank]  = chroma_store[chroma_buffer][slot];
+      slot                  = {chroma_step, 1'(bank) ^ chroma_row[0] ^ desc_first_group[chroma_segment][0]};
+      wr_chroma_valid[bank] = chroma_active & slot <= desc_last_slot[chroma_segment];
+      wr_chroma_addr[bank]  = {chroma_row, 3'((desc_first_group[chroma_segment] + {1'b0, slot}) >> 1)};
+      wr_chroma_data[bank]  = chroma_store[slot_t'(desc_start[chroma_segment] + slot)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chroma_segment <= '0;
+    end else if (chroma_done || (!chroma_pending[chroma_segment] && chroma_segment != fill_segment)) begin
+      chroma_segment <= chroma_segment + 1'b1;
     end
   end
 
@@ -340,7 +347,7 @@ module mcdi_window_writer
   // Current-field writes, luma then chroma word of each group, per bank
   // ==========================================================================
 
-  logic [1:0][1:0] cf_buffer;
+  segment_t [1:0] cf_segment;
   logic [1:0]      cf_active;
   logic [1:0][2:0] cf_word;
   logic [1:0]      cf_last;
@@ -349,16 +356,26 @@ module mcdi_window_writer
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic [2:0] slot;
-      cf_buffer[bank]   = first_pending(cf_pending[bank], oldest);
       slot              = {1'b0, cf_word[bank][2:1]};
-      cf_active[bank]   = cf_pending[bank][cf_buffer[bank]]
-                        & (complete[cf_buffer[bank]] | slot < fill_slot);
-      cf_last[bank]     = cf_word[bank] == {desc_last_slot[cf_buffer[bank]][1:0], 1'b1};
+      cf_active[bank]   = cf_pending[bank][cf_segment[bank]]
+                        & (complete[cf_segment[bank]] | slot < fill_slot);
+      cf_last[bank]     = cf_word[bank] == {desc_last_slot[cf_segment[bank]][1:0], 1'b1};
       cf_done[bank]     = cf_active[bank] & wr_cf_gnt[bank] & cf_last[bank];
       wr_cf_valid[bank] = cf_active[bank];
-      wr_cf_addr[bank]  = desc_cf_base[cf_buffer[bank]][bank] + {5'd0, cf_word[bank]};
-      wr_cf_data[bank]  = cf_word[bank][0] ? chroma_store[cf_buffer[bank]][slot]
-                                           : luma_store[cf_buffer[bank]][slot];
+      wr_cf_addr[bank]  = desc_cf_base[cf_segment[bank]][bank] + {5'd0, cf_word[bank]};
+      wr_cf_data[bank]  = cf_word[bank][0] ? chroma_store[slot_t'(desc_start[cf_segment[bank]] + slot)]
+                                           : luma_store[slot_t'(desc_start[cf_segment[bank]] + slot)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (rst) begin
+        cf_segment[bank] <= '0;
+      end else if (cf_done[bank] ||
+                   (!cf_pending[bank][cf_segment[bank]] && cf_segment[bank] != fill_segment)) begin
+        cf_segment[bank] <= cf_segment[bank] + 1'b1;
+      end
     end
   end
 
@@ -382,11 +399,19 @@ module mcdi_window_writer
   logic retire;
 
   // The oldest segment retires in the cycle of its last write
-  assign luma_left   = luma_pending[oldest] & ~(luma_done & luma_buffer == oldest);
-  assign chroma_left = chroma_pending[oldest] & ~(chroma_done & chroma_buffer == oldest);
-  assign cf_left     = (cf_pending[0][oldest] & ~(cf_done[0] & cf_buffer[0] == oldest))
-                     | (cf_pending[1][oldest] & ~(cf_done[1] & cf_buffer[1] == oldest));
+  assign luma_left   = luma_pending[oldest] & ~(luma_done & luma_segment == oldest);
+  assign chroma_left = chroma_pending[oldest] & ~(chroma_done & chroma_segment == oldest);
+  assign cf_left     = (cf_pending[0][oldest] & ~(cf_done[0] & cf_segment[0] == oldest))
+                     | (cf_pending[1][oldest] & ~(cf_done[1] & cf_segment[1] == oldest));
   assign retire      = busy[oldest] & complete[oldest] & ~luma_left & ~chroma_left & ~cf_left;
+
+  // Slots and segment entries in use after this cycle
+  logic [$clog2(SLOTS):0]    slots_next;
+  logic [$clog2(SEGMENTS):0] segments_next;
+
+  assign slots_next    = slots_used + ($clog2(SLOTS)+1)'(fill_valid) -
+                         (retire ? ($clog2(SLOTS)+1)'(desc_last_slot[oldest]) + 1'b1 : '0);
+  assign segments_next = segments_used + ($clog2(SEGMENTS)+1)'(allocate) - ($clog2(SEGMENTS)+1)'(retire);
 
   assign phase_written    = retire & desc_phase_end[oldest];
   assign previous_written = retire & desc_previous_end[oldest];
@@ -399,35 +424,47 @@ module mcdi_window_writer
       luma_pending   <= '0;
       chroma_pending <= '0;
       cf_pending     <= '0;
-      fill_buffer    <= 2'd0;
-      oldest         <= 2'd0;
+      fill_segment   <= '0;
+      oldest         <= '0;
+      fill_position  <= '0;
+      slots_used     <= '0;
+      segments_used  <= '0;
+      slots_full     <= 1'b0;
+      segments_full  <= 1'b0;
     end else begin
+      slots_used    <= slots_next;
+      segments_used <= segments_next;
+      slots_full    <= slots_next == ($clog2(SLOTS)+1)'(SLOTS);
+      segments_full <= segments_next == ($clog2(SEGMENTS)+1)'(SEGMENTS);
+      if (fill_valid) begin
+        fill_position <= fill_position + 1'b1;
+      end
       if (luma_done) begin
-        luma_pending[luma_buffer] <= 1'b0;
+        luma_pending[luma_segment] <= 1'b0;
       end
       if (chroma_done) begin
-        chroma_pending[chroma_buffer] <= 1'b0;
+        chroma_pending[chroma_segment] <= 1'b0;
       end
       for (int bank = 0; bank < 2; bank++) begin
         if (cf_done[bank]) begin
-          cf_pending[bank][cf_buffer[bank]] <= 1'b0;
+          cf_pending[bank][cf_segment[bank]] <= 1'b0;
         end
       end
       if (retire) begin
         busy[oldest] <= 1'b0;
-        oldest       <= next_buffer(oldest);
+        oldest       <= oldest + 1'b1;
       end
       if (allocate) begin
-        busy[fill_buffer]           <= 1'b1;
-        complete[fill_buffer]       <= 1'b0;
-        luma_pending[fill_buffer]   <= ~fill_current;
-        chroma_pending[fill_buffer] <= ~fill_current;
-        cf_pending[0][fill_buffer]  <= fill_current & (~fill_row[0] | replicate);
-        cf_pending[1][fill_buffer]  <= fill_current & (fill_row[0] | replicate);
+        busy[fill_segment]           <= 1'b1;
+        complete[fill_segment]       <= 1'b0;
+        luma_pending[fill_segment]   <= ~fill_current;
+        chroma_pending[fill_segment] <= ~fill_current;
+        cf_pending[0][fill_segment]  <= fill_current & (~fill_row[0] | replicate);
+        cf_pending[1][fill_segment]  <= fill_current & (fill_row[0] | replicate);
       end
       if (handoff) begin
-        complete[fill_buffer] <= 1'b1;
-        fill_buffer           <= next_buffer(fill_buffer);
+        complete[fill_segment] <= 1'b1;
+        fill_segment          <= fill_segment + 1'b1;
       end
     end
   end
@@ -436,7 +473,10 @@ module mcdi_window_writer
   // Checks
   // ==========================================================================
 
-  fill_into_free_buffer : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  fill_into_free_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fill_valid |-> fill_free);
+
+  rings_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    slots_used <= ($clog2(SLOTS)+1)'(SLOTS) && segments_used <= ($clog2(SEGMENTS)+1)'(SEGMENTS));
 
 endmodule
