@@ -29,6 +29,26 @@ if {$site eq ""} { error "no site $site_name in the LEFs" }
 set site_width  [ord::dbu_to_microns [$site getWidth]]
 set row_height  [ord::dbu_to_microns [$site getHeight]]
 
+# ============================================================================
+# Macro grid
+# ============================================================================
+
+# The memory pins lie on M4 at a multiple of the M4 pitch from the macro's
+# edge. A macro whose y is not on that pitch as well as on the row grid has
+# every pin half a track off, and the router reaches none of them.
+proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
+set m4_pitch [[$tech findLayer M4] getPitch]
+set row_dbu  [$site getHeight]
+set macro_grid_dbu [expr {$row_dbu / [gcd $row_dbu $m4_pitch] * $m4_pitch}]
+set macro_y_grid   [ord::dbu_to_microns $macro_grid_dbu]
+puts [format "Macro y grid %.3f um = rows of %.3f um and M4 tracks of %.3f um" \
+    $macro_y_grid $row_height [ord::dbu_to_microns $m4_pitch]]
+
+# The south row sits on the core edge, so that edge is on the grid too
+if {[ord::microns_to_dbu $core_margin] % $macro_grid_dbu} {
+    error [format "core margin %.3f um is no multiple of the macro grid %.3f um" $core_margin $macro_y_grid]
+}
+
 proc um {value} { ord::microns_to_dbu $value }
 proc snap_up   {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
@@ -90,8 +110,10 @@ set chroma_height [ord::dbu_to_microns [$chroma_master getHeight]]
 set pair_channel [snap_up $channel_min $site_width]
 set pair_count   [expr {[llength $chroma_row] / 2}]
 set pair_width   [expr {[snap_up $chroma_width $site_width] * 2 + $pair_channel}]
+# One site between neighbouring pairs keeps their M4 obstructions apart
+set pair_pitch   [expr {$pair_width + $site_width}]
 set row_start    [snap_up [expr {$keepout_width - $core_margin}] $site_width]
-set width_min    [expr {$row_start + $pair_count * $pair_width}]
+set width_min    [expr {$row_start + $pair_count * $pair_pitch - $site_width}]
 
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_min)}]
@@ -106,16 +128,20 @@ set core_width  [snap_up $core_width $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 
 # Row snapping may leave the core taller than wide
-if {$core_width / $core_height < $aspect_min} {
+if {$core_width / $core_height < $aspect_min - 1e-9} {
     set core_width [snap_up [expr {$core_height * $aspect_min}] $site_width]
 }
 set aspect [expr {$core_width / $core_height}]
 
-set height_min [expr {$chroma_height + $channel_min + [llength $luma_prev] * $luma_height + $channel_min}]
+# The lowest memory pin is 0.048 um above the macro edge, too near the
+# obstruction of a macro right below it: stacked macros stand one macro grid
+# step apart.
+set luma_pitch  [expr {[snap_up $luma_height $macro_y_grid] + $macro_y_grid}]
+set height_min [expr {$chroma_height + $channel_min + [llength $luma_prev] * $luma_pitch - $macro_y_grid + $channel_min}]
 if {$core_height < $height_min} {
     error [format "core height %.2f um leaves no room for the luma columns (%.2f um)" $core_height $height_min]
 }
-if {$aspect < $aspect_min || $aspect > $aspect_max} {
+if {$aspect < $aspect_min - 1e-9 || $aspect > $aspect_max + 1e-9} {
     error [format "core aspect %.3f is outside %.1f to %.1f" $aspect $aspect_min $aspect_max]
 }
 
@@ -128,7 +154,7 @@ puts [format "  macros                %10.1f um2" $macro_area]
 puts [format "  utilization target    %10.2f" $core_utilization]
 puts [format "  core area             %10.1f um2  = (cells + macros) / utilization" $core_area]
 puts [format "  south row width       %10.2f um   = %.2f to the keep-out + %d pairs x %.2f" \
-    $width_min $row_start $pair_count $pair_width]
+    $width_min $row_start $pair_count $pair_pitch]
 puts [format "  core                  %7.3f x %7.3f um  (aspect %.3f)" $core_width $core_height $aspect]
 puts [format "  die                   %7.3f x %7.3f um" $die_width $die_height]
 puts [format "  utilization at start  %10.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -138,6 +164,27 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin \
                      [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $tracks_tcl
+
+# Memory pins on M4 tracks for a macro at y = 0
+set m4_grid  [$block findTrackGrid [$tech findLayer M4]]
+set m4_track [lindex [$m4_grid getGridPatternY 0] 0]
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : ""}
+}]] {
+    if {$master eq ""} continue
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {($centre - $m4_track) % $m4_pitch} {
+                    error "pin [$mterm getName] of $master is off the M4 tracks on the macro grid"
+                }
+            }
+        }
+    }
+}
 
 set core_lx $core_margin
 set core_ly $core_margin
@@ -150,9 +197,9 @@ set core_uy [expr {$core_margin + $core_height}]
 
 # Fakeram pins sit on the left edge: R0 faces them west, MY east.
 proc put_macro {inst x y orient} {
-    global core_lx core_ly site_width row_height
+    global core_lx site_width
     set x [expr {$core_lx + [snap_up [expr {$x - $core_lx}] $site_width]}]
-    set y [expr {$core_ly + [snap_up [expr {$y - $core_ly}] $row_height]}]
+    set y [snap_up $y $::macro_y_grid]
     $inst setOrient $orient
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus FIRM
@@ -166,7 +213,7 @@ set x [expr {$core_lx + $row_start}]
 foreach {west east} $chroma_row {
     put_macro $west $x $core_ly MY
     put_macro $east [expr {$x + [snap_up $chroma_width $site_width] + $pair_channel}] $core_ly R0
-    set x [expr {$x + $pair_width}]
+    set x [expr {$x + $pair_pitch}]
 }
 set chroma_top [expr {$core_ly + [snap_up $chroma_height $row_height]}]
 
@@ -175,18 +222,19 @@ set x [expr {$core_lx + $row_start + [snap_up $chroma_width $site_width]}]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
     odb::dbBlockage_create $block [um $x] [um $core_ly] [um [expr {$x + $pair_channel}]] \
         [um [expr {$chroma_top + $macro_halo_y}]]
-    set x [expr {$x + $pair_width}]
+    set x [expr {$x + $pair_pitch}]
 }
 
 # Luma columns centred in the height above the chroma row and its channel
-set column_height [expr {[llength $luma_prev] * [snap_up $luma_height $row_height]}]
+set column_height [expr {[llength $luma_prev] * $luma_pitch - $macro_y_grid}]
 set column_floor  [expr {$chroma_top + $channel_min + $macro_halo_y}]
-set column_y [expr {$column_floor + [snap_down [expr {($core_uy - $column_floor - $column_height) / 2}] $row_height]}]
+set column_y [snap_down [expr {$column_floor + ($core_uy - $column_floor - $column_height) / 2}] $macro_y_grid]
+if {$column_y < $column_floor} { set column_y [snap_up $column_floor $macro_y_grid] }
 
 set y $column_y
 foreach inst $luma_prev {
     put_macro $inst $core_lx $y MY
-    set y [expr {$y + [snap_up $luma_height $row_height]}]
+    set y [expr {$y + $luma_pitch}]
 }
 set column_top $y
 
@@ -194,7 +242,7 @@ set luma_x [expr {$core_lx + [snap_down [expr {$core_ux - $luma_width - $core_lx
 set y $column_y
 foreach inst $luma_next {
     put_macro $inst $luma_x $y R0
-    set y [expr {$y + [snap_up $luma_height $row_height]}]
+    set y [expr {$y + $luma_pitch}]
 }
 
 # ============================================================================

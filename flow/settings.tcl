@@ -53,7 +53,9 @@ set site_name        asap7sc7p5t
 set core_utilization 0.50
 set aspect_min       1.0
 set aspect_max       1.3
-set core_margin      1.08
+# On the macro grid (2.16 um, rows and M4 tracks), as the south macro row
+# sits on the core edge
+set core_margin      2.16
 
 # Southwest keep-out, measured from the die corner
 set keepout_width    24.0
@@ -62,6 +64,10 @@ set keepout_height   24.0
 set channel_min      14.0
 set macro_halo_x     0.54
 set macro_halo_y     1.08
+
+# Macros that face no pins across a gap may stand closer than a channel:
+# at least a site apart for M4 spacing, at most one macro grid step
+set macro_gap_max    2.16
 
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25

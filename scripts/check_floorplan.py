@@ -304,25 +304,36 @@ def check_macros(results, design, settings, macros, sites):
             faults.append("%s faces %s with only %.2f um in front of its pins" % (component.name, side, free / units))
 
     # Every side of a macro abuts its neighbour or leaves a full channel
+    # A neighbouring macro may also stand between one site and one macro
+    # grid step away, on a side without pins
     keepout = keepout_box(design, settings)
+    gap_max = round(setting(settings, "macro_gap_max") * units)
     for component in blocks:
         box = boxes[component.name]
-        obstacles = [boxes[other.name] for other in blocks if other is not component] + [keepout]
-        gaps = {"west": box[0] - core[0], "east": core[2] - box[2],
-                "south": box[1] - core[1], "north": core[3] - box[3]}
-        for other in obstacles:
+        pins = pin_side(component, macros[component.master])
+        obstacles = [(boxes[other.name], other.name) for other in blocks if other is not component]
+        obstacles.append((keepout, None))
+        gaps = {"west": (box[0] - core[0], None), "east": (core[2] - box[2], None),
+                "south": (box[1] - core[1], None), "north": (core[3] - box[3], None)}
+        for other, name in obstacles:
+            found = {}
             if other[1] < box[3] and box[1] < other[3]:
                 if other[2] <= box[0]:
-                    gaps["west"] = min(gaps["west"], box[0] - other[2])
+                    found["west"] = box[0] - other[2]
                 if other[0] >= box[2]:
-                    gaps["east"] = min(gaps["east"], other[0] - box[2])
+                    found["east"] = other[0] - box[2]
             if other[0] < box[2] and box[0] < other[2]:
                 if other[3] <= box[1]:
-                    gaps["south"] = min(gaps["south"], box[1] - other[3])
+                    found["south"] = box[1] - other[3]
                 if other[1] >= box[3]:
-                    gaps["north"] = min(gaps["north"], other[1] - box[3])
-        for side, gap in gaps.items():
-            if site_step <= gap < channel:
+                    found["north"] = other[1] - box[3]
+            for side, gap in found.items():
+                if gap < gaps[side][0]:
+                    gaps[side] = (gap, name)
+        for side, (gap, name) in gaps.items():
+            if name is not None and 0 < gap < site_step:
+                faults.append("%s stands %.3f um from %s, under one site" % (component.name, gap / units, name))
+            elif site_step <= gap < channel and not (name is not None and gap <= gap_max and side != pins):
                 faults.append("%s leaves a %.2f um channel on its %s side" % (component.name, gap / units, side))
 
     grouped = defaultdict(list)

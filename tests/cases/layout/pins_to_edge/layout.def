@@ -5,6 +5,6 @@ DESIGN mcdi ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 184140 184140 ) ;
 COMPONENTS 1 ;
-    - u_lp0.u_macro fakeram7_128x64 + FIXED ( 1080 86400 ) N ;
+    - u_lp0.u_macro fakeram7_128x64 + FIXED ( 2160 86400 ) N ;
 END COMPONENTS
 END DESIGN
