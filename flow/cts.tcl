@@ -58,8 +58,10 @@ if {[llength $macro_clocks] != 14} { error "expected 14 memory clock pins, found
 # Clock trees
 # ============================================================================
 
-# Registers on port paths must stay within 30 ps of the mean arrival
-clock_tree_synthesis -max_skew 30
+# Registers on port paths must stay within 30 ps of the mean arrival.
+# Sign-off reads the DEF against the full stack, where a non-default rule
+# without M8 and M9 widths stops the reader, so the tree gets none.
+clock_tree_synthesis -max_skew 30 -apply_ndr none
 
 # ============================================================================
 # Memory clock pins onto the nearest register leaf
@@ -141,7 +143,8 @@ proc add_root_buffer {port_name index} {
     set x [$box xMin]
     set y [$box yMin]
     set inst [odb::dbInst_create $block $master ${port_name}_delay_$index]
-    set next [odb::dbNet_create $block ${port_name}_delay_$index]
+    # A net named as its instance appears twice in the SPEF name map
+    set next [odb::dbNet_create $block ${port_name}_delayed_$index]
     $next setSigType CLOCK
     foreach iterm [$net getITerms] {
         $iterm disconnect
