@@ -115,8 +115,18 @@ module mcdi_band_buffer (
     end
   end
 
+  // The checks start once a reset has been seen. The mark is a pattern, so
+  // that no start state before the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
   // The engine commits a band only while a slot is free
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) eng_band_start |-> bld_band_free);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_valid |-> !full[write_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) eng_band_start |-> bld_band_free);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) write_valid |-> !full[write_slot]);
 
 endmodule

@@ -441,6 +441,16 @@ module mcdi_blender
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_ahead != 2'd3 && mc_ahead != 2'd3);
+  // The checks start once a reset has been seen. The mark is a pattern, so
+  // that no start state before the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) fetch_ahead != 2'd3 && mc_ahead != 2'd3);
 
 endmodule

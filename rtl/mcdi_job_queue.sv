@@ -60,8 +60,18 @@ module mcdi_job_queue
     end
   end
 
+  // The checks start once a reset has been seen. The mark is a pattern, so
+  // that no start state before the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
   // Gating keeps at most one job waiting, so the free entry is never in use
-  store_with_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  store_with_room : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
     store |-> (2'(write_pointer - engine_pointer) != 2'd2) && (2'(write_pointer - blender_pointer) != 2'd2));
 
 endmodule

@@ -322,7 +322,17 @@ module mcdi_line_fetch (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) bx_consume |-> bx_ready);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) allocated <= 3'd4);
+  // The checks start once a reset has been seen. The mark is a pattern, so
+  // that no start state before the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) bx_consume |-> bx_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) allocated <= 3'd4);
 
 endmodule

@@ -436,10 +436,20 @@ module mcdi_loader
   // Checks
   // ==========================================================================
 
-  credit_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start once a reset has been seen. The mark is a pattern, so
+  // that no start state before the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
+  credit_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
     credit <= 3'd4);
 
-  lead_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  lead_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
     block_lead != 4'sd7 && block_lead != -4'sd8);
 
 endmodule

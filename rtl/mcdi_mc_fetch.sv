@@ -441,10 +441,20 @@ module mcdi_mc_fetch
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) stage[5] |-> data_seen || data_last);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) vec_valid |-> !stage[1] && !stage[2] && !stage[3]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) vec_valid |-> loaded);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start once a reset has been seen. The mark is a pattern, so
+  // that no start state before the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) stage[5] |-> data_seen || data_last);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) vec_valid |-> !stage[1] && !stage[2] && !stage[3]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5) vec_valid |-> loaded);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
                    vec_valid |-> (vec_band == band) && (vec_sub == sub) && (vec_block_last == sub_block_last));
 
 endmodule

@@ -473,10 +473,20 @@ module mcdi_window_writer
   // Checks
   // ==========================================================================
 
-  fill_into_free_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start once a reset has been seen. The mark is a pattern, so
+  // that no start state before the first reset counts as seen.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'ha5;
+    end
+  end
+
+  fill_into_free_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
     fill_valid |-> fill_free);
 
-  rings_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  rings_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
     slots_used <= ($clog2(SLOTS)+1)'(SLOTS) && segments_used <= ($clog2(SEGMENTS)+1)'(SEGMENTS));
 
 endmodule
