@@ -92,6 +92,7 @@ module mcdi
   logic [15:0]        phase_count;
   logic               phase_p_done;
   logic               phase_n_done;
+  logic [4:0]         phase_n_lines;
   logic               eng_block_done;
   logic               bld_block_done;
   logic [15:0]        synced;
@@ -314,6 +315,7 @@ module mcdi
     .phase_count         (phase_count),
     .phase_p_done        (phase_p_done),
     .phase_n_done        (phase_n_done),
+    .phase_n_lines       (phase_n_lines),
     .synced              (synced),
     .ev_stream_error     (ev_stream_error),
     .wr_luma_valid       (wr_luma_valid),
@@ -472,6 +474,7 @@ module mcdi
     .phase_count      (phase_count),
     .phase_p_done     (phase_p_done),
     .phase_n_done     (phase_n_done),
+    .phase_n_lines    (phase_n_lines),
     .eng_block_done   (eng_block_done),
     .vec_valid        (vec_valid),
     .vec_fx           (vec_fx),

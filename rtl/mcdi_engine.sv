@@ -34,6 +34,7 @@ module mcdi_engine
   input  logic [15:0]        phase_count,
   input  logic               phase_p_done,
   input  logic               phase_n_done,
+  input  logic [4:0]         phase_n_lines,
   output logic               eng_block_done,
 
   // Vectors to the blender
@@ -169,7 +170,7 @@ module mcdi_engine
     .job_e_info        (job_e_info),
     .phase_count       (phase_count),
     .phase_p_done      (phase_p_done),
-    .phase_n_done      (phase_n_done),
+    .phase_n_lines     (phase_n_lines),
     .ln_req            (search_ln_req),
     .ln_row            (search_ln_row),
     .ln_group          (search_ln_group),

@@ -41,6 +41,7 @@ module mcdi_loader
   output logic [15:0]      phase_count,
   output logic             phase_p_done,
   output logic             phase_n_done,
+  output logic [4:0]       phase_n_lines,
   output logic [15:0]      synced,
   output logic             ev_stream_error,
 
@@ -352,6 +353,7 @@ module mcdi_loader
   logic [4:0] current_row;
   logic       phase_written;
   logic       previous_written;
+  logic       next_line_written;
   logic       next_written;
 
   assign previous_first_row = first_block_row ? 5'd0 : {block_row[0], 4'b1000};
@@ -396,6 +398,7 @@ module mcdi_loader
     .wr_cf_gnt         (wr_cf_gnt),
     .phase_written     (phase_written),
     .previous_written  (previous_written),
+    .next_line_written (next_line_written),
     .next_written      (next_written)
   );
 
@@ -403,30 +406,38 @@ module mcdi_loader
   // the cycle from the write grants
   logic phase_retired;
   logic previous_retired;
+  logic next_line_retired;
   logic next_retired;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase_retired    <= 1'b0;
       previous_retired <= 1'b0;
+      next_line_retired <= 1'b0;
       next_retired     <= 1'b0;
       phase_count      <= 16'd0;
       phase_p_done     <= 1'b0;
       phase_n_done     <= 1'b0;
+      phase_n_lines    <= 5'd0;
     end else begin
       phase_retired    <= phase_written;
       previous_retired <= previous_written;
+      next_line_retired <= next_line_written;
       next_retired     <= next_written;
       if (phase_retired) begin
-        phase_count  <= phase_count + 16'd1;
-        phase_p_done <= 1'b0;
-        phase_n_done <= 1'b0;
+        phase_count   <= phase_count + 16'd1;
+        phase_p_done  <= 1'b0;
+        phase_n_done  <= 1'b0;
+        phase_n_lines <= 5'd0;
       end else begin
         if (previous_retired) begin
           phase_p_done <= 1'b1;
         end
         if (next_retired) begin
           phase_n_done <= 1'b1;
+        end
+        if (next_line_retired) begin
+          phase_n_lines <= phase_n_lines + 5'd1;
         end
       end
     end

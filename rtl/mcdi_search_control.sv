@@ -16,7 +16,7 @@ module mcdi_search_control
   input  job_info_t                     job_e_info,
   input  logic [15:0]                   phase_count,
   input  logic                          phase_p_done,
-  input  logic                          phase_n_done,
+  input  logic [4:0]                    phase_n_lines,
 
   // Reads
   output logic                          ln_req,
@@ -110,6 +110,7 @@ module mcdi_search_control
   logic        block_last_row;
   logic [15:0] threshold_early;
   logic [15:0] threshold_late;
+  logic        ready_load;
   logic        ready_early;
   logic        ready_late;
 
@@ -192,19 +193,42 @@ module mcdi_search_control
   logic [15:0] early_margin;
   logic [15:0] late_margin;
 
-  // The engine reads only the previous and next fields, so a phase is ready
-  // for it once those lines are in, ahead of the phase's current lines
+  logic [4:0]  load_next;
+  logic [4:0]  lines_needed;
+
   assign early_margin = phase_count - threshold_early;
   assign late_margin  = phase_count - threshold_late;
 
+  // The engine reads only the previous and next fields. The search passes
+  // read only the previous field, so they may start once the previous lines
+  // of the last phase are in. A reference row may be read once its next
+  // line of that phase is in: line y of block row 0, and line y - 8 of the
+  // phase for rows 8 and on of a later block row, whose rows 0 to 7 came
+  // with the block row before.
+  assign load_next = load_rows + 5'(ln_taken);
+
+  always_comb begin
+    if (block_k == 6'd0) begin
+      lines_needed = load_next + 5'd1;
+    end else if (load_next >= 5'd8) begin
+      lines_needed = load_next - 5'd7;
+    end else begin
+      lines_needed = 5'd0;
+    end
+  end
+
+  // Registered for the row of the next cycle; the line count only grows
+  // until the phase is complete, when the full count takes over
   always_ff @(posedge clk) begin
     if (rst || state == IDLE) begin
+      ready_load  <= 1'b0;
       ready_early <= 1'b0;
       ready_late  <= 1'b0;
     end else begin
-      ready_early <= !early_margin[15] || (early_margin == 16'hffff && phase_n_done);
-      ready_late  <= !late_margin[15] || (late_margin == 16'hffff && phase_n_done) ||
-                     (block_j == 2'd0 && early_margin == 16'd0 && phase_p_done);
+      ready_load  <= !early_margin[15] ||
+                     (early_margin == 16'hffff && phase_p_done && phase_n_lines >= lines_needed);
+      ready_early <= !early_margin[15] || (early_margin == 16'hffff && phase_p_done);
+      ready_late  <= !late_margin[15] || (late_margin == 16'hffff && phase_p_done);
     end
   end
 
@@ -283,10 +307,10 @@ module mcdi_search_control
   // reference stays at most one row ahead, so the centre row finds its
   // reference row at position 15, or at position 14 when the next one has
   // already come in.
-  assign lp_req   = ((state == LOAD && ready_early && centre_rows < load_rows) ||
+  assign lp_req   = ((state == LOAD && ready_load && centre_rows < load_rows) ||
                      (state == PASS_ISSUE && (step_needs_late ? ready_late : ready_early))) &&
                     !((row_read || state == LOAD) && refine_booked);
-  assign ln_req   = state == LOAD && ready_early && load_rows < height && load_rows <= centre_rows + 5'd1;
+  assign ln_req   = state == LOAD && ready_load && load_rows < height && load_rows <= centre_rows + 5'd1;
   assign lp_taken = lp_req && lp_gnt;
   assign ln_taken = ln_req && ln_gnt;
 

@@ -47,6 +47,7 @@ module mcdi_window_writer
   // Segments retired in order
   output logic             phase_written,
   output logic             previous_written,
+  output logic             next_line_written,
   output logic             next_written
 );
 
@@ -413,9 +414,10 @@ module mcdi_window_writer
                          (retire ? ($clog2(SLOTS)+1)'(desc_last_slot[oldest]) + 1'b1 : '0);
   assign segments_next = segments_used + ($clog2(SEGMENTS)+1)'(allocate) - ($clog2(SEGMENTS)+1)'(retire);
 
-  assign phase_written    = retire & desc_phase_end[oldest];
-  assign previous_written = retire & desc_previous_end[oldest];
-  assign next_written     = retire & desc_next_end[oldest];
+  assign phase_written     = retire & desc_phase_end[oldest];
+  assign previous_written  = retire & desc_previous_end[oldest];
+  assign next_line_written = retire & desc_next[oldest];
+  assign next_written      = retire & desc_next_end[oldest];
 
   always_ff @(posedge clk) begin
     if (rst) begin
