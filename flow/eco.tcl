@@ -67,8 +67,11 @@ set before [worst_slacks]
 if {[timing_met $before]} {
     # Nothing to mend: the routed views pass on unchanged. They are copied,
     # not written again, so that the timing session leaves no trace in them.
+    # The copies keep the route's dates: they are dated now, or make would
+    # take this stage as older than its inputs.
     foreach suffix {odb def v spef} {
         file copy -force [file rootname $routed_db].$suffix $results/$design.$suffix
+        file mtime $results/$design.$suffix [clock seconds]
     }
     set out [open $reports/eco_summary.rpt w]
     puts $out "ECO stage: timing met on the $source, no change"
