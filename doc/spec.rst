@@ -230,7 +230,7 @@ previous-field luma port, already the port with the least spare (section 4.4).
 The block is therefore about 68% over the planned 50,000 cells. The excess is
 mostly storage, 20,855 flip-flops against the planned 9,000: two bands of
 motion-compensated samples and a ring of four current lines in the blender,
-three segment buffers in the loader, and the registered read data of every
+a ring of 16 beat slots in the loader, and the registered read data of every
 memory. The function was not cut to reach the estimate. The output skid
 buffer was reduced from the planned 8 beats to 2 after the workload run showed
 no change in cycle count.
@@ -264,8 +264,11 @@ lines. The skewed bank map makes both conflict-free.
 
 On each macro group the read priority is: motion-compensated reads, then the
 blender's cadence rows, then the engine, then the loader's writes. A loader
-write that holds up the fabric stream (all three segment buffers full) goes
-ahead of the engine, never ahead of the blender.
+write that holds up the fabric stream (its ring of 16 beat slots full) goes
+ahead of the engine, never ahead of the blender. The first and last luma
+lines are copied into the eight window rows beyond the field, the chroma
+lines into four, because only the motion-compensated fetch reads chroma and
+it reaches at most four lines out.
 
 4.3 Block pipeline
 ------------------
@@ -286,9 +289,11 @@ last window read for it. Phase ``q`` of block row ``k`` of the fabric stream
 block ``(k-1, q-1)``, which is the column range that the phase overwrites.
 A window read for block ``(k, j)`` waits until the phases that hold its
 columns are written: phase 3 of its row for ``j`` of 0 and 1, phase 4 for ``j``
-of 2 and 3. A block with ``j = 0`` may start its search and refinement once
-the previous-field part of phase 3 is in, because it reads no next-field or
-current column of that phase.
+of 2 and 3. The engine reads no current-field column, so it counts a phase
+as soon as its previous- and next-field lines are written, and its search
+loads each reference row as soon as that next-field line is in. A block with
+``j = 0`` may start its search and refinement once the previous-field part of
+phase 3 is in. The blender waits for whole phases.
 
 4.4 Window port budget
 ----------------------
