@@ -67,22 +67,21 @@ set_false_path -hold -from [get_ports axil_rst_n]
 # applies them after its case analysis, once sdc.tcl is sourced.
 proc port_budget {clock max ports} {
     set outside [at_mean_arrival $clock]
-    set inputs  {}
-    set outputs {}
     foreach port [get_ports $ports] {
         if {[get_property $port direction] eq "input"} {
-            lappend inputs $port
+            # An input that drives nothing counts from the clock alone, since
+            # OpenSTA lists it as an unconstrained endpoint once a reference pin
+            # is given.
+            set from $outside
+            if {![llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]} {
+                set from [list -clock $clock]
+            }
+            set_input_delay  {*}$from -max $max $port
+            set_input_delay  {*}$from -min 0    $port
         } else {
-            lappend outputs $port
+            set_output_delay {*}$outside -max $max $port
+            set_output_delay {*}$outside -min 0    $port
         }
-    }
-    if {[llength $inputs]} {
-        set_input_delay  {*}$outside -max $max $inputs
-        set_input_delay  {*}$outside -min 0    $inputs
-    }
-    if {[llength $outputs]} {
-        set_output_delay {*}$outside -max $max $outputs
-        set_output_delay {*}$outside -min 0    $outputs
     }
 }
 
