@@ -2,7 +2,7 @@
 # mcdi.toml  Sign-off configuration of the mcdi block
 # ============================================================================
 
-include = "signoff/mcdi.limits.toml"
+include = ["signoff/mcdi.limits.toml", "signoff/mcdi.sources.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------------------
