@@ -16,7 +16,7 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-if {![info exists scan_chain_count]} { set scan_chain_count 16 }
+set scan_chain_count [expr {[info exists ::scan_chain_count] ? $::scan_chain_count : 16}]
 if {[info exists ::env(SCAN_CHAINS)]} {
     set chain_file $::env(SCAN_CHAINS)
 } else {
@@ -207,20 +207,17 @@ foreach split [chain_splits $scan_chain_count [llength $domains]] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_height [expr {4 * $row_height}]
 
-proc unit_x {unit} { lindex [[lindex $unit 0] getLocation] 0 }
-proc unit_y {unit} { lindex [[lindex $unit 0] getLocation] 1 }
-proc compare_x {a b} { expr {[unit_x $a] - [unit_x $b]} }
-proc compare_y {a b} { expr {[unit_y $a] - [unit_y $b]} }
-
+# A unit is {x y flip-flop ...}: one flip-flop, or a synchronizer's first
+# stage with the stages that must follow it.
 proc serpentine {units upward band_height} {
-    set by_y [lsort -command compare_y $units]
+    set by_y [lsort -integer -index 1 $units]
     if {!$upward} { set by_y [lreverse $by_y] }
     set bands {}
-    foreach unit $by_y { dict lappend bands [expr {[unit_y $unit] / $band_height}] $unit }
+    foreach unit $by_y { dict lappend bands [expr {[lindex $unit 1] / $band_height}] $unit }
     set ordered {}
     set eastward 1
     dict for {band members} $bands {
-        set members [lsort -command compare_x $members]
+        set members [lsort -integer -index 0 $members]
         lappend ordered {*}[expr {$eastward ? $members : [lreverse $members]}]
         set eastward [expr {!$eastward}]
     }
@@ -229,11 +226,10 @@ proc serpentine {units upward band_height} {
 
 set chains {}
 foreach domain $domains {
-    # Units: a flip-flop, or a synchronizer stage with its follower
     set units {}
     foreach inst [dict get $flops_of $domain] {
         if {$inst in $followers} continue
-        set unit [list $inst]
+        set unit [concat [$inst getLocation] $inst]
         while {[dict exists $follower [[lindex $unit end] getName]]} {
             set next [dict get $follower [[lindex $unit end] getName]]
             if {$next in $unit} break
@@ -241,7 +237,7 @@ foreach domain $domains {
         }
         lappend units $unit
     }
-    set units [lsort -command compare_x $units]
+    set units [lsort -integer -index 0 $units]
 
     set count [llength [dict get $flops_of $domain]]
     set strips [dict get $chains_of $domain]
@@ -253,7 +249,7 @@ foreach domain $domains {
         while {$filled < $size && $next_unit < [llength $units]} {
             set unit [lindex $units $next_unit]
             lappend members $unit
-            incr filled [llength $unit]
+            incr filled [expr {[llength $unit] - 2}]
             incr next_unit
         }
         if {$strip == $strips - 1} {
@@ -263,7 +259,7 @@ foreach domain $domains {
         set west [serpentine [lrange $members 0 [expr {$half - 1}]] 1 $band_height]
         set east [serpentine [lrange $members $half end] 0 $band_height]
         set order {}
-        foreach unit [concat $west $east] { lappend order {*}$unit }
+        foreach unit [concat $west $east] { lappend order {*}[lrange $unit 2 end] }
         lappend chains [list $domain $order]
     }
 }
@@ -297,6 +293,7 @@ if {$buffer_master eq "NULL"} { error "scan_stitch: no master $scan_out_buffer" 
 
 set chain_lines {}
 set lengths {}
+set chain_length 0
 foreach port_entry $port_order chain_entry $chain_order {
     set index  [lindex $port_entry 0]
     set domain [lindex [lindex $chain_entry 0] 0]
@@ -310,7 +307,11 @@ foreach port_entry $port_order chain_entry $chain_order {
     }
 
     set position 0
+    set here [[lindex $order 0] getLocation]
     foreach inst $order {
+        set there [$inst getLocation]
+        set chain_length [expr {$chain_length + abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
+        set here $there
         set scan_input [$inst findITerm SI]
         if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
         $scan_input connect $previous
@@ -380,6 +381,9 @@ foreach domain $domains {
         [llength [dict get $flops_of $domain]] [dict get $chains_of $domain]]
 }
 puts "scan_stitch: [dict size $follower] synchronizer first stages kept ahead of their second stage"
+puts [format "scan_stitch: %.0f um between successive stages, %.1f um per stage" \
+    [expr {double($chain_length) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($chain_length) / [$block getDbUnitsPerMicron] / $flop_total}]]
 puts "scan_stitch: $stitched of $flop_total scan flip-flops in $scan_chain_count chains, lengths $shortest to $longest"
 if {$stitched != $flop_total} { error "scan_stitch: $stitched flip-flops stitched, $flop_total expected" }
 if {$longest - $shortest > 1} {
