@@ -64,7 +64,7 @@ if {[llength $macro_clocks] != 14} { error "expected 14 memory clock pins, found
 clock_tree_synthesis -max_skew 30 -apply_ndr none
 
 # ============================================================================
-# Memory clock pins onto the nearest register leaf
+# Memory clock pins onto copies of the nearest register leaf driver
 # ============================================================================
 
 proc leaf_nets {root_name} {
@@ -102,6 +102,7 @@ proc net_driver_location {net} {
 }
 
 set leaf_cache {}
+set macro_leaf_count 0
 foreach entry $macro_clocks {
     lassign $entry iterm root
     if {![dict exists $leaf_cache $root]} { dict set leaf_cache $root [leaf_nets $root] }
@@ -118,8 +119,29 @@ foreach entry $macro_clocks {
         }
     }
     if {$best eq ""} { error "no register leaf of $root for [[$iterm getInst] getName]" }
-    $iterm connect $best
-    puts [format "  %-18s on %-28s %7.2f um from its driver" [[$iterm getInst] getName] [$best getName] \
+
+    # A copy of the leaf's driver, fed from the same net, drives the memory
+    # alone. Put on the leaf itself, the memory's pin and wire slowed the
+    # edges of every register there past the clock slew limit.
+    foreach driver_pin [$best getITerms] {
+        if {[$driver_pin isOutputSignal]} break
+    }
+    set driver [$driver_pin getInst]
+    foreach driver_input [$driver getITerms] {
+        if {[$driver_input isInputSignal]} break
+    }
+    set index [incr macro_leaf_count]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_memory_$index]
+    set leaf [odb::dbNet_create $block clknet_memory_$index]
+    $leaf setSigType CLOCK
+    foreach pin [$copy getITerms] {
+        if {[$pin isInputSignal]} { $pin connect [$driver_input getNet] }
+        if {[$pin isOutputSignal]} { $pin connect $leaf }
+    }
+    $iterm connect $leaf
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    puts [format "  %-18s on a copy of %-24s %7.2f um away" [[$iterm getInst] getName] [$driver getName] \
         [ord::dbu_to_microns $best_distance]]
 }
 
