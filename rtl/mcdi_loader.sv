@@ -95,6 +95,7 @@ module mcdi_loader
   logic       resync;
   logic       at_job_start;
   logic       at_phase_start;
+  logic       at_segment_start;
   logic       job_discard;
   logic [3:0] job_channel;
   logic       job_left_edge;
@@ -105,6 +106,7 @@ module mcdi_loader
   logic [4:0] line;
   logic [3:0] group;
   logic [4:0] current_first_row;
+  logic [4:0] current_row;
 
   job_info_t  tail_info;
   logic       current;
@@ -182,6 +184,7 @@ module mcdi_loader
       resync            <= 1'b1;
       at_job_start      <= 1'b1;
       at_phase_start    <= 1'b1;
+      at_segment_start  <= 1'b1;
       job_discard       <= 1'b0;
       block_row         <= 6'd0;
       phase             <= 2'd0;
@@ -189,22 +192,26 @@ module mcdi_loader
       line              <= 5'd0;
       group             <= 4'd0;
       current_first_row <= 5'd0;
+      current_row       <= 5'd0;
     end else if (advance) begin
       resync         <= 1'b0;
       at_job_start   <= job_end;
       at_phase_start <= phase_end;
+      at_segment_start <= segment_end;
       if (at_job_start) begin
         job_discard <= discard_beat;
       end
       if (!segment_end) begin
         group <= group + 4'd1;
       end else if (!window_end) begin
-        line  <= line + 5'd1;
-        group <= segment_first_group;
+        line        <= line + 5'd1;
+        group       <= segment_first_group;
+        current_row <= current_row == 5'd17 ? 5'd0 : current_row + 5'd1;
       end else if (!current) begin
-        window <= window + 2'd1;
-        line   <= 5'd0;
-        group  <= first_group(phase, window == BUFFER_NEXT);
+        window      <= window + 2'd1;
+        line        <= 5'd0;
+        group       <= first_group(phase, window == BUFFER_NEXT);
+        current_row <= current_first_row;
       end else begin
         window <= BUFFER_PREV;
         line   <= 5'd0;
@@ -344,13 +351,11 @@ module mcdi_loader
   end
 
   // ==========================================================================
-  // Segment buffers and writes
+  // Segment slots and writes
   // ==========================================================================
 
   logic [4:0] previous_first_row;
   logic [4:0] previous_row;
-  logic [5:0] current_sum;
-  logic [4:0] current_row;
   logic       phase_written;
   logic       previous_written;
   logic       next_line_written;
@@ -358,8 +363,6 @@ module mcdi_loader
 
   assign previous_first_row = first_block_row ? 5'd0 : {block_row[0], 4'b1000};
   assign previous_row       = previous_first_row + line;
-  assign current_sum        = {1'b0, current_first_row} + {1'b0, line};
-  assign current_row        = current_sum >= 6'd18 ? 5'(current_sum - 6'd18) : current_sum[4:0];
 
   mcdi_window_writer u_writer (
     .clk               (clk),
@@ -368,6 +371,7 @@ module mcdi_loader
     .fill_valid        (fill_valid),
     .fill_window       (window),
     .fill_group        (group),
+    .fill_first        (at_segment_start),
     .fill_first_group  (segment_first_group),
     .fill_last_slot    (3'(segment_last_group - segment_first_group)),
     .fill_left_edge    (job_left_edge),

@@ -13,6 +13,7 @@ module mcdi_window_writer
   input  logic             fill_valid,
   input  logic [1:0]       fill_window,
   input  logic [3:0]       fill_group,
+  input  logic             fill_first,
   input  logic [3:0]       fill_first_group,
   input  logic [2:0]       fill_last_slot,
   input  logic             fill_left_edge,
@@ -81,7 +82,7 @@ module mcdi_window_writer
   logic [4:0]                desc_row          [SEGMENTS];
   logic [SEGMENTS-1:0]       desc_replicate;
   logic [SEGMENTS-1:0]       desc_line_first;
-  logic [7:0]                desc_cf_base      [SEGMENTS][2];
+  logic [3:0]                desc_row_pair     [SEGMENTS][2];
   logic [SEGMENTS-1:0]       desc_phase_end;
   logic [SEGMENTS-1:0]       desc_previous_end;
   logic [SEGMENTS-1:0]       desc_next_end;
@@ -90,6 +91,7 @@ module mcdi_window_writer
   segment_t                  oldest;
   slot_t                     fill_position;
   logic [$clog2(SLOTS):0]    slots_used;
+  logic [2:0]                slots_retired;
   logic [$clog2(SEGMENTS):0] segments_used;
   logic                      slots_full;
   logic                      segments_full;
@@ -186,9 +188,9 @@ module mcdi_window_writer
 
   // A segment entry is taken at the first beat and drained once complete;
   // current-field words may leave while later beats are still arriving
-  assign allocate  = fill_valid & fill_slot == 3'd0;
+  assign allocate  = fill_valid & fill_first;
   assign handoff   = fill_valid & fill_segment_end;
-  assign fill_free = ~slots_full & (fill_slot != 3'd0 | ~segments_full);
+  assign fill_free = ~slots_full & (~fill_first | ~segments_full);
   assign replicate = fill_line_first | fill_line_last;
 
   // Line 0 is also written to line -1 (row 17), line H-1 to line H
@@ -213,7 +215,7 @@ module mcdi_window_writer
 
   // Written like the store, from any first beat offered while a slot is free
   always_ff @(posedge clk) begin
-    if (fill_present && fill_free && fill_slot == 3'd0) begin
+    if (fill_present && fill_free && fill_first) begin
       desc_start[fill_segment]        <= fill_position;
       desc_next[fill_segment]         <= fill_window == BUFFER_NEXT;
       desc_first_group[fill_segment]  <= fill_first_group;
@@ -222,8 +224,8 @@ module mcdi_window_writer
       desc_row[fill_segment]          <= fill_line_first ? 5'd24 : fill_row;
       desc_replicate[fill_segment]    <= replicate;
       desc_line_first[fill_segment]   <= fill_line_first;
-      desc_cf_base[fill_segment][0]   <= current_base(even_row_pair, fill_first_group);
-      desc_cf_base[fill_segment][1]   <= current_base(odd_row_pair, fill_first_group);
+      desc_row_pair[fill_segment][0]  <= even_row_pair;
+      desc_row_pair[fill_segment][1]  <= odd_row_pair;
       desc_phase_end[fill_segment]    <= fill_phase_end;
       desc_previous_end[fill_segment] <= fill_previous_end;
       desc_next_end[fill_segment]     <= fill_next_end;
@@ -363,7 +365,8 @@ module mcdi_window_writer
       cf_last[bank]     = cf_word[bank] == {desc_last_slot[cf_segment[bank]][1:0], 1'b1};
       cf_done[bank]     = cf_active[bank] & wr_cf_gnt[bank] & cf_last[bank];
       wr_cf_valid[bank] = cf_active[bank];
-      wr_cf_addr[bank]  = desc_cf_base[cf_segment[bank]][bank] + {5'd0, cf_word[bank]};
+      wr_cf_addr[bank]  = current_base(desc_row_pair[cf_segment[bank]][bank], desc_first_group[cf_segment[bank]]) +
+                          {5'd0, cf_word[bank]};
       wr_cf_data[bank]  = cf_word[bank][0] ? chroma_store[slot_t'(desc_start[cf_segment[bank]] + slot)]
                                            : luma_store[slot_t'(desc_start[cf_segment[bank]] + slot)];
     end
@@ -406,13 +409,15 @@ module mcdi_window_writer
                      | (cf_pending[1][oldest] & ~(cf_done[1] & cf_segment[1] == oldest));
   assign retire      = busy[oldest] & complete[oldest] & ~luma_left & ~chroma_left & ~cf_left;
 
-  // Slots and segment entries in use after this cycle
+  // Slots and segment entries in use after this cycle. The slots of a
+  // retired segment leave the count one cycle later, because the retirement
+  // comes late from the write grants. A retirement frees at least one slot
+  // and one entry, so the full flags need only the counts before it.
   logic [$clog2(SLOTS):0]    slots_next;
-  logic [$clog2(SEGMENTS):0] segments_next;
+  logic [$clog2(SEGMENTS):0] segments_filled;
 
-  assign slots_next    = slots_used + ($clog2(SLOTS)+1)'(fill_valid) -
-                         (retire ? ($clog2(SLOTS)+1)'(desc_last_slot[oldest]) + 1'b1 : '0);
-  assign segments_next = segments_used + ($clog2(SEGMENTS)+1)'(allocate) - ($clog2(SEGMENTS)+1)'(retire);
+  assign slots_next      = slots_used + ($clog2(SLOTS)+1)'(fill_valid) - ($clog2(SLOTS)+1)'(slots_retired);
+  assign segments_filled = segments_used + ($clog2(SEGMENTS)+1)'(allocate);
 
   assign phase_written     = retire & desc_phase_end[oldest];
   assign previous_written  = retire & desc_previous_end[oldest];
@@ -430,14 +435,16 @@ module mcdi_window_writer
       oldest         <= '0;
       fill_position  <= '0;
       slots_used     <= '0;
+      slots_retired  <= '0;
       segments_used  <= '0;
       slots_full     <= 1'b0;
       segments_full  <= 1'b0;
     end else begin
       slots_used    <= slots_next;
-      segments_used <= segments_next;
-      slots_full    <= slots_next == ($clog2(SLOTS)+1)'(SLOTS);
-      segments_full <= segments_next == ($clog2(SEGMENTS)+1)'(SEGMENTS);
+      slots_retired <= retire ? desc_last_slot[oldest] + 3'd1 : 3'd0;
+      segments_used <= segments_filled - ($clog2(SEGMENTS)+1)'(retire);
+      slots_full    <= slots_next == ($clog2(SLOTS)+1)'(SLOTS) & ~retire;
+      segments_full <= segments_filled == ($clog2(SEGMENTS)+1)'(SEGMENTS) & ~retire;
       if (fill_valid) begin
         fill_position <= fill_position + 1'b1;
       end
@@ -489,6 +496,7 @@ module mcdi_window_writer
     fill_valid |-> fill_free);
 
   rings_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_mark !== 8'ha5)
-    slots_used <= ($clog2(SLOTS)+1)'(SLOTS) && segments_used <= ($clog2(SEGMENTS)+1)'(SEGMENTS));
+    slots_used - ($clog2(SLOTS)+1)'(slots_retired) <= ($clog2(SLOTS)+1)'(SLOTS) &&
+    segments_used <= ($clog2(SEGMENTS)+1)'(SEGMENTS));
 
 endmodule
