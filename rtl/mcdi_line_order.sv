@@ -84,10 +84,11 @@ module mcdi_line_order
   assign job_last     = last_row & (block_column == 2'd3);
 
   // A missing line needs lines A and B, its band and at line 8 the cadence rows.
-  // A block also starts only with its first band in, so that a current first
-  // line does not leave a gap in the block while the vectors are computed.
+  // The first block of a job also starts only with its first band in, because
+  // its vectors follow a whole search after its current first line is ready;
+  // any other block sends a current first line ahead of its band.
   assign line_ready = (ring_lines >= (missing ? 3'd2 : 3'd1))
-                    & ((~missing & line != 5'd0) | band_full)
+                    & ((~missing & (line != 5'd0 | ~first_block)) | band_full)
                     & (~cadence_line | bx_ready);
 
   assign issue = advance & loaded & ((beat != 3'd0) | line_ready);
