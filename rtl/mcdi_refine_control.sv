@@ -207,7 +207,8 @@ module mcdi_refine_control
                       (ln_left == 2'd0 || (ln_left == 2'd1 && ln_req && ln_gnt)) &&
                       (!lp_left || (lp_req && lp_gnt && lp_half && lp_slot_last));
 
-  assign eng_band_start = state == BAND_WAIT && bld_band_free;
+  assign eng_band_start = (state == BAND_WAIT || (state == IDLE && result_valid && !result_job_first)) &&
+                          bld_band_free;
   assign result_take    = state == IDLE && result_valid;
 
   // ==========================================================================
@@ -313,7 +314,15 @@ module mcdi_refine_control
             mode_force          <= result_mode_force;
             job_channel <= result_channel;
             band                <= '0;
-            state               <= result_job_first ? MODE_WAIT : BAND_WAIT;
+            pair                <= 1'b0;
+            // With a band free the first pair is set up at once
+            if (result_job_first) begin
+              state <= MODE_WAIT;
+            end else if (bld_band_free) begin
+              state <= PAIR_SETUP;
+            end else begin
+              state <= BAND_WAIT;
+            end
           end
         end
 
