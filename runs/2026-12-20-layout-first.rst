@@ -10,43 +10,51 @@ Run record: first routed layout and GDS
 ======
 
 The full RTL was taken from synthesis to GDS by ``make gds views`` at commit
-``259326f`` (synthesis of the working tree at 17:53), with the slow and fast
+``165e5d3`` (synthesis of the working tree at 18:23), with the slow and fast
 corners loaded from the clock tree on and eight threads for every layout
-stage. Two scratch runs on the placed database of 16:51 came before it and
-found the faults listed in section 3.
+stage. Two scratch runs on the placed database of 16:51 and a make run at
+commit ``259326f`` came before it and found the faults listed in section 3.
 
 2. Result
 =========
 
-The figures of each stage are given below. Slack is in ps for the func
-mode, setup at the slow corner and hold at the fast one.
+The figures of each stage, as the make run printed them, are given below.
+Slack is in ps for the func mode, setup at the slow corner and hold at the
+fast one. Run times are those of the stage scripts.
 
-.. table:: Stage figures of the make run
+.. table:: Stage figures of the make run at 165e5d3
 
    ============== ========= ======== ========= ========== ======== =========== ========
    Stage          Setup WNS TNS      Hold WNS  Overflow   Markers  Cell area   Time
    ============== ========= ======== ========= ========== ======== =========== ========
-   placement      -36.8     -164.3   +6.0 (SS) none       -        22,647 um2  47 s
-   clock tree     +4.4      0        +13.1     -          -        23,484 um2  63 s
-   global route   -2.5      -2.6     -5.3      none       -        23,484 um2  26 s
-   after repair   +8.0      0        +10.6     none       -        23,628 um2  46 s
-   detailed route +19.0     0        +8.3      -          0        23,628 um2  82 s
-   ECO            +19.0     0        +8.3      -          -        unchanged   copy
-   final (fill)   +19.0     0        +8.3      -          -        23,628 um2  29 s
+   placement      -0.1      -0.1     -9.9 (SS) none       -        22,558 um2  56 s
+   clock tree     +20.5     0        +13.4     -          -        23,440 um2  67 s
+   global route   -2.8      -2.8     +7.1      none       -        23,440 um2  -
+   detailed route +24.6     0        +10.1     -          0        23,586 um2  89 s
+   ECO            +24.6     -        +10.1     -          -        unchanged   copy
+   final (fill)   +24.6     0        +10.1     -          -        23,586 um2  25 s
    ============== ========= ======== ========= ========== ======== =========== ========
 
-The die is 206.55 x 206.55 um, the core 58% used after repair. Global
-routing uses 20.4% of the tracks (M4 31.4%), and the tightest gcell is at
-110% of what detailed routing can fill. Detailed routing fell from 11,302
-violations to none in six rounds. The ECO stage found timing met and passed
-the routed design on unchanged. The GDS merge took 2 min 22 s and
+The route stage's 89 s include global routing (30 s to its first report)
+and the repair on the global routes. The die is 206.06 x 206.01 um and the
+core 58% used after repair. The ECO stage found timing met and passed the
+routed design on unchanged. The GDS merge took about 3 minutes and
 ``check_gds.py`` passed (no shape on M8, M9, V7 or V8, and the keep-out
-empty). The four view sessions took under two minutes.
+empty). The four view sessions took under two minutes. Four buffers at the
+root of axil_clk bring its mean register arrival to 383.0 ps against 381.3
+ps for core_clk at the slow corner.
 
-Clock arrivals at the slow corner, mean of early and late, are given below
-from the clock tree stage's report.
+The make run at 259326f (synthesis of 17:53) gives the routing picture,
+which the later netlist changed little. The placement stage's trial route
+used 20.4% of the tracks (M4 31.4%, M6 23.3%). The route stage's global
+routing ended without overflow, its tightest gcell at 110% of what detailed
+routing can fill and 0.2% of the die above 100%. Detailed
+routing fell from 11,302 violations to none in six rounds, in 19 s. Hold
+repair added 6,958 buffers at the clock tree and 1,618 on the global
+routes. Clock arrivals at the slow corner after repair in that run, mean of
+early and late, are given below.
 
-.. table:: Register clock arrivals after the tree (ps)
+.. table:: Register clock arrivals after the tree, run at 259326f (ps)
 
    ============ ========= ====== ====== ====== ======
    Clock        Registers Min    Mean   Max    Skew
@@ -57,8 +65,10 @@ from the clock tree stage's report.
    m_axis out   74        341.0  341.5  355.1  14.1
    ============ ========= ====== ====== ====== ======
 
-Four buffers at the root of axil_clk bring its mean arrival within 1.4 ps of
-that of core_clk at the slow corner (188.2 against 195.2 ps at the fast one).
+A trial sign-off on a copy of this GDS and DEF (``--only
+clocks,parasitics,routing,drc,lvs``) passed lvs (7 items), parasitics,
+routing (6 items) and drc (3 items, 89 of 441 windows, 62,767 markers in
+rules that stock blocks break as well).
 
 3. Faults found and mended
 ==========================
@@ -75,12 +85,16 @@ stacked luma memory lay 0.048 um above the memory below. Pairs now stand one
 more site apart and luma memories one grid step (2.16 um) apart, which left
 no marker.
 
-A scratch sign-off of the routed layout failed to read the DEF: the tree's
+A trial sign-off of the routed layout failed to read the DEF: the tree's
 non-default rule had no width for M8 and M9 of the kit's full stack. The
 tree is now built without one. The same run found no parasitics on the
 eight axil_clk delay nets, whose names equalled their buffers' names in the
-SPEF name map; the nets are now named apart. In that run placement, grid,
-macros, electrical, slack (36 items), corners and routing passed.
+SPEF name map; the nets are now named apart. On a copy without the rule,
+placement, grid, macros, electrical, slack (36 items), corners, routing and
+constrained passed. Its clocks check found 56 register clock pins at up to
+119 ps of slew at the typical corner (limit 60 ps), all on leaves that also
+drove a memory clock pin. Each memory clock pin now has its own copy of the
+nearest leaf buffer.
 
 In a session with both corners, extraction annotated the corners unequally,
 and the final report showed a hold miss of 115 ps that a one-corner session
@@ -89,7 +103,8 @@ did not. The extracted SPEF is now written and read back before timing.
 4. Not checked
 ==============
 
-The sign-off decks (drc and lvs), clocks, constrained, power and ir have not
-been run on this GDS at the time of writing. The ECO stage's repair path was
-run once on a scratch route with raised margins (2,371 cells changed, 0
-markers, 71 s), not on a design that missed timing.
+Power, ir, the function and logic groups, sdc and exceptions have not been
+run on this layout. The clocks check on the final layout had not ended when
+this record was written. The ECO stage's repair path was run once on a
+scratch route with raised margins (2,371 cells changed, 0 markers, 71 s),
+not on a design that missed timing.
