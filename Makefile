@@ -170,7 +170,7 @@ SIGNOFF_EARLY := build/signoff/early
 .PHONY: signoff-ci early
 
 signoff-ci:
-	signoff run signoff/mcdi.toml --only lock,design,bench --out $(SIGNOFF_CI)
+	signoff run signoff/mcdi.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 
 early: $(PLACE)
 	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
