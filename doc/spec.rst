@@ -235,6 +235,15 @@ memory. The function was not cut to reach the estimate. The output skid
 buffer was reduced from the planned 8 beats to 2 after the workload run showed
 no change in cycle count.
 
+4.1.1 RTL freeze
+~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``4baed4b``, with ``SAD_COLUMNS = 8``. Its
+synthesis gives 85,699 cells, 21,519 of them flip-flops, and 20,153 um2 of
+standard cells (0.7% SLVT). At 50% utilization with the 7,103 um2 of macros
+the core is 201.96 x 201.96 um and the die 206.28 x 206.28 um (42,552 um2).
+Later RTL changes need a reason from a report, a review or a failing test.
+
 4.2 Memories
 ------------
 
@@ -378,10 +387,11 @@ mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
 6.1 Outline
 -----------
 
-The outline follows from the synthesized netlist at 50% utilization: 12,960
-um2 of standard cells and 7,103 um2 of macros give a core of 40,126 um2,
-200.3 x 200.3 um (aspect 1.0), and a die of 202.5 x 202.5 um with a 1.08 um
-margin. The south macro row needs 24 + 6 x 16.72 + 3 x 14 = 166 um, which
+The outline follows from the synthesized netlist at 50% utilization: at the
+RTL freeze 13,274 um2 of standard cells (their scan twins' area) and 7,103 um2
+of macros give a core of 40,753 um2, 201.96 x 201.96 um (aspect 1.0), and a
+die of 206.28 x 206.28 um with a 2.16 um margin, which puts every macro's
+pins on the M4 tracks. The south macro row needs 24 + 6 x 16.72 + 3 x 14 = 166 um, which
 fits. Layout adds scan, clock tree, repair and tap cells on top of the 50%.
 
 6.2 Macros and pins
