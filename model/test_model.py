@@ -465,7 +465,11 @@ def test_case_files_are_consistent():
         job_out = read_hex(os.path.join(folder, "job_out.hex"))
         job_flags = read_hex(os.path.join(folder, "job_flags.hex"))
         registers = read_hex(os.path.join(folder, "regs.hex"))
-        assert len(cfg) == 16 and cfg[10:] == [0] * 6
+        field_ends = read_hex(os.path.join(folder, "fields.hex"))
+        assert len(cfg) == 16 and cfg[11:] == [0] * 5
+        assert len(field_ends) == 6 * cfg[10]
+        assert cfg[10] == sum((flags >> 5) & 1 for flags in job_flags)
+        assert all((job_flags[job] >> 5) & 1 for job in field_ends[0::6])
         assert (cfg[0], cfg[1], cfg[2]) == (len(inputs), len(outputs), len(job_in))
         assert len(job_flags) == cfg[2] and len(job_out) == cfg[2] + 1
         assert job_out[-1] == len(outputs) and len(registers) == 2 * cfg[8]

@@ -14,6 +14,8 @@ module mcdi_tb;
   localparam int OUT_BEATS_MAX = 1 << 17;
   localparam int JOBS_MAX      = 512;
   localparam int CHECKS_MAX    = 128;
+  localparam int FIELDS_MAX    = 64;
+  localparam int FIELD_WORDS   = 6;
   localparam int INJECT_MAX    = 16;
   localparam int MISMATCH_MAX  = 4;
 
@@ -269,10 +271,12 @@ module mcdi_tb;
   logic [31:0]  job_first_out [JOBS_MAX + 1];
   logic [31:0]  job_flags     [JOBS_MAX];
   logic [31:0]  reg_checks    [2 * CHECKS_MAX];
+  logic [31:0]  field_ends    [FIELD_WORDS * FIELDS_MAX];
   int           in_count   = 0;
   int           out_count  = 0;
   int           job_count  = 0;
   int           check_count = 0;
+  int           field_count = 0;
   string        case_name  = "";
 
   task automatic need_file(input string path);
@@ -293,6 +297,7 @@ module mcdi_tb;
     need_file({dir, "/job_out.hex"});
     need_file({dir, "/job_flags.hex"});
     need_file({dir, "/regs.hex"});
+    need_file({dir, "/fields.hex"});
 
     // All-ones fill marks lines that the files did not provide
     for (int i = 0; i < IN_BEATS_MAX; i++) in_beats[i] = '1;
@@ -305,18 +310,20 @@ module mcdi_tb;
     end
     job_first_out[JOBS_MAX] = '1;
     for (int i = 0; i < 2 * CHECKS_MAX; i++) reg_checks[i] = '1;
+    for (int i = 0; i < FIELD_WORDS * FIELDS_MAX; i++) field_ends[i] = '1;
 
     $readmemh({dir, "/cfg.hex"}, case_cfg);
     in_count    = int'(case_cfg[0]);
     out_count   = int'(case_cfg[1]);
     job_count   = int'(case_cfg[2]);
     check_count = int'(case_cfg[8]);
-    if (case_cfg[15] != 32'd0 || case_cfg[10] != 32'd0)
-      fail($sformatf("case %s: cfg.hex does not hold 16 words with words 10 to 15 zero", name));
+    field_count = int'(case_cfg[10]);
+    if (case_cfg[15] != 32'd0 || case_cfg[11] != 32'd0)
+      fail($sformatf("case %s: cfg.hex does not hold 16 words with words 11 to 15 zero", name));
     if (in_count < 1 || in_count > IN_BEATS_MAX || out_count < 1 || out_count > OUT_BEATS_MAX ||
-        job_count < 1 || job_count > JOBS_MAX || check_count > CHECKS_MAX)
-      fail($sformatf("case %s: sizes out of the bench's range (in %0d, out %0d, jobs %0d, checks %0d)",
-                     name, in_count, out_count, job_count, check_count));
+        job_count < 1 || job_count > JOBS_MAX || check_count > CHECKS_MAX || field_count > FIELDS_MAX)
+      fail($sformatf("case %s: sizes out of the bench's range (in %0d, out %0d, jobs %0d, checks %0d, fields %0d)",
+                     name, in_count, out_count, job_count, check_count, field_count));
 
     $readmemh({dir, "/in.hex"}, in_beats);
     $readmemh({dir, "/out.hex"}, out_beats);
@@ -324,6 +331,7 @@ module mcdi_tb;
     $readmemh({dir, "/job_out.hex"}, job_first_out);
     $readmemh({dir, "/job_flags.hex"}, job_flags);
     if (check_count > 0) $readmemh({dir, "/regs.hex"}, reg_checks);
+    if (field_count > 0) $readmemh({dir, "/fields.hex"}, field_ends);
 
     // Line counts against cfg.hex
     if (in_beats[in_count - 1][143:141] != 3'd0 ||
@@ -346,8 +354,16 @@ module mcdi_tb;
     end
     if (check_count > 0 && reg_checks[2 * check_count - 1] == 32'hFFFF_FFFF && reg_checks[2 * check_count - 2] == 32'hFFFF_FFFF)
       fail($sformatf("case %s: regs.hex holds fewer than %0d checks", name, check_count));
-    $display("case %s: %0d input beats, %0d output beats, %0d jobs, %0d register checks",
-             name, in_count, out_count, job_count, check_count);
+    if ((field_count < FIELDS_MAX && field_ends[FIELD_WORDS * field_count] != 32'hFFFF_FFFF) ||
+        (field_count > 0 && field_ends[FIELD_WORDS * field_count - 1] == 32'hFFFF_FFFF))
+      fail($sformatf("case %s: fields.hex does not hold exactly %0d field ends", name, field_count));
+    for (int n = 0; n < field_count; n++) begin
+      if (field_ends[FIELD_WORDS * n] >= 32'(job_count) || !job_flags[field_ends[FIELD_WORDS * n]][5] ||
+          (n > 0 && field_ends[FIELD_WORDS * n] <= field_ends[FIELD_WORDS * (n - 1)]))
+        fail($sformatf("case %s: field end %0d is not at a later job with tile_last", name, n));
+    end
+    $display("case %s: %0d input beats, %0d output beats, %0d jobs, %0d register checks, %0d field ends",
+             name, in_count, out_count, job_count, check_count, field_count);
   endtask
 
   function automatic int job_blocks(input int job);
@@ -972,6 +988,38 @@ module mcdi_tb;
     if (register_errors > 0) fail($sformatf("%0d register mismatches, listed above", register_errors));
   endtask
 
+  // Field ends: status registers after each field's cadence update
+  int field_next = 0;
+
+  function automatic int field_job(input int n);
+    return int'(field_ends[FIELD_WORDS * n]);
+  endfunction
+
+  function automatic bit field_ended(input int n);
+    return n < field_count && expect_index >= int'(job_first_out[field_job(n) + 1]);
+  endfunction
+
+  // The registers are read some cycles after the field's last beat, which the
+  // update has to have reached. The reads must be over before the next field
+  // end can start to change them, which is after its last block starts.
+  task automatic check_field_end(input int n);
+    logic [11:0] status_addr;
+    string       what;
+    int          job;
+    job = field_job(n);
+    status_addr = ADDR_CH_STATUS + 12'(4 * int'(job_flags[job][3:0]));
+    what = $sformatf("after the field that job %0d ends", job);
+    repeat (8) @(posedge axil_clk);
+    reg_expect(ADDR_LAST_FIELD, field_ends[FIELD_WORDS * n + 1], what);
+    reg_expect(ADDR_LAST_SAME, field_ends[FIELD_WORDS * n + 2], what);
+    reg_expect(ADDR_LAST_COMB_PREV, field_ends[FIELD_WORDS * n + 3], what);
+    reg_expect(ADDR_LAST_COMB_NEXT, field_ends[FIELD_WORDS * n + 4], what);
+    reg_expect(status_addr, field_ends[FIELD_WORDS * n + 5], what);
+    if (n + 1 < field_count && expect_index >= int'(job_first_out[field_job(n + 1) + 1]) - 192)
+      fail($sformatf("bench: the registers of field end %0d were read after the next field's last block started", n));
+    if (register_errors > 0) fail($sformatf("%0d register mismatches at a field end, listed above", register_errors));
+  endtask
+
   task automatic print_figures(input bit per_block);
     real per_block_cycles;
     if (out_taken > 0 && first_in_cycle >= 0)
@@ -1053,15 +1101,26 @@ module mcdi_tb;
     sink_long_stalls   = stall_percent > 0;
     stream_begin(0);
     cadence_seen = 1'b0;
-    if (watch_cadence) begin
-      while (expect_index < expect_end) begin
+    field_next = 0;
+    while (expect_index < expect_end) begin
+      if (field_ended(field_next)) begin
+        check_field_end(field_next);
+        field_next++;
+      end else if (watch_cadence) begin
         reg_read(ADDR_IRQ_STATUS, status);
         if (status[IRQ_CADENCE_CHANGE]) cadence_seen = 1'b1;
         if (irq !== 1'b0) fail("irq high with IRQ_ENABLE = 0");
         repeat (16) @(posedge axil_clk);
+      end else begin
+        @(posedge core_clk);
       end
     end
     stream_finish();
+    while (field_next < field_count) begin
+      check_field_end(field_next);
+      field_next++;
+    end
+    $display("case %s: registers checked at %0d field ends", name, field_count);
     check_case_registers();
     if (watch_cadence) begin
       reg_read(ADDR_IRQ_STATUS, status);
