@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from content import Layer, Scene, field_of, pulldown_frames, video_fields, world
+from content import Layer, Scene, field_of, pulldown_frames, texture, video_fields, world
 from mcdi_model import (MODE_INTERPOLATE, MODE_WEAVE_NEXT, MODE_WEAVE_PREV, Config, Job,
                         Slice, fabric_beats)
 
@@ -228,6 +228,31 @@ def texture_case():
     return Case("texture", config, fields_per_job(fields, order, tiles), seed=104)
 
 
+def tall_case():
+    # 18 block rows, so the block row count passes 16
+    rows, tiles, count = 18, 1, 1
+    lines, width = 16 * rows - 4, 64 * tiles
+    height = 2 * lines
+    rng = np.random.default_rng(15)
+    scene = Scene(height, width, [Layer(world(rng, 160, 2), (2, -3))])
+    colour = [texture(rng, 120, 1, base) for base in (480, 540)]
+
+    # Lower half: flat luma under moving colour detail. The same-parity fields
+    # differ by one code, so every search candidate has the same cost there and
+    # the vectors follow from the order of the search alone.
+    flat = 144
+    fields = {}
+    for number in range(-1, count + 1):
+        field = field_of(scene.frame(number), number % 2)
+        field.luma[flat:] = 512 + (number + 1) // 2 % 2
+        for plane, detail in zip((field.cb, field.cr), colour):
+            plane[flat:] = np.roll(detail, (3 * number, 2 * number), axis=(0, 1))[:lines - flat, :width // 2]
+        fields[number] = field
+    order = [(0, number, 0) for number in range(count)]
+    config = Config(ctrl=0x20, field_rows=rows, cad_still=1152, cad_comb=2304, cad_lock=0x204)
+    return Case("tall", config, fields_per_job({0: fields}, order, tiles), seed=105)
+
+
 # ============================================================================
 # Checks of the case content
 # ============================================================================
@@ -282,6 +307,7 @@ CASES = {
     "cadence22": lambda: cadence_case("cadence22", (2,), 10, 4, offset=1, seed=22),
     "edges": edges_case,
     "texture": texture_case,
+    "tall": tall_case,
 }
 
 

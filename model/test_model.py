@@ -455,7 +455,7 @@ def read_hex(path):
 
 def test_case_files_are_consistent():
     cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    names = ["workload", "reset", "cadence32", "cadence22", "edges", "texture"]
+    names = ["workload", "reset", "cadence32", "cadence22", "edges", "texture", "tall"]
     for name in names:
         folder = os.path.join(cases, name)
         cfg = read_hex(os.path.join(folder, "cfg.hex"))

@@ -1020,10 +1020,16 @@ module mcdi_tb;
     if (register_errors > 0) fail($sformatf("%0d register mismatches at a field end, listed above", register_errors));
   endtask
 
+  // Only the first case of a run gives the cycles figure
+  bit cycles_printed = 1'b0;
+
   task automatic print_figures(input bit per_block);
     real per_block_cycles;
-    if (out_taken > 0 && first_in_cycle >= 0)
-      $display("FIGURE cycles %0d", last_out_cycle - first_in_cycle + 1);
+    if (out_taken > 0 && first_in_cycle >= 0) begin
+      if (!cycles_printed) $display("FIGURE cycles %0d", last_out_cycle - first_in_cycle + 1);
+      else $display("case %s: %0d cycles", case_name, last_out_cycle - first_in_cycle + 1);
+      cycles_printed = 1'b1;
+    end
     if (per_block) begin
       per_block_cycles = 256.0 * real'(last_out_cycle - first_out_cycle + 1) / real'(out_taken);
       $display("FIGURE cycles_per_block %0.2f", per_block_cycles);
@@ -1087,12 +1093,21 @@ module mcdi_tb;
   // Runs
   // ==========================================================================
 
-  // Whole case at full rate or with random gaps and stalls
-  task automatic run_case(input string name, input int gap_percent, input int stall_percent,
+  // Whole case at full rate or with random gaps and stalls. A later case of
+  // the run starts again from both resets.
+  task automatic run_case(input string name, input bit later, input int gap_percent, input int stall_percent,
                           input bit per_block, input bit watch_cadence);
     logic [31:0] status;
     bit          cadence_seen;
     load_case(name);
+    if (later) begin
+      @(negedge core_clk);
+      axil_monitor_on = 1'b0;
+      first_in_cycle  = -1;
+      first_out_cycle = -1;
+      last_out_cycle  = -1;
+      out_taken       = 0;
+    end
     power_on();
     configure_case();
     source_gap_percent = gap_percent;
@@ -1785,9 +1800,11 @@ module mcdi_tb;
       default:        run_kind = test_name;
     endcase
     case (run_kind)
-      "case":         run_case(test_name == "backpressure" ? "workload" : test_name,
-                               test_name == "backpressure" ? 25 : 0, test_name == "backpressure" ? 30 : 0,
-                               test_name == "workload", test_name == "cadence32" || test_name == "cadence22");
+      "case":
+        for (int c = 0; c < (test_name == "texture" ? 2 : 1); c++)
+          run_case(c > 0 ? "tall" : test_name == "backpressure" ? "workload" : test_name, c > 0,
+                   test_name == "backpressure" ? 25 : 0, test_name == "backpressure" ? 30 : 0,
+                   test_name == "workload", test_name == "cadence32" || test_name == "cadence22");
       "reset_core":   run_reset_core();
       "reset_axil":   run_reset_axil();
       "registers":    run_registers();
