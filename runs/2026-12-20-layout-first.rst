@@ -66,9 +66,29 @@ early and late, are given below.
    ============ ========= ====== ====== ====== ======
 
 A trial sign-off on a copy of this GDS and DEF (``--only
-clocks,parasitics,routing,drc,lvs``) passed lvs (7 items), parasitics,
-routing (6 items) and drc (3 items, 89 of 441 windows, 62,767 markers in
-rules that stock blocks break as well).
+clocks,parasitics,routing,drc,lvs``) passed every check it ran. Its figures
+are given below.
+
+.. table:: Trial sign-off of the layout at 165e5d3
+
+   ================================ ===========================================
+   Check                            Result
+   ================================ ===========================================
+   lvs                              7 of 7 items
+   parasitics                       3 of 3 items (SS, TT, FF)
+   routing                          6 of 6 items, 0 router violations
+   drc                              3 of 3 items, 89 of 441 windows
+   clocks                           16 of 16 items
+   clock slew at TT                 29.0 ps (limit 60)
+   register skew                    27.4 ps
+   port register skew               7.6 ps
+   mean arrival SS, core / axil     374.9 / 387.3 ps
+   mean arrival FF, core / axil     203.3 / 213.2 ps
+   wire length                      853,424 um, 1,168,908 vias
+   ================================ ===========================================
+
+The drc check left 62,767 markers in 15 rules that stock blocks break too
+out of its judgement.
 
 3. Faults found and mended
 ==========================
@@ -103,8 +123,9 @@ did not. The extracted SPEF is now written and read back before timing.
 4. Not checked
 ==============
 
-Power, ir, the function and logic groups, sdc and exceptions have not been
-run on this layout. The clocks check on the final layout had not ended when
-this record was written. The ECO stage's repair path was run once on a
+Placement, macros, grid, slack, electrical, constrained, power, ir, the
+function and logic groups, sdc and exceptions have not been run on this
+layout. The first six passed on the earlier layout without the tree's rule
+(section 3). The ECO stage's repair path was run once on a
 scratch route with raised margins (2,371 cells changed, 0 markers, 71 s),
 not on a design that missed timing.
