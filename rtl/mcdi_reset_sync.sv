@@ -14,6 +14,9 @@ module mcdi_reset_sync (
   logic stage2_n;
   logic stage2;
   logic stage3;
+  logic stage_any;
+  logic pin_reset;
+  logic test_mode_n;
 
   // Synchronizer cells
   // The kit cell has only an inverted output, so the first stage holds the
@@ -45,7 +48,36 @@ module mcdi_reset_sync (
   // Outputs
   // Port handshakes drop one cycle before the logic enters reset and stay
   // low until the cycle in which the logic leaves it.
-  assign reset_port  = test_mode ? ~rst_n : (stage2 | stage3);
-  assign reset_logic = test_mode ? ~rst_n : stage3;
+  assign stage_any = stage2 | stage3;
+
+  // Test bypass
+  // Kit cells that synthesis keeps as they are, so that with test_mode held
+  // at 0 the reset pin reaches nothing but the synchronizer. A plain
+  // multiplexer was merged into gates that kept the pin as a redundant input.
+  INVx1_ASAP7_75t_L u_pin_invert (
+    .A (rst_n),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_port_select (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (test_mode_n),
+    .B2 (stage_any),
+    .Y  (reset_port)
+  );
+
+  AO22x1_ASAP7_75t_L u_logic_select (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (test_mode_n),
+    .B2 (stage3),
+    .Y  (reset_logic)
+  );
 
 endmodule

@@ -1,0 +1,12 @@
+// ============================================================================
+// asap7_inv.sv  Simulation model of the kit's INVx1 cell
+// ============================================================================
+
+module INVx1_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
