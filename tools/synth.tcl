@@ -77,6 +77,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # is always enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+# The reset synchronizers' test bypass is built of instantiated kit cells,
+# which are the only INVx1 and AO22x1 cells before mapping
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ INVx1_ASAP7_75t_L"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_L"]
 
 # ------------------------------------------------------------------------------
 # Synthesis
