@@ -5,6 +5,10 @@
 include = ["signoff/mcdi.limits.toml", "signoff/mcdi.sources.toml"]
 design  = "design.json"
 
+# axil_clk is core_clk divided by two outside the block, with rising edges
+# aligned, so the two keep a fixed phase
+related_clocks = [["axil_clk", "core_clk"]]
+
 # ---------------------------------------------------------------------------
 # Layout files
 # ---------------------------------------------------------------------------
@@ -120,3 +124,27 @@ modes     = ["shift"]
 output_ns = [0.0, 0.820]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axis_tdata[12*]", "s_axis_tuser[7]"]
+reason = "the interface specification ignores address bits 1 and 0, the top eight bits of a fabric beat and its reserved marker bit"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is synchronized in its own domain, on both edges"
