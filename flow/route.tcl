@@ -41,7 +41,9 @@ write_summary $reports/route_global_summary.rpt "Global route, func constraints,
 # Repair on global routes
 # ============================================================================
 
-repair_design
+# A 10% slew margin, because the test_mode net to the clock gates ended
+# 1.5 ps over the 320 ps limit of the ICG's SE pin after extraction.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
