@@ -243,6 +243,10 @@ synthesis gives 85,699 cells, 21,519 of them flip-flops, and 20,153 um2 of
 standard cells (0.7% SLVT). At 50% utilization with the 7,103 um2 of macros
 the core is 201.96 x 201.96 um and the die 206.28 x 206.28 um (42,552 um2).
 Later RTL changes need a reason from a report, a review or a failing test.
+One has been made since: the reset synchronizers' test bypass is built of
+kept kit cells (commit ``ec1aa59``), because the sign-off's crossing check
+found the reset pin reaching core flip-flops through a merged gate. The
+synthesis count is then 85,805 cells, and the die is unchanged.
 
 4.2 Memories
 ------------
