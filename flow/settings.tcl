@@ -82,7 +82,9 @@ set pin_spacing      0.096
 
 set rail_width       0.018
 set m5_width         0.12
-set m5_pitch         5.4
+# Half the first pitch, to shorten the M1 and M2 rail runs between M5
+# straps, after the first whole sign-off read 6.4% of static drop on VDD
+set m5_pitch         2.7
 set macro_m5_pitch   2.16
 
 # Narrower than the row halo, so that core straps still cross the rails
@@ -91,7 +93,7 @@ set macro_grid_halo  0.54
 
 set m6_width         0.288
 set m7_width         0.544
-set strap_share      0.20
+set strap_share      0.24
 set strap_share_max  0.25
 
 # V6 cuts are 32 nm square and the DRC deck wants 45 nm between them, while

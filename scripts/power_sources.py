@@ -70,10 +70,12 @@ def feed_points(die, straps, rail):
     centres_y = [bottom + origin + PITCH * step for step in range(int((top - bottom) / PITCH) + 1)]
     for centre_y in centres_y:
         for centre_x in centres_x:
-            # Only pads that lie wholly on the die
-            if centre_x - PAD / 2 < left or centre_x + PAD / 2 > right:
+            # Every pad that overlaps the die: the chip's bump grid runs on
+            # past the block's edge, and a pad across the edge still lands
+            # on the straps under it
+            if centre_x + PAD / 2 <= left or centre_x - PAD / 2 >= right:
                 continue
-            if centre_y - PAD / 2 < bottom or centre_y + PAD / 2 > top:
+            if centre_y + PAD / 2 <= bottom or centre_y - PAD / 2 >= top:
                 continue
             pads += 1
             low_x, high_x = centre_x - PAD / 2, centre_x + PAD / 2

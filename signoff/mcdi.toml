@@ -13,10 +13,13 @@ related_clocks = [["axil_clk", "core_clk"]]
 # Layout files
 # ---------------------------------------------------------------------------
 
+[vars]
+build = "build/mcdi"               # -D build=FOLDER judges another build of the layout
+
 [files]
-synth = "build/mcdi/synth/mcdi.v"
-def   = "build/mcdi/final/mcdi.def"
-gds   = "build/mcdi/final/mcdi.gds"
+synth = "$build/synth/mcdi.v"
+def   = "$build/final/mcdi.def"
+gds   = "$build/final/mcdi.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
