@@ -422,16 +422,20 @@ on the west edge and the test pins on the south edge.
 6.3 Power grid
 --------------
 
-The grid has M1 and M2 rails, M5 straps over the cells at a 5.4 um pitch,
+The grid has M1 and M2 rails, M5 straps over the cells at a 2.7 um pitch,
 and M6 and M7 straps over the whole block. The M6 straps are 0.288 um wide
-on a 4.48 um pitch and the M7 straps 0.544 um on a 7.04 um pitch, sized for
-20% of each layer's tracks against the limit of 25%. The macros are joined at
+and the M7 straps 0.544 um, their pitches derived by the floorplan script for
+24% of each layer's tracks against the limit of 25% (measured 21.8% and
+22.8%, run record "sign-off 2"). The macros are joined at
 their M4 supply pins by a macro grid. The M6 to M7 vias use a 78 nm cut pitch,
 because the DRC deck wants 45 nm between V6 cuts where the technology LEF
 allows 34 nm. The feed points are the chip's bumps on M7: the M7 strap points
 under a 16 um pad on a 50 um grid for each rail, with the VDD and VSS grids
-offset by 25 um. The static drop limit is 3% of the supply for each rail,
-with 2.5 mW for each SRAM.
+offset by 25 um; a pad that straddles the die edge counts, since the chip's
+bump grid runs on past the block. The static drop limit is 3% of the supply
+for each rail, with 2.5 mW for each SRAM. The grid does not meet it yet: the
+drop is 5.09% on VDD and 7.10% on VSS, worst at the luma memories (run record
+"sign-off 2").
 
 7. Timing
 =========

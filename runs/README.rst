@@ -7,8 +7,10 @@ Brevard-DEI slice runs
 =====================
 
 Every run that decided something has a record in this folder. The table
-below lists them with their main figures. Slacks are at the slow corner with
-the functional constraints.
+below lists them with their main figures. Setup slack is at the slow corner
+and hold at the fast one (the placement rows: slow), with the functional
+constraints; sign-off rows give the sign-off's own figures, others the flow's.
+The DRC column gives router markers, or the sign-off's DRC check where it ran.
 
 .. table:: Runs
 
@@ -17,4 +19,7 @@ the functional constraints.
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
    2026-12-20-synth-first     f488a2c     synth    -225      -262,677  -         -        -      19,656
    2026-12-20-place-first     379aa36     place    -0.55     -0.55     +2.04     0        -      22,252
+   2026-12-20-layout-first    165e5d3     final    +24.6     0         +10.1     0        0      23,586
+   2026-12-20-signoff-first   4baed4b     sign-off +33.7     0         +9.4      0        0      23,657
+   2026-12-20-signoff-second  c21a176     final    +28.9     0         +6.1      0        0      23,690
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
