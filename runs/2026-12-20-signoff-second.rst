@@ -63,3 +63,7 @@ slew misses moved from the ``test_mode`` net to 25 repair buffers inserted
 after routing, on nets whose extracted load exceeds the route stage's
 estimate. Neither has been rerun since. The other checks of sign-off 1 were
 not rerun on this layout.
+
+The routed layout of this build is ``layout-final.png`` beside this record.
+
+.. image:: layout-final.png
