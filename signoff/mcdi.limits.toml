@@ -79,3 +79,7 @@ macro_mw.fakeram_256x64  = 2.5
 [[goal]]
 figure = "bench_cycles_per_block"  # sustained output: one 16x16 field block per 256 core cycles
 max    = 256
+
+[[goal]]
+figure = "die_area_um2"            # outline at 50% starting utilization, fixed at RTL freeze (206.28 x 206.28 um)
+max    = 42600
