@@ -155,6 +155,10 @@ check-fail: $(TECH_DIR)/mcdi_tech.lef
 model-test:
 	python3 model/test_model.py
 
+# Feed points of pads across the die edge, and a pad that lands on nothing
+power-sources-test:
+	python3 tests/power_sources/test_power_sources.py
+
 bench:
 	tb/run_bench.sh
 
@@ -167,7 +171,7 @@ bench:
 SIGNOFF_CI    := build/signoff/ci
 SIGNOFF_EARLY := build/signoff/early
 
-.PHONY: signoff-ci early
+.PHONY: signoff-ci early power-sources-test
 
 signoff-ci:
 	signoff run signoff/mcdi.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
@@ -175,7 +179,7 @@ signoff-ci:
 early: $(PLACE)
 	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
 
-ci: model-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
+ci: model-test power-sources-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

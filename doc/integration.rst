@@ -48,10 +48,24 @@ high.
 ========
 
 The block's grid ends on M7. The chip's bumps land on the M7 straps, one feed
-point per strap crossing under a 16 um pad on a 50 um grid for each rail, with
-the VDD and VSS grids offset by 25 um. The static drop limit of 3% per rail is
-for the block's own grid from those feed points. The chip's share of the drop
-above M7 adds to it and must be budgeted at the chip level.
+point per strap under a 16 um pad on a 50 um grid for each rail. The static
+drop limit of 3% per rail is for the block's own grid from those feed points.
+The chip's share of the drop above M7 adds to it and must be budgeted at the
+chip level.
+
+The block's IR sign-off holds only for this registration of the block to the
+chip's bump grid, measured from the die's lower-left corner:
+
+* VDD pads centred at (25 + 50i, 25 + 50j) um,
+* VSS pads centred at (50i, 50j) um,
+* every pad that overlaps the die counted, those across the die's edge too
+  (16 VDD and 25 VSS pads on the 206.28 um die; the VSS pad at the
+  southwest corner lies over the keep-out and feeds nothing).
+
+A placement of the block off this registration (a shift, a mirror or a
+rotation that moves the pads relative to the straps) needs a new IR
+sign-off of the block. ``scripts/power_sources.py`` derives the feed points
+from the final DEF under this rule.
 
 6. Placement
 ============

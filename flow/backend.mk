@@ -154,8 +154,8 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DB)
 
 power-sources: $(POWER_SOURCES)
 
-$(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
-	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $@
+$(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py flow/settings.tcl
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --settings flow/settings.tcl --out $@
 
 # Outside CI: the whole run takes about half an hour and most of the memory
 signoff: $(FINAL_GDS) views $(POWER_SOURCES)

@@ -5,6 +5,10 @@
 include = ["signoff/mcdi.limits.toml", "signoff/mcdi.sources.toml"]
 design  = "design.json"
 
+# The RTL comparison of 86,000 cells runs for over half an hour: every
+# time-out is multiplied by this factor
+patience = 4
+
 # axil_clk is core_clk divided by two outside the block, with rising edges
 # aligned, so the two keep a fixed phase
 related_clocks = [["axil_clk", "core_clk"]]
