@@ -47,9 +47,12 @@ high.
 5. Power
 ========
 
-The block's grid ends on M7. The chip's bumps land on the M7 straps, one feed
-point per strap under a 16 um pad on a 50 um grid for each rail. The static
-drop limit of 3% per rail is for the block's own grid from those feed points.
+The block's grid ends on M7. The chip's bumps land on the M7 straps, a 16 um
+pad on a 50 um grid for each rail. Each pad must meet every M7 strap of its
+rail under it along the whole 16 um overlap, with V7 cuts at least every
+1 um of it, since the block's IR figure takes a feed point every 1 um of each
+overlap. The static drop limit of 3% per rail is for the block's own grid from
+those feed points.
 The chip's share of the drop above M7 adds to it and must be budgeted at the
 chip level.
 

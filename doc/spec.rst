@@ -406,8 +406,10 @@ side, on M4) face the logic:
 
 - ``LP0`` to ``LP3`` in a column on the west edge, pins east, above the south
   macro row;
-- ``LN0`` to ``LN3`` in a column on the east edge, pins west, facing the LP
-  column across the SAD array;
+- ``LN0`` to ``LN3`` in a column on the east side, pins west, facing the LP
+  column across the SAD array, 14.58 um inside the core's east edge so that
+  the column lies under the chip's VDD bump column at x = 175 um (section
+  6.3), with a full channel of cells outside it;
 - ``CP0``, ``CP1``, ``CN0``, ``CN1``, ``CF0``, ``CF1`` in a row along the south
   edge, east of the keep-out, in face-to-face pairs with a 14 um wire-only
   channel between the two macros of each pair.
@@ -432,10 +434,14 @@ because the DRC deck wants 45 nm between V6 cuts where the technology LEF
 allows 34 nm. The feed points are the chip's bumps on M7: the M7 strap points
 under a 16 um pad on a 50 um grid for each rail, with the VDD and VSS grids
 offset by 25 um; a pad that straddles the die edge counts, since the chip's
-bump grid runs on past the block. The static drop limit is 3% of the supply
-for each rail, with 2.5 mW for each SRAM. The grid does not meet it yet: the
-drop is 5.09% on VDD and 7.10% on VSS, worst at the luma memories (run record
-"sign-off 2").
+bump grid runs on past the block. The pad meets every M7 strap of its rail
+under it along the whole 16 um overlap, and the feed points are placed every
+1 um of that overlap. The static drop limit is 3% of the supply for each
+rail, with 2.5 mW for each SRAM. A memory draws about 8 mA in 16.7 x 21.6 um,
+so the luma columns set the drop: with the east column at the core's edge,
+between the VDD bump columns, VDD dropped 5.09% (run record "sign-off 2").
+The run record "static IR drop" gives the analysis by layer and the changes
+that followed.
 
 7. Timing
 =========

@@ -233,12 +233,12 @@ if {$column_y < $column_floor} { set column_y [snap_up $column_floor $macro_y_gr
 
 set y $column_y
 foreach inst $luma_prev {
-    put_macro $inst $core_lx $y MY
+    put_macro $inst [expr {$core_lx + $luma_inset_west}] $y MY
     set y [expr {$y + $luma_pitch}]
 }
 set column_top $y
 
-set luma_x [expr {$core_lx + [snap_down [expr {$core_ux - $luma_width - $core_lx}] $site_width]}]
+set luma_x [expr {$core_lx + [snap_down [expr {$core_ux - $luma_width - $core_lx - $luma_inset_east}] $site_width]}]
 set y $column_y
 foreach inst $luma_next {
     put_macro $inst $luma_x $y R0

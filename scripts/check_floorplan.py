@@ -349,13 +349,17 @@ def check_macros(results, design, settings, macros, sites):
     for component in south:
         if boxes[component.name][1] != core[1]:
             faults.append("%s is not on the south edge of the core" % component.name)
+    inset_west = round(setting(settings, "luma_inset_west") * units)
+    inset_east = round(setting(settings, "luma_inset_east") * units)
     for component in grouped.get("west column", []):
-        if pin_side(component, macros[component.master]) != "east" or boxes[component.name][0] - core[0] >= site_step:
+        inset = boxes[component.name][0] - core[0]
+        if pin_side(component, macros[component.master]) != "east" or not 0 <= inset - inset_west < site_step:
             faults.append("%s is not in the west column facing east" % component.name)
         if boxes[component.name][1] < south_top + channel:
             faults.append("%s is not above the south row and its channel" % component.name)
     for component in grouped.get("east column", []):
-        if pin_side(component, macros[component.master]) != "west" or core[2] - boxes[component.name][2] >= site_step:
+        inset = core[2] - boxes[component.name][2]
+        if pin_side(component, macros[component.master]) != "west" or not 0 <= inset - inset_east < site_step:
             faults.append("%s is not in the east column facing west" % component.name)
         if boxes[component.name][1] < south_top + channel:
             faults.append("%s is not above the south row and its channel" % component.name)

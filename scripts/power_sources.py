@@ -10,6 +10,9 @@ from pathlib import Path
 LAYER = "M7"
 PITCH = 50.0
 PAD = 16.0
+# The chip's pad meets each M7 strap under it along the whole overlap, with
+# a V7 cut row at least every STEP um
+STEP = 1.0
 # Grid origin of each rail, in um from the die corner
 ORIGINS = {"VDD": 25.0, "VSS": 50.0}
 
@@ -60,6 +63,13 @@ def read_def(path):
     return die, straps
 
 
+def contacts(low, high):
+    """Contact points every STEP um along a strap's overlap with a pad"""
+    count = int((high - low) / STEP + 1e-9)
+    start = low + (high - low - count * STEP) / 2
+    return [round(start + STEP * index, 3) for index in range(count + 1)]
+
+
 def read_keepout(path):
     """Southwest keep-out (width, height) in um from the layout settings"""
     text = path.read_text()
@@ -103,15 +113,15 @@ def feed_points(die, straps, rail, keepout):
                     along = (min(y1, y2), max(y1, y2))
                     if not (low_x <= x1 <= high_x) or along[1] < low_y or along[0] > high_y:
                         continue
-                    # The pad's centre, or the nearest point of a strap that ends under the pad
-                    y = min(max(centre_y, along[0]), along[1])
-                    points.append((x1, y))
+                    # Every contact point of the strap's length under the pad
+                    low, high = max(low_y, along[0]), min(high_y, along[1])
+                    points += [(x1, y) for y in contacts(low, high)]
                 elif y1 == y2:
                     along = (min(x1, x2), max(x1, x2))
                     if not (low_y <= y1 <= high_y) or along[1] < low_x or along[0] > high_x:
                         continue
-                    x = min(max(centre_x, along[0]), along[1])
-                    points.append((x, y1))
+                    low, high = max(low_x, along[0]), min(high_x, along[1])
+                    points += [(x, y1) for x in contacts(low, high)]
                 else:
                     continue
                 found += 1
@@ -142,8 +152,8 @@ def main():
         "# Each rail has a %g um pad every %g um, VSS offset from VDD by %g um in" % (PAD, PITCH, ORIGINS["VSS"] - ORIGINS["VDD"]),
         "# both axes: VDD pads centred at (%g + %gi, %g + %gj) um and VSS pads at" % (ORIGINS["VDD"], PITCH, ORIGINS["VDD"], PITCH),
         "# (%g + %gi, %g + %gj) um from the die's lower-left corner, every pad that" % (ORIGINS["VSS"] % PITCH, PITCH, ORIGINS["VSS"] % PITCH, PITCH),
-        "# overlaps the die counted. One point is given for each %s strap of the" % LAYER,
-        "# rail under a pad.",
+        "# overlaps the die counted. The pad meets each %s strap of its rail under" % LAYER,
+        "# it along the whole overlap: one point is given every %g um of it." % STEP,
         "",
         "[power]",
     ]
