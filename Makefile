@@ -126,6 +126,7 @@ $(REPORTS_DIR)/place.png: $(STAMPS)/place_picture.sha
 # ============================================================================
 
 include flow/backend.mk
+include flow/final_checks.mk
 
 # ============================================================================
 # Project checks

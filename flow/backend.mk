@@ -167,4 +167,6 @@ signoff: $(FINAL_GDS) views $(POWER_SOURCES)
 	python3 scripts/check_straps.py --def $(FINAL_DEF) \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
 	python3 scripts/check_gds.py --gds $(FINAL_GDS) --settings flow/settings.tcl || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory final-checks-fail || status=1; \
 	exit $$status
