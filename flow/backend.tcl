@@ -3,6 +3,27 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Case values of the SDC
+# ============================================================================
+
+# The timer gives a net that case analysis holds constant no slew, while
+# sign-off judges its slew all the same (the scan_en and test_mode trees).
+# The values are kept as the SDC sets them, so that limits can be judged and
+# repaired with them lifted.
+if {[info commands sdc_case_analysis] eq ""} { rename set_case_analysis sdc_case_analysis }
+set ::case_values {}
+proc set_case_analysis {value pins} {
+    lappend ::case_values [list $value $pins]
+    sdc_case_analysis $value $pins
+}
+proc lift_case_values {} {
+    foreach item $::case_values { unset_case_analysis [lindex $item 1] }
+}
+proc restore_case_values {} {
+    foreach item $::case_values { sdc_case_analysis {*}$item }
+}
+
+# ============================================================================
 # Constraint check
 # ============================================================================
 
@@ -129,5 +150,58 @@ proc write_summary {file title start} {
     foreach inst [[ord::get_db_block] getInsts] { incr cells }
     puts $out "  instances $cells"
     puts $out "  stage run time [expr {[clock seconds] - $start}] s"
+    close $out
+}
+
+# ============================================================================
+# Hold endpoints by class
+# ============================================================================
+
+# Endpoints under the repair margin, worst over the loaded corners, split
+# into scan inputs, memory inputs, reset synchronizers and the rest
+proc report_hold_classes {report margin_ps} {
+    if {$margin_ps > 15} { error "report_hold_classes: bins end at 15 ps" }
+    set classes {scan memory reset functional}
+    set bins {0 5 10 15}
+    foreach class $classes {
+        dict set count $class 0
+        dict set worst $class 1e9
+        foreach bin $bins { dict set binned $class $bin 0 }
+    }
+    set checked 0
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || ![string is double -strict $slack]} continue
+        incr checked
+        if {$slack >= $margin_ps} continue
+        set inst [$pin instance]
+        set inst_name [get_full_name $inst]
+        if {[string match fakeram* [get_property [get_property $inst liberty_cell] name]]} {
+            set class memory
+        } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+            set class scan
+        } elseif {[string match "u_*_reset.*" $inst_name]} {
+            set class reset
+        } else {
+            set class functional
+        }
+        dict incr count $class
+        if {$slack < [dict get $worst $class]} { dict set worst $class $slack }
+        foreach bin $bins {
+            if {$slack < $bin} {
+                dict set binned $class $bin [expr {[dict get $binned $class $bin] + 1}]
+                break
+            }
+        }
+    }
+    if {!$checked} { error "report_hold_classes: no register data pin has a hold slack" }
+    set out [open $report w]
+    puts $out [format "Hold endpoints under %.0f ps before repair, of %d timed register and memory inputs" $margin_ps $checked]
+    puts $out [format "  %-11s %9s %9s %9s %9s %9s %10s" class endpoints "< 0" "0 to 5" "5 to 10" "10 to 15" "worst ps"]
+    foreach class $classes {
+        set figure [expr {[dict get $count $class] ? [format %.1f [dict get $worst $class]] : "-"}]
+        puts $out [format "  %-11s %9d %9d %9d %9d %9d %10s" $class [dict get $count $class] \
+            {*}[dict values [dict get $binned $class]] $figure]
+    }
     close $out
 }

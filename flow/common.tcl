@@ -76,6 +76,7 @@ proc strict_sdc::check {command arguments} {
 }
 
 proc read_constraints {sdc} {
+    set ::case_values {}
     foreach command $::strict_sdc::queries {
         rename ::$command ::strict_sdc::orig_$command
         proc ::$command {args} [format {

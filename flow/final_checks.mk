@@ -3,6 +3,7 @@
 # ==============================================================================
 
 FINAL_NETLIST  ?= $(FINAL_DIR)/$(DESIGN).v
+FINAL_CHAINS   ?= $(BUILD)/cts/scan_chains.txt
 FINAL_CHECKS    = $(CHECKS_DIR)/final
 
 .PHONY: final-checks final-checks-fail
@@ -11,15 +12,15 @@ FINAL_CHECKS    = $(CHECKS_DIR)/final
 # Scan shift, reset X and SLVT share
 # ------------------------------------------------------------------------------
 # The layout is not a prerequisite: the netlist is read as the last finish
-# wrote it, and each script fails when it is missing. The chain file of the
-# placement still applies, because the scan flops keep their names through
-# the clock tree, routing and repair.
+# wrote it, and each script fails when it is missing. The chain file is the
+# clock tree stage's, which orders the chains by clock leaf; the scan flops
+# keep their names through routing and repair.
 final-checks:
 	$(require_sim)
 	rm -rf $(FINAL_CHECKS)/scan $(FINAL_CHECKS)/xcheck $(FINAL_CHECKS)/vt_share.txt
 	mkdir -p $(FINAL_CHECKS)
 	@failed=""; \
-	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
 	    --simulator "$(SIM)" --timeout $(CHECKS_TIMEOUT) --out $(FINAL_CHECKS)/scan || failed="$$failed scan"; \
 	python3 scripts/xcheck.py --simulator "$(SIM)" --timeout $(CHECKS_TIMEOUT) \
 	    --netlist $(FINAL_NETLIST) --out $(FINAL_CHECKS)/xcheck || failed="$$failed xcheck"; \
@@ -47,12 +48,12 @@ final-checks-fail:
 	$(require_sim)
 	rm -rf $(FINAL_BAD)
 	mkdir -p $(FINAL_BAD)
-	python3 tests/scan/break_chain.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	python3 tests/scan/break_chain.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
 	    --chain $(word 1,$(FINAL_BROKEN)) --position $(word 2,$(FINAL_BROKEN)) --out $(FINAL_BAD)/broken_chain.v
 	python3 tests/xcheck/drop_reset.py --netlist $(FINAL_NETLIST) --instance '$(NO_RESET_FLOP)' \
 	    --out $(FINAL_BAD)/no_reset.v
 	@status=0; \
-	if python3 scripts/scan_shift.py --netlist $(FINAL_BAD)/broken_chain.v --chains $(SCAN_CHAIN_FILE) \
+	if python3 scripts/scan_shift.py --netlist $(FINAL_BAD)/broken_chain.v --chains $(FINAL_CHAINS) \
 	        --simulator "$(SIM)" --timeout $(CHECKS_TIMEOUT) --out $(FINAL_BAD)/scan > $(FINAL_BAD)/scan.txt 2>&1; then \
 	    echo "scan shift passed a broken chain of the final netlist"; status=1; \
 	elif ! grep -q "SCAN CHAIN $(word 1,$(FINAL_BROKEN)) .* FAIL$$" $(FINAL_BAD)/scan.txt \

@@ -41,9 +41,12 @@ write_summary $reports/route_global_summary.rpt "Global route, func constraints,
 # Repair on global routes
 # ============================================================================
 
-# A 10% slew margin, because the test_mode net to the clock gates ended
-# 1.5 ps over the 320 ps limit of the ICG's SE pin after extraction.
+# The test_mode and scan_en trees are held constant by the SDC, so their
+# slew is repaired with the case values lifted. The 10% margin covers the
+# extracted slew of 99% of the pins over 200 ps.
+lift_case_values
 repair_design -slew_margin 10
+restore_case_values
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
