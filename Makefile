@@ -127,6 +127,7 @@ $(REPORTS_DIR)/place.png: $(STAMPS)/place_picture.sha
 
 include flow/backend.mk
 include flow/final_checks.mk
+include flow/views_check.mk
 
 # ============================================================================
 # Project checks

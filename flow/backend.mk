@@ -39,11 +39,16 @@ backend_run = mkdir -p $(@D) $(REPORTS_DIR) $(LOGS) && \
 cts: $(CTS_DB)
 
 $(STAMPS)/cts.sha: $(PLACE) FORCE
-	@$(STAMP) $@ $(PLACE) $(SDC_FILES) flow/cts.tcl $(BACKEND_TCL) $(CORNER_LIBS) \
-	    --text "$(PNR) $(BACKEND_THREADS)"
+	@$(STAMP) $@ $(PLACE) $(SCAN_CHAINS) $(SDC_FILES) flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_TCL) \
+	    $(CORNER_LIBS) --text "$(PNR) $(BACKEND_THREADS)"
+
+# The tree stage orders the chains by clock leaf into its own chain file
+CTS_CHAINS := $(BUILD)/cts/scan_chains.txt
 
 $(CTS_DB): $(STAMPS)/cts.sha
-	@$(call backend_run,cts,PLACE_DB=$(PLACE))
+	@mkdir -p $(@D)
+	cp $(SCAN_CHAINS) $(CTS_CHAINS)
+	@$(call backend_run,cts,PLACE_DB=$(PLACE) SCAN_CHAINS=$(CTS_CHAINS))
 	@cat $(REPORTS_DIR)/cts_summary.rpt
 
 # ============================================================================
@@ -168,5 +173,6 @@ signoff: $(FINAL_GDS) views $(POWER_SOURCES)
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
 	python3 scripts/check_gds.py --gds $(FINAL_GDS) --settings flow/settings.tcl || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory final-checks-fail || status=1; \
 	exit $$status

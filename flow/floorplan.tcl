@@ -251,10 +251,13 @@ foreach inst $luma_next {
 
 set keepout [list 0 0 [um $keepout_width] [um $keepout_height]]
 odb::dbBlockage_create $block {*}$keepout
+# Every routing and cut layer up to the top routing layer; the kit's V9 and
+# Pad, which the reduced stack keeps, lie above the block
 foreach layer [$tech getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
         odb::dbObstruction_create $block $layer {*}$keepout
     }
+    if {[$layer getName] eq $max_route_layer} break
 }
 
 # Rows under the keep-out, and the first above it, start at its east edge:

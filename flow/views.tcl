@@ -40,5 +40,26 @@ if {$corner eq "slow"} {
 }
 if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef $views/$design.lef
+
+    # The abstract keeps routing layers only, so the keep-out's cut-layer
+    # obstructions of the floorplan are added to its OBS
+    set cut_lines {}
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+        lappend cut_lines "    LAYER [$layer getName] ;" [format "     RECT  %g %g %g %g ;" \
+            {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]]
+    }
+    if {![llength $cut_lines]} { error "no cut-layer obstruction in the final database" }
+    set handle [open $views/$design.lef]
+    set text [read $handle]
+    close $handle
+    if {[regsub -line {^  OBS$} $text "  OBS\n[join $cut_lines \n]" text] != 1} {
+        error "no single OBS section in $views/$design.lef"
+    }
+    set handle [open $views/$design.lef w]
+    puts -nonewline $handle $text
+    close $handle
     write_verilog $views/$design.v
 }
