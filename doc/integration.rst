@@ -9,21 +9,43 @@ Brevard-DEI slice: integration notes
 1. Block
 ========
 
-``mcdi`` is delivered as a hard block routed on M1 to M7 of ASAP7, with its
-GDS, LEF abstract, Liberty timing model for each corner, netlist, SPEF and the
-SDC of each mode. The transcoder places four copies. Ports, stream formats and
-registers are defined in the interface specification.
+``mcdi`` is delivered as a hard block of 206.28 x 206.28 um, routed on M1 to
+M7 of ASAP7, with its GDS, LEF abstract, Liberty timing model for the slow,
+typical and fast corners, netlist, SPEF and the SDC of each mode. The
+transcoder places four copies. Ports, stream formats and registers are
+defined in the interface specification. Every figure below names the run
+that gave it; the release run is the ``make signoff`` of the release commit
+named in the README.
+
+.. table:: Hand-off views
+
+   ======================== ====================================================
+   View                     Content
+   ======================== ====================================================
+   ``mcdi.gds``             layout, M1 to M7, SRAMs as the kit's abstracts
+   ``mcdi.lef``             abstract: pins, obstructions on M1 to M7 and V0 to V6
+   ``mcdi_slow.lib``        timing model at SS, 0.63 V, 100 C
+   ``mcdi_typical.lib``     timing model at TT
+   ``mcdi_fast.lib``        timing model at FF
+   ``mcdi.v``               netlist of the final layout
+   ``mcdi.spef``            extraction of the final layout, for every corner
+   ``mcdi_func.sdc``        functional mode, as written by the timer
+   ``mcdi_shift.sdc``       shift mode, as written by the timer
+   ======================== ====================================================
 
 2. Clocks
 =========
 
-``axil_clk`` must be ``core_clk`` divided by two, with rising edges aligned at
-the block's ports, because register values cross between the two domains
-without synchronizers. The block's timing allows a skew of at most 20 ps
-between the two clock ports, in either direction. That allowance is added to
-the uncertainty of every path between the clocks (70 ps for setup, 28 ps for
-hold), so the chip's clock tree must keep the two ports within 20 ps at every
-corner. A larger skew needs a new sign-off of the block.
+``core_clk`` runs at 1.1 GHz (909 ps). ``axil_clk`` must be ``core_clk``
+divided by two, with rising edges aligned at the block's ports, because
+register values cross between the two domains without synchronizers. The
+block's timing allows a skew of at most 20 ps between the two clock ports,
+in either direction. That allowance is added to the uncertainty of every
+path between the clocks (70 ps for setup, 28 ps for hold), so the chip's
+clock tree must keep the two ports within 20 ps at every corner. A larger
+skew needs a new sign-off of the block. Inside the block, the ``axil_clk``
+tree is delayed by root buffers until its mean register arrival matches
+that of ``core_clk`` at the slow corner.
 
 3. Resets
 =========
@@ -36,25 +58,45 @@ the middle of a tile job; the block discards input until each channel's next
 field start, and the encoder must drop a partial block when it sees a block
 marked ``restart``.
 
+The reset ports are constrained by a maximum delay of one clock period from
+the port to the synchronizers, without clock latency. A Liberty model cannot
+carry such a constraint: its setup arcs count the clock tree's latency. The
+chip must therefore keep each reset's wire within one period of its clock,
+with the SDC line of the block's constraints, rather than rely on the
+model's reset arcs.
+
 4. Test
 =======
 
 In ``test_mode`` the reset synchronizers are bypassed and every clock gate is
 open. The scan chains are 16, each in one clock domain, from ``scan_in[i]``
 to ``scan_out[i]``. Shift runs at 100 MHz on both clocks with ``scan_en``
-high.
+high. The chains invert, since the scan flip-flop has only an inverted
+output; the project's scan shift simulation gives the polarity of each.
+
+.. table:: Scan chains
+
+   ============ ========= ======= =====================================
+   Chains       Clock     Count   Length (flip-flops)
+   ============ ========= ======= =====================================
+   0            axil_clk  1       176
+   1 to 15      core_clk  15      1,422 or 1,423
+   ============ ========= ======= =====================================
+
+The clock tree stage orders each chain by clock-tree leaf, so its length and
+members stay as stitched at placement while the order changes. The final
+chain file is ``cts/scan_chains.txt`` of the build.
 
 5. Power
 ========
 
-The block's grid ends on M7. The chip's bumps land on the M7 straps, a 16 um
+The block's grid ends on M7: M1 and M2 rails, M5 straps at 2.7 um, M6 and M7
+straps at about 24% of their tracks, and the SRAMs joined at their M4 pins
+by M5 straps every 2.16 um. The chip's bumps land on the M7 straps, a 16 um
 pad on a 50 um grid for each rail. Each pad must meet every M7 strap of its
 rail under it along the whole 16 um overlap, with V7 cuts at least every
-1 um of it, since the block's IR figure takes a feed point every 1 um of each
-overlap. The static drop limit of 3% per rail is for the block's own grid from
-those feed points.
-The chip's share of the drop above M7 adds to it and must be budgeted at the
-chip level.
+1 um of it, since the block's IR figure takes a feed point every 1 um of
+each overlap.
 
 The block's IR sign-off holds only for this registration of the block to the
 chip's bump grid, measured from the die's lower-left corner:
@@ -70,10 +112,94 @@ rotation that moves the pads relative to the straps) needs a new IR
 sign-off of the block. ``scripts/power_sources.py`` derives the feed points
 from the final DEF under this rule.
 
-6. Placement
-============
+The static drop limit of 3% per rail is the block's own share, from the feed
+points on M7 to its cells. The chip's drop above M7, in its own bumps and
+M8 and M9, adds to it and must be budgeted at the chip level.
+
+6. Pins
+=======
+
+The pins lie on M4 on the west and east edges and on M5 on the north and
+south edges. The table gives each group with the span of its pin centres
+along the edge, in um from the die's south or west edge, from the placed
+database of the release run.
+
+.. table:: Pins by edge
+
+   ====== ======================= ===== ====== =================
+   Edge   Ports                   Layer Count  Span (um)
+   ====== ======================= ===== ====== =================
+   north  ``s_axis_*``            M5    143    2.0 to 204.2
+   north  ``core_clk``            M5    1      106.1
+   north  ``core_rst_n``          M5    1      100.2
+   east   ``m_axis_tdata``        M4    64     70.2 to 82.9
+   east   other ``m_axis_*``      M4    11     180.3 to 181.3
+   west   ``s_axil_*``, ``irq``   M4    107    26.0 to 204.0
+   west   ``axil_clk``            M4    1      82.8
+   west   ``axil_rst_n``          M4    1      82.9
+   south  ``test_mode``            M5    1      167.2
+   south  ``scan_en``              M5    1      167.3
+   south  ``scan_in``, ``scan_out`` M5  32     167.4 to 204.2
+   ====== ======================= ===== ====== =================
+
+The west and east edges beside the luma memory columns (about y = 83 to
+178 um) carry no pins, since the memories' M4 obstructions reach the core
+edge there.
+
+7. Keep-out
+===========
 
 The southwest 24 x 24 um of the block is kept free on every layer for the
-chip's process monitor and thermal sensor. Fabric stream pins are on the
-north edge, encoder stream pins on the east edge, AXI4-Lite and ``irq`` on the
-west edge and test pins on the south edge.
+chip's process monitor and thermal sensor: a placement blockage, and an
+obstruction on M1 to M7 and V0 to V6 in the abstract.
+
+8. Timing model
+===============
+
+The Liberty models are written one corner a session from the final layout
+and its extraction, with the functional constraints less the driving cell,
+which the writer would count into every arc. The project's views check
+reads them into a top level of one block and compares every port arc with
+the flat block's own timing of the same port: input setup and hold, and
+clock to output, each with zero external delay and the same derates. The
+tolerance is 2 ps, twice the largest difference seen, which comes from the
+interpolation of the model's load tables. The chip must apply the same 5%
+cell and net derates, because the model's clock-to-output arcs do not carry
+them, and must repeat the false paths of the ``scan_out`` ports.
+
+The SPEF is one extraction that serves all three corners: the kit's
+extraction rules have a single corner, so the slow corner carries no
+additional wire resistance and the fast corner no lower one.
+
+9. Reduced stack
+================
+
+The layout uses the kit's technology with M8, M9, V7 and V8 removed. Nothing
+else changes: the kit's V9 and Pad layers stay in the technology LEF, unused.
+``flow/reduce_stack.py`` derives the reduced views at build time from the
+kit's own files, and fails if the kit lacks any layer it expects or if a
+removed layer is still named afterwards.
+
+.. table:: Derived views
+
+   ========================= ===================================================
+   View                      Derivation
+   ========================= ===================================================
+   technology LEF            the kit's LEF less the four layers and every via
+                             and via rule that uses them
+   layer RC                  the kit's ``set_layer_rc`` lines less V7 and V8
+   routing tracks            the kit's track definitions less M8 and M9
+   GDS layer map and colours the kit's KLayout technology and layer properties
+                             less the removed layers' GDS numbers
+   ========================= ===================================================
+
+The kit's DRC and LVS decks are used unchanged by the sign-off: their rules
+for the removed layers find no shapes. The build checks the reduction in
+three places: ``make check-fail`` shows that reducing the reduced LEF again
+fails, the floorplan check holds the routing layers to M1 to M7, and the GDS
+check finds no shape on a removed layer.
+
+10. Not signed off
+==================
+
+The README's status section lists every open item of the release run.

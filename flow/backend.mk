@@ -18,6 +18,8 @@ VIEWS_DIR  := $(BUILD)/views
 
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     ?= build/signoff/full
+# The run writes its figures to runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS   ?= --record
 POWER_SOURCES   := signoff/$(DESIGN).sources.toml
 PYTHON_EXE      ?= python3
 
@@ -162,16 +164,20 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py flow/settings.tcl
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --settings flow/settings.tcl --out $@
 
-# Outside CI: the whole run takes about half an hour and most of the memory
+# Outside CI: the whole sign-off run takes one and a half to two hours and
+# most of the memory, and the own checks and the equivalence proof of the
+# final netlist follow it
 signoff: $(FINAL_GDS) views $(POWER_SOURCES)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
 	    --floorplan-def $(FLOORPLAN:.odb=.def) --settings flow/settings.tcl \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
 	python3 scripts/check_straps.py --def $(FINAL_DEF) \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
 	python3 scripts/check_gds.py --gds $(FINAL_GDS) --settings flow/settings.tcl || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN).v EQUIV_DIR=$(BUILD)/equiv_final \
+	    || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory final-checks-fail || status=1; \
