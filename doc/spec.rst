@@ -465,4 +465,7 @@ cycles from the first output beat to the last divided by the output beats.
 The project's own checks cover the scan chains (a shift simulation through
 every chain), unknown control outputs after reset (a four-state
 simulation), the floorplan and scan targets on the placed design and the
-power strap track share.
+power strap track share. ``make signoff`` runs the scan, reset and SLVT
+checks again on the final netlist, proves that netlist equal to the RTL, and
+reads the hand-off views back at a top level (integration notes, sections 7
+and 8).
