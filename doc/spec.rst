@@ -227,8 +227,10 @@ count at ``SAD_COLUMNS = 8`` (run record "first synthesis").
 ``SAD_COLUMNS`` stays at 8, the planned value. With 6 columns each search step
 of eight candidates needs two passes, which doubles the search reads on the
 previous-field luma port, already the port with the least spare (section 4.4).
-The block is therefore about 68% over the planned 50,000 cells. The excess is
-mostly storage, 20,855 flip-flops against the planned 9,000: two bands of
+The plan's size of about 50,000 cells was an estimate from the unit figures
+above; the block's size is the synthesized count at ``SAD_COLUMNS = 8``,
+within the specification's ceiling of 100,000 cells. The difference from the
+estimate is mostly storage, 20,855 flip-flops against the planned 9,000: two bands of
 motion-compensated samples and a ring of four current lines in the blender,
 a ring of 16 beat slots in the loader, and the registered read data of every
 memory. The function was not cut to reach the estimate. The output skid
