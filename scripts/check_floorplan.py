@@ -169,7 +169,17 @@ def check_keepout(results, design, settings, macros, layers):
 
     if not any(b["kind"] == "PLACEMENT" and covers(b["rect"], region) for b in design.blockages):
         faults.append("no placement blockage covers the keep-out")
-    needed = [layer.name for layer in layers if layer.kind in ("ROUTING", "CUT")]
+    # Every routing and cut layer up to the top routing layer; the kit's V9
+    # and Pad lie above the block
+    top = setting(settings, "max_route_layer")
+    needed = []
+    for layer in layers:
+        if layer.kind in ("ROUTING", "CUT"):
+            needed.append(layer.name)
+        if layer.name == top:
+            break
+    else:
+        faults.append("the technology has no layer %s" % top)
     for name in needed:
         if not any(b["kind"] == "LAYER" and b["layer"] == name and covers(b["rect"], region)
                    for b in design.blockages):
