@@ -18,8 +18,10 @@ VIEWS_DIR  := $(BUILD)/views
 
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     ?= build/signoff/full
-# The run writes its figures to runs/signoff.csv, which is then committed
-SIGNOFF_FLAGS   ?= --record
+# The run writes its figures to runs/signoff.csv, which is then committed.
+# Two checks at a time: the RTL comparison (21.5 GB) and the mutant proofs
+# (about 20 GB) do not both fit beside a third in the machine's 47 GB.
+SIGNOFF_FLAGS   ?= --record -j 2
 POWER_SOURCES   := signoff/$(DESIGN).sources.toml
 PYTHON_EXE      ?= python3
 
