@@ -128,8 +128,11 @@ Gating the clocks of rarely loaded registers would lower the 27.3 mW of
 clock and sequential power. It is an RTL change after the freeze and was
 not made, because the floorplan change meets the limit in the estimate.
 
-5. Open
-=======
+5. Sign-off of the new layout
+=============================
 
-The sign-off figure of the new layout comes from the release run. Its
-record gives it.
+A partial sign-off on the build ``mcdi4`` (record
+``2026-12-21-signoff-partial``) read 2.03% on VDD, worst at ``u_lp2``
+(14.2 mV), and 2.07% on VSS, worst at ``u_lp1`` (14.5 mV), against the
+estimate's 2.17% and 2.09% on the same layout. The release run's figure is
+given in its own record.
