@@ -1,0 +1,89 @@
+.. ==========================================================================
+.. 2026-12-21-release.rst  Release run, make signoff from a clean checkout
+.. ==========================================================================
+
+=================================================
+Run record: release run of commit 7a9214b
+=================================================
+
+1. Run
+======
+
+``make signoff`` in a fresh clone of commit ``7a9214b`` with an empty build
+folder, from 00:10 on 21 December. Synthesis, floorplan, placement, clock
+tree, route, ECO stage, fill, GDS and views took ten minutes, and their
+figures equal those of the build ``mcdi4`` (record
+``2026-12-21-signoff-partial``). The sign-off then ran with ``--record -j
+2``. When its checks' memory reached 46 of the machine's 47 GB (the RTL
+comparison in the sign-off's own process, 25.5 GB, beside its mutant proof
+of 19 GB), a 16 GB swap file was added to the machine; up to 7 GB of it was
+used later, while a CI run's mutant proof shared the machine, and no process
+was killed.
+
+At 02:54, with the DRC at 35 of its 89 windows, a second run of the
+remaining layout checks was started on the same build
+(``signoff run --only drc,gatesim,clocks,levels,goals,faults -j 10``), with
+a third for ``sdc,constrained,exceptions``, because two checks at a time
+could not finish the DRC before the session closed.
+
+2. Result
+=========
+
+No check failed. The checks that finished are listed below, with the
+run that finished them.
+
+.. code-block:: text
+
+   release run (make signoff, 7a9214b)
+   PASS  lock         2 of 2      PASS  parasitics   3 of 3
+   PASS  size         2 of 2      PASS  electrical  13 of 13
+   PASS  structure    7 of 7      PASS  slack       36 of 36
+   PASS  design      14 of 14     PASS  corners     11 of 11
+   PASS  placement    4 of 4      PASS  coverage     3 of 3
+   PASS  equiv        6 of 6      PASS  bench       16 of 16
+   PASS  grid         7 of 7      PASS  ir           2 of 2
+   PASS  lvs          7 of 7      PASS  rtl          7 of 7
+   PASS  power        4 of 4      PASS  routing      6 of 6
+   PASS  crossings    3 of 3      PASS  clocks      16 of 16
+   PASS  macros      11 of 11     PASS  sdc         21 of 21
+   PASS  constrained 19 of 19     PASS  gatesim     24 of 24
+   N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+
+   second run of the same build (--only drc,gatesim,clocks,levels,goals,faults)
+   PASS  gatesim     24 of 24
+   PASS  drc          3 of 3
+
+.. table:: Stage figures of the release build
+
+   ============= ========== ========= ========== ======== ==========
+   Stage         Setup WNS  TNS       Hold WNS   Markers  Cell area
+   ============= ========== ========= ========== ======== ==========
+   placement     0.00       0.00      +5.03 (SS) -        22,614 um2
+   clock tree    +18.1      0         +13.5      -        23,134 um2
+   final         +22.2      0         +4.2       0        23,305 um2
+   ============= ========== ========= ========== ======== ==========
+
+The sign-off's own figures, read from its reports: setup slack +28.8 ps
+(func, SS) and hold slack +4.7 ps (FF), both modes at SS, TT and FF; static
+drop 2.03% on VDD (14.2 mV at ``u_lp2``) and 2.07% on VSS (14.5 mV at
+``u_lp1``); power on the workload 116.9 mW at TT, of which 81.9 mW from the
+cells and memories and 35 mW the specification's 2.5 mW for each SRAM.
+The final netlist has 98,369 standard cells (SLVT 7.62%) besides fill, taps
+and the 14 memories.
+
+The routed layout is ``layout-final.png`` beside this record, drawn from the
+final DEF by ``flow/picture.tcl`` and scaled to 400 pixels.
+
+3. Not finished
+===============
+
+The release run had not finished its DRC windows (73 of 89 done),
+mutants, exceptions, levels, goals, faults and record after three hours and
+twenty minutes, when the work on this release closed; it therefore gave no
+verdict and wrote no ``runs/signoff.csv``. The second run had not finished
+clocks, levels, goals and faults, and the third (sdc, constrained,
+exceptions) none of its checks. ``make signoff`` had not reached its own
+checks after the sign-off; each of them passed on the identical build
+``mcdi4``. Running two checks at a time made the sign-off about twice as
+long as sign-off 1 (96 minutes at four); the next whole run needs a machine
+with more memory, or the swap file, at four or more.
