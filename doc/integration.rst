@@ -126,21 +126,21 @@ database of the release run.
 
 .. table:: Pins by edge
 
-   ====== ======================= ===== ====== =================
-   Edge   Ports                   Layer Count  Span (um)
-   ====== ======================= ===== ====== =================
-   north  ``s_axis_*``            M5    143    2.0 to 204.2
-   north  ``core_clk``            M5    1      106.1
-   north  ``core_rst_n``          M5    1      100.2
-   east   ``m_axis_tdata``        M4    64     70.2 to 82.9
-   east   other ``m_axis_*``      M4    11     180.3 to 181.3
-   west   ``s_axil_*``, ``irq``   M4    107    26.0 to 204.0
-   west   ``axil_clk``            M4    1      82.8
-   west   ``axil_rst_n``          M4    1      82.9
-   south  ``test_mode``            M5    1      167.2
-   south  ``scan_en``              M5    1      167.3
-   south  ``scan_in``, ``scan_out`` M5  32     167.4 to 204.2
-   ====== ======================= ===== ====== =================
+   ====== ============================ ===== ====== =================
+   Edge   Ports                        Layer Count  Span (um)
+   ====== ============================ ===== ====== =================
+   north  ``s_axis_*``                 M5    143    2.0 to 204.2
+   north  ``core_clk``                 M5    1      106.1
+   north  ``core_rst_n``               M5    1      100.2
+   east   ``m_axis_tdata``             M4    64     70.2 to 82.9
+   east   other ``m_axis_*``           M4    11     180.3 to 181.3
+   west   ``s_axil_*``, ``irq``        M4    107    26.0 to 204.0
+   west   ``axil_clk``                 M4    1      82.8
+   west   ``axil_rst_n``               M4    1      82.9
+   south  ``test_mode``                M5    1      167.2
+   south  ``scan_en``                  M5    1      167.3
+   south  ``scan_in``, ``scan_out``    M5    32     167.4 to 204.2
+   ====== ============================ ===== ====== =================
 
 The west and east edges beside the luma memory columns (about y = 83 to
 178 um) carry no pins, since the memories' M4 obstructions reach the core

@@ -2,9 +2,9 @@
 .. README.rst  Run table of the mcdi block
 .. ==========================================================================
 
-=====================
+======================
 Brevard-DEI slice runs
-=====================
+======================
 
 Every run that decided something has a record in this folder. The table
 below lists them with their main figures. Setup slack is at the slow corner
