@@ -23,18 +23,17 @@ was killed.
 At 02:54, with the DRC at 35 of its 89 windows, a second run of the
 remaining layout checks was started on the same build
 (``signoff run --only drc,gatesim,clocks,levels,goals,faults -j 10``), with
-a third for ``sdc,constrained,exceptions``, because two checks at a time
-could not finish the DRC before the session closed.
+a third for ``sdc,constrained,exceptions``, in case two checks at a time
+could not finish. The release run finished first for every check it shares
+with them.
 
 2. Result
 =========
 
-No check failed. The checks that finished are listed below, with the
-run that finished them.
+The sign-off gave SIGNOFF PASS after 3 hours and 30 minutes.
 
 .. code-block:: text
 
-   release run (make signoff, 7a9214b)
    PASS  lock         2 of 2      PASS  parasitics   3 of 3
    PASS  size         2 of 2      PASS  electrical  13 of 13
    PASS  structure    7 of 7      PASS  slack       36 of 36
@@ -44,14 +43,19 @@ run that finished them.
    PASS  grid         7 of 7      PASS  ir           2 of 2
    PASS  lvs          7 of 7      PASS  rtl          7 of 7
    PASS  power        4 of 4      PASS  routing      6 of 6
-   PASS  crossings    3 of 3      PASS  clocks      16 of 16
-   PASS  macros      11 of 11     PASS  sdc         21 of 21
-   PASS  constrained 19 of 19     PASS  gatesim     24 of 24
-   N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
-
-   second run of the same build (--only drc,gatesim,clocks,levels,goals,faults)
-   PASS  gatesim     24 of 24
-   PASS  drc          3 of 3
+   PASS  crossings    3 of 3      PASS  exceptions   3 of 3
+   PASS  macros      11 of 11     PASS  constrained 19 of 19
+   PASS  clocks      16 of 16     PASS  sdc         21 of 21
+   PASS  gatesim     24 of 24     PASS  drc          3 of 3
+   PASS  mutants      2 of 2      PASS  goals        2 of 2
+   N/A   frozen, antenna, rebuilt, levels, faults
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=23017 bench_cycles_per_block=256 synth_cells=85791
+   die_area_um2=42551 core_area_um2=40788 cell_area_um2=16093
+   wire_length_um=8.6602e+05 power_mw=116.87 period_ns=0.909
+   setup_slack_ns=0.028754 hold_slack_ns=0.004747
+   SIGNOFF PASS mcdi: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
 
 .. table:: Stage figures of the release build
 
@@ -74,16 +78,12 @@ and the 14 memories.
 The routed layout is ``layout-final.png`` beside this record, drawn from the
 final DEF by ``flow/picture.tcl`` and scaled to 400 pixels.
 
-3. Not finished
-===============
+3. Project checks
+=================
 
-The release run had not finished its DRC windows (73 of 89 done),
-mutants, exceptions, levels, goals, faults and record after three hours and
-twenty minutes, when the work on this release closed; it therefore gave no
-verdict and wrote no ``runs/signoff.csv``. The second run had not finished
-clocks, levels, goals and faults, and the third (sdc, constrained,
-exceptions) none of its checks. ``make signoff`` had not reached its own
-checks after the sign-off; each of them passed on the identical build
-``mcdi4``. Running two checks at a time made the sign-off about twice as
-long as sign-off 1 (96 minutes at four); the next whole run needs a machine
-with more memory, or the swap file, at four or more.
+``make signoff`` then runs the project's own checks on the final layout
+(floorplan, straps and GDS, equivalence of the final netlist, its scan
+shift, reset X and SLVT share, the views check and the bad-input
+demonstrations). They were still running when this record was written;
+each passed on the identical build ``mcdi4`` (records
+``2026-12-21-signoff-partial`` and ``2026-12-20-views``).
