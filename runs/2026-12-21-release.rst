@@ -84,4 +84,4 @@ final DEF by ``flow/picture.tcl`` and scaled to 400 pixels.
 ``make signoff`` then ran the project's own checks on the final layout, and
 all passed: floorplan, straps and GDS, equivalence of the final netlist with
 the RTL, the scan shift through every chain, reset X and SLVT share of the
-final netlist, the views check, and the bad-input demonstrations. The whole make signoff ended with exit status 0 after 3 hours and 54 minutes.
+final netlist, the views check, and the bad-input demonstrations. The whole make signoff ended with exit status 0 after 3 hours and 52 minutes.
