@@ -17,6 +17,12 @@ everything that can be seen at the ports, in enough detail to verify the block
 against it. The algorithm that computes the pixels is defined in the
 specification, section 3.
 
+This is the interface of release 1.1. Release 1.1 adds one register,
+CAD_CLEAR, with the request bit CH_STATUS[5] and its interrupt, sampling and
+meeting cases (sections 6.2 to 6.5 and 7). Everything else is as in
+release 1.0, and a block of release 1.0 reads CAD_CLEAR and CH_STATUS[5] as
+zero and ignores writes to CAD_CLEAR.
+
 2. Ports
 ========
 
@@ -318,6 +324,7 @@ clock domain and read as their reset values while the core is in reset.
    0x00C   CAD_STILL        RW     0x0001FE00  [31:0] still threshold for the same-parity sum
    0x010   CAD_COMB         RW     0x0001FE00  [31:0] decision threshold for the comb sums
    0x014   CAD_LOCK         RW     0x00000204  [3:0] LOCK_N, [11:8] UNLOCK_N
+   0x018   CAD_CLEAR        W      0x00000000  [15:0] one bit a channel: 1 requests a cadence clear (section 6.5); reads 0
    0x020   IRQ_STATUS       W1C    0x00000000  [0] FIELD_DONE, [1] STREAM_ERROR, [2] CADENCE_CHANGE
    0x024   IRQ_ENABLE       RW     0x00000000  [2:0] enables for the IRQ_STATUS bits
    0x030   LAST_FIELD       RO     0x00000000  [3:0] channel, [8] valid (core status)
@@ -340,8 +347,13 @@ used as 1 when written as 0.
 CH_STATUS holds, for each channel, the mode that the cadence detector has
 chosen for its next field in [1:0] (0 interpolate, 2 weave previous, 3 weave
 next; MODE_FORCE is not reflected here), LOCK32 in [2], LOCK22
-in [3], SYNCED in [4], the 3:2 counter in [11:8] and the 2:2 counter in
-[15:12].
+in [3], SYNCED in [4], CLEAR_PENDING in [5] (a CAD_CLEAR request that the
+core holds and no job has taken yet, section 6.5), the 3:2 counter in [11:8]
+and the 2:2 counter in [15:12].
+
+CAD_CLEAR is write-only. Write strobes 0 and 1 select the bytes of [15:0]
+that are written; a bit written as 0, or in a byte whose strobe is low,
+requests nothing. Bits [31:16] are ignored.
 
 6.3 Configuration sampling
 --------------------------
@@ -350,6 +362,9 @@ The core samples CTRL, FIELD_ROWS, CAD_STILL, CAD_COMB and CAD_LOCK at the
 first beat of every tile job that has ``field_start``. That job and the jobs
 after it use the sampled values, until the next job with ``field_start``. The
 cadence update at the end of a field uses the values of the job that ends it.
+At the same beat the job takes its channel's held CAD_CLEAR request, if there
+is one (section 6.5). The sampling beat is the core edge at which that first
+beat is accepted.
 
 6.4 Interrupt
 -------------
@@ -364,13 +379,52 @@ flip-flop in the register domain. The causes are listed below.
    =============== ==================================================================
    FIELD_DONE      The last beat of the last block of a job with tile_last is accepted
    STREAM_ERROR    A beat fails a marker check (section 4.5)
-   CADENCE_CHANGE  LOCK32 or LOCK22 of any channel changes
+   CADENCE_CHANGE  LOCK32 or LOCK22 of any channel changes, by a field's update or by a cadence clear
    =============== ==================================================================
 
 Each cause is an event in the core domain. The core holds the event for two
 core cycles, so that exactly one rising edge of ``axil_clk`` captures it
 whatever its phase. Events of one cause that fall within those two cycles
 merge into one.
+
+6.5 Cadence clear (release 1.1)
+-------------------------------
+
+A channel that is switched to another source keeps the other fifteen
+running. Its cadence state (the 3:2 and 2:2 histories, the counters, both
+locks and the mode chosen for its next field) is cleared by a write of 1 to
+its bit of CAD_CLEAR, without a core reset.
+
+- Request. The write is performed in one ``axil_clk`` cycle, and the core
+  sees it at the two core edges that end that cycle: the core edge in its
+  middle (called W1 below) and the next ``axil_clk`` rising edge (W2). The
+  core holds the request of channel ``c`` in one flip-flop, read as
+  CH_STATUS[5]. More writes to bit ``c`` before the request is taken give the
+  same single request.
+- Take. The first job of channel ``c`` with ``field_start`` whose sampling
+  beat (section 6.3) follows the request takes it and clears CH_STATUS[5].
+  A take reads only the held request, never a write seen at the same edge,
+  and wins over that write: a sampling beat at W1 does not take the write,
+  which is held at W2 for the channel's next field; a sampling beat at W2
+  takes it, as it was held at W1, and the write does not set it again. One
+  write therefore gives exactly one clear.
+- Clear. The taken request travels with its job. The job's first block
+  empties the channel's cadence state when it reaches the cadence detector,
+  which is after the update of the channel's previous field (specification,
+  section 3.8). The field is then processed like the channel's first field
+  after a core reset: its jobs use interpolation unless MODE_FORCE says
+  otherwise, the histories are empty, and counters and locks start at zero.
+  CH_STATUS[3:0] and [15:8] read zero from that point. The field sums and
+  SYNCED (CH_STATUS[4]) are not cleared, so the channel keeps running, and
+  its tiles 1 to 29 are processed as before.
+- A field of channel ``c`` that is in progress when the write arrives
+  completes as before, with its own update at its end, and is counted in the
+  histories that the clear then empties.
+- Lock. A clear that drops LOCK32 or LOCK22 raises CADENCE_CHANGE (section
+  6.4). Other channels are not touched.
+- Resets. A reset of the register domain alone leaves held requests in the
+  core. A core reset discards them, since it clears the cadence state
+  itself.
 
 7. Requests that meet
 =====================
@@ -392,4 +446,24 @@ or resource.
    Register reset during a transfer               Transfer lost, no response
    Motion-compensated read and any other window   The motion-compensated read is served first
    read or loader write on one memory
+   CAD_CLEAR write seen at W1 and W2, sampling    Not taken by that job; held at W2 and taken by
+   beat of the channel at W1                      the channel's next field start: one clear
+   CAD_CLEAR write seen at W1 and W2, sampling    Taken by that job: its field is cleared, the
+   beat of the channel at W2                      request reads 0 from W2: one clear
+   Several CAD_CLEAR writes to one channel        One clear
+   before its take
+   CAD_CLEAR write during a core reset alone      Write completes with OKAY; no request is held,
+                                                  as the core reset clears the cadence state.
+                                                  Held requests are lost from E4 after assertion
+   CAD_CLEAR write during a register reset alone  Not accepted (section 3.3); requests already
+                                                  held stay held
+   Access in the first cycle after a core reset   Completes normally. A CAD_CLEAR write is held
+                                                  if W2 is at E4 or later (section 3.1), and lost
+                                                  if W2 is at E3 or earlier
+   Access in the first cycle after a register     Completes at E5 (section 3.1); a CAD_CLEAR
+   reset                                          write is held as usual
+   CAD_CLEAR write for a channel with no job in   Held, CH_STATUS[5] reads 1, until the channel's
+   progress                                       next job with field_start takes it
+   CAD_CLEAR write during a field of the channel  The field completes as before; the clear acts
+                                                  on the channel's next field
    ============================================== ===============================================

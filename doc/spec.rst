@@ -189,6 +189,22 @@ The update of a field is complete before the next job starts its first
 sub-block refinement, and a job uses the mode of its channel at that moment.
 The fields of a channel's first job after reset see empty histories.
 
+From release 1.1 a channel's state can also be emptied by a cadence clear
+(interface specification, section 6.5). The request is taken with the
+configuration at the first beat of the channel's next job with
+``field_start`` and travels with that job. It is not applied at the take,
+because the loader primes that job during the last two block rows of the
+channel's previous field, up to 1,792 cycles before that field's update.
+The job that carries it uses interpolation unless MODE_FORCE says otherwise,
+and its first block empties the histories, ``decisive``, both counters, both
+locks and the mode when the detector reads that block, which is after the
+previous field's update because the detector takes blocks in job order. The
+later tiles of the field read the emptied mode: their first refinement comes
+after the last block of tile 0 has been searched, and so after its first
+block has passed the detector (section 4.3). The field sums are empty at
+that point whenever the previous field has ended, and SYNCED is loader state,
+so neither is touched.
+
 3.9 Output
 ----------
 
