@@ -2,9 +2,9 @@
 .. interface.rst  Ports, stream formats and registers of mcdi
 .. ==========================================================================
 
-=========================================
+==========================================
 Brevard-DEI slice: interface specification
-=========================================
+==========================================
 
 1. Overview
 ===========
@@ -34,7 +34,7 @@ and all outputs are launched on the rising edge of the clock named.
    ==================== ===== ====== ========= =============================================
    Port                 Dir   Width  Clock     Function
    ==================== ===== ====== ========= =============================================
-   core_clk             in    1      -         Core clock, 1.1 GHz
+   core_clk             in    1      \-        Core clock, 1.1 GHz
    core_rst_n           in    1      async     Core reset, active low
    s_axis_tdata         in    128    core_clk  Fabric beat, six pixels (section 4.1)
    s_axis_tvalid        in    1      core_clk  Beat valid
@@ -48,7 +48,7 @@ and all outputs are launched on the rising edge of the clock named.
    m_axis_tlast         out   1      core_clk  Last beat of a block
    m_axis_tuser         out   4      core_clk  Block markers (section 5.2)
    m_axis_tdest         out   4      core_clk  Channel of the block
-   axil_clk             in    1      -         Register clock, core_clk divided by two
+   axil_clk             in    1      \-        Register clock, core_clk divided by two
    axil_rst_n           in    1      async     Register reset, active low
    s_axil_awaddr        in    12     axil_clk  Write address (byte address)
    s_axil_awvalid       in    1      axil_clk  Write address valid
@@ -68,10 +68,10 @@ and all outputs are launched on the rising edge of the clock named.
    s_axil_rvalid        out   1      axil_clk  Read data valid
    s_axil_rready        in    1      axil_clk  Read data ready
    irq                  out   1      axil_clk  Interrupt, active high, level
-   test_mode            in    1      -         Test mode, 0 in functional operation
-   scan_en              in    1      -         Scan shift enable, 0 in functional operation
-   scan_in              in    16     -         Scan chain inputs
-   scan_out             out   16     -         Scan chain outputs
+   test_mode            in    1      \-        Test mode, 0 in functional operation
+   scan_en              in    1      \-        Scan shift enable, 0 in functional operation
+   scan_in              in    16     \-        Scan chain inputs
+   scan_out             out   16     \-        Scan chain outputs
    ==================== ===== ====== ========= =============================================
 
 ``axil_clk`` is ``core_clk`` divided by two outside the block, with rising
@@ -94,12 +94,12 @@ The table below gives the cycle at which each handshake signal changes.
 
 .. table:: Reset timing, counted from E1
 
-   ================================= ============================= ==============================
-   Event                             Ready and valid outputs       Logic behind the port
-   ================================= ============================= ==============================
-   Pin falls (assertion)             Low from E3 onwards           Reset at E4 and after
-   Pin rises (release)               Can rise at E4 at the earliest Runs from E4
-   ================================= ============================= ==============================
+   ===================== ================================ =====================
+   Event                 Ready and valid outputs          Logic behind the port
+   ===================== ================================ =====================
+   Pin falls (assertion) Low from E3 onwards              Reset at E4 and after
+   Pin rises (release)   Can rise at E4 at the earliest   Runs from E4
+   ===================== ================================ =====================
 
 A transfer that completes at E1, E2 or E3 after assertion is accepted normally
 and then lost by the reset. No transfer completes from E4 until the port's
@@ -171,7 +171,7 @@ channel and must be constant within a tile job.
    3      tile_last     With tile_start: the job is the last tile of its line
    5:4    buffer        Window of this beat: 0 previous, 1 next, 2 current
    6      line_start    First beat of a segment (section 4.3)
-   7      -             Reserved, ignored
+   7      \-             Reserved, ignored
    ====== ============= ===========================================================
 
 Bits 1 to 3 are read only on a beat with ``tile_start``. ``field_start``
@@ -434,36 +434,34 @@ or resource.
 
 .. table:: Outcome of meeting requests
 
-   ============================================== ===============================================
-   Case                                           Outcome
-   ============================================== ===============================================
-   Read and write of one register, same cycle     The read returns the value before the write
-   W1C write and a hardware set of the same bit   The bit stays set
-   Write to a configuration register mid-field    Used from the next field start (section 6.3)
-   Core status read while the core is in reset    Reset value
-   Two core events of one cause within 2 cycles   One event
-   Core reset during an output block              Block dropped, next block marked restart
-   Register reset during a transfer               Transfer lost, no response
-   Motion-compensated read and any other window   The motion-compensated read is served first
-   read or loader write on one memory
-   CAD_CLEAR write seen at W1 and W2, sampling    Not taken by that job; held at W2 and taken by
-   beat of the channel at W1                      the channel's next field start: one clear
-   CAD_CLEAR write seen at W1 and W2, sampling    Taken by that job: its field is cleared, the
-   beat of the channel at W2                      request reads 0 from W2: one clear
-   Several CAD_CLEAR writes to one channel        One clear
-   before its take
-   CAD_CLEAR write during a core reset alone      Write completes with OKAY; no request is held,
-                                                  as the core reset clears the cadence state.
-                                                  Held requests are lost from E4 after assertion
-   CAD_CLEAR write during a register reset alone  Not accepted (section 3.3); requests already
-                                                  held stay held
-   Access in the first cycle after a core reset   Completes normally. A CAD_CLEAR write is held
-                                                  if W2 is at E4 or later (section 3.1), and lost
-                                                  if W2 is at E3 or earlier
-   Access in the first cycle after a register     Completes at E5 (section 3.1); a CAD_CLEAR
-   reset                                          write is held as usual
-   CAD_CLEAR write for a channel with no job in   Held, CH_STATUS[5] reads 1, until the channel's
-   progress                                       next job with field_start takes it
-   CAD_CLEAR write during a field of the channel  The field completes as before; the clear acts
-                                                  on the channel's next field
-   ============================================== ===============================================
+   ================================================================================ ===============================================
+   Case                                                                             Outcome
+   ================================================================================ ===============================================
+   Read and write of one register, same cycle                                       The read returns the value before the write
+   W1C write and a hardware set of the same bit                                     The bit stays set
+   Write to a configuration register mid-field                                      Used from the next field start (section 6.3)
+   Core status read while the core is in reset                                      Reset value
+   Two core events of one cause within 2 cycles                                     One event
+   Core reset during an output block                                                Block dropped, next block marked restart
+   Register reset during a transfer                                                 Transfer lost, no response
+   Motion-compensated read and any other window read or loader write on one memory  The motion-compensated read is served first
+   CAD_CLEAR write seen at W1 and W2, sampling beat of the channel at W1            Not taken by that job; held at W2 and taken by
+                                                                                    the channel's next field start: one clear
+   CAD_CLEAR write seen at W1 and W2, sampling beat of the channel at W2            Taken by that job: its field is cleared, the
+                                                                                    request reads 0 from W2: one clear
+   Several CAD_CLEAR writes to one channel before its take                          One clear
+   CAD_CLEAR write during a core reset alone                                        Write completes with OKAY; no request is held,
+                                                                                    as the core reset clears the cadence state.
+                                                                                    Held requests are lost from E4 after assertion
+   CAD_CLEAR write during a register reset alone                                    Not accepted (section 3.3); requests already
+                                                                                    held stay held
+   Access in the first cycle after a core reset                                     Completes normally. A CAD_CLEAR write is held
+                                                                                    if W2 is at E4 or later (section 3.1), and lost
+                                                                                    if W2 is at E3 or earlier
+   Access in the first cycle after a register reset                                 Completes at E5 (section 3.1); a CAD_CLEAR
+                                                                                    write is held as usual
+   CAD_CLEAR write for a channel with no job in progress                            Held, CH_STATUS[5] reads 1, until the channel's
+                                                                                    next job with field_start takes it
+   CAD_CLEAR write during a field of the channel                                    The field completes as before; the clear acts
+                                                                                    on the channel's next field
+   ================================================================================ ===============================================

@@ -223,22 +223,22 @@ count at ``SAD_COLUMNS = 8`` (run record "first synthesis").
 
 .. table:: Units and their size
 
-   ==================== ================================================================ ======== ========
-   Unit                 Function                                                          Estimate Synthesis
-   ==================== ================================================================ ======== ========
-   tile loader          unpack beats, write the 14 SRAMs, replicate edges, flow control,    3,000    11,186
+   ==================== ==================================================================== ======== =========
+   Unit                 Function                                                             Estimate Synthesis
+   ==================== ==================================================================== ======== =========
+   tile loader          unpack beats, write the 14 SRAMs, replicate edges, flow control,        3,000    11,186
                         window port arbitration
-   engine               reference registers, ``SAD_COLUMNS`` columns of 16                 35,600   38,508
+   engine               reference registers, ``SAD_COLUMNS`` columns of 16                     35,600    38,508
                         absolute-difference units, search and refinement control, minimum
                         select, median of three, scaling
-   blender              motion-compensated fetch, band buffer, current-line ring, intra,    6,000    22,781
+   blender              motion-compensated fetch, band buffer, current-line ring, intra,        6,000    22,781
                         weight, blend, comb sums, line order
-   cadence detector     per-channel sums, 3:2 and 2:2 lock, mode select                     3,500     4,941
-   output formatter     64-bit beats, skid buffer                                           1,500     2,375
-   register file        AXI4-Lite slave, status, interrupt                                  1,500       980
-   other                input stage, 14 SRAM wrappers, resets, events                           0     3,535
-   total                                                                                   53,600    84,306
-   ==================== ================================================================ ======== ========
+   cadence detector     per-channel sums, 3:2 and 2:2 lock, mode select                         3,500     4,941
+   output formatter     64-bit beats, skid buffer                                               1,500     2,375
+   register file        AXI4-Lite slave, status, interrupt                                      1,500       980
+   other                input stage, 14 SRAM wrappers, resets, events                               0     3,535
+   total                                                                                       53,600    84,306
+   ==================== ==================================================================== ======== =========
 
 ``SAD_COLUMNS`` stays at 8, the planned value. With 6 columns each search step
 of eight candidates needs two passes, which doubles the search reads on the

@@ -31,7 +31,7 @@ were under the margin.
    ============ ========= ====== ======= ======== ========= =========
    scan (SI)    6,594     810    1,206   2,384    2,194     -49.2
    memory       2         0      0       0        2         13.4
-   reset sync   0         0      0       0        0         -
+   reset sync   0         0      0       0        0         \-
    functional   780       189    51      123      417       -23.8
    ============ ========= ====== ======= ======== ========= =========
 
@@ -62,7 +62,7 @@ that the final netlist's scan simulation reads.
    ============ ========= ====== ======= ======== ========= =========
    scan (SI)    1,125     113    142     343      527       -57.0
    memory       1         0      0       0        1         13.2
-   reset sync   0         0      0       0        0         -
+   reset sync   0         0      0       0        0         \-
    functional   706       191    48      115      352       -23.8
    ============ ========= ====== ======= ======== ========= =========
 

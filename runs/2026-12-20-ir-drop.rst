@@ -95,20 +95,17 @@ routed. The figures are for the worst point on the die.
 
 .. table:: Changes and their estimated drop
 
-   ===================================================== ========== ==========
-   Layout and feed points                                VDD (%)    VSS (%)
-   ===================================================== ========== ==========
-   c21a176, feed points of sign-off 2                    5.20       7.43
-   VSS pads across the west and south edges counted      5.20       3.64
-   one point every 1 um along each strap under a pad     3.93       2.11
-   east luma column under the VDD bump column, one
-   point a strap                                         3.35       3.53
-   east column moved, points every 1 um (placed)         2.16       2.06
-   M6 and M7 straps 3 and 2 times wider, same share,
-   points every 1 um (placed)                            4.81       2.17
-   memory grid with its own M6 and M7 straps, one
-   point a strap (placed)                                34.4       21.3
-   ===================================================== ========== ==========
+   ============================================================================ ========== ==========
+   Layout and feed points                                                       VDD (%)    VSS (%)
+   ============================================================================ ========== ==========
+   c21a176, feed points of sign-off 2                                           5.20       7.43
+   VSS pads across the west and south edges counted                             5.20       3.64
+   one point every 1 um along each strap under a pad                            3.93       2.11
+   east luma column under the VDD bump column, one point a strap                3.35       3.53
+   east column moved, points every 1 um (placed)                                2.16       2.06
+   M6 and M7 straps 3 and 2 times wider, same share, points every 1 um (placed) 4.81       2.17
+   memory grid with its own M6 and M7 straps, one point a strap (placed)        34.4       21.3
+   ============================================================================ ========== ==========
 
 The feed-point script started each rail's pads at the rail's origin, so the
 VSS pads centred on x = 0 and y = 0, which reach 8 um into the die, were left

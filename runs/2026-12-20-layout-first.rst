@@ -27,12 +27,12 @@ fast one. Run times are those of the stage scripts.
    ============== ========= ======== ========= ========== ======== =========== ========
    Stage          Setup WNS TNS      Hold WNS  Overflow   Markers  Cell area   Time
    ============== ========= ======== ========= ========== ======== =========== ========
-   placement      -0.1      -0.1     -9.9 (SS) none       -        22,558 um2  56 s
-   clock tree     +20.5     0        +13.4     -          -        23,440 um2  67 s
-   global route   -2.8      -2.8     +7.1      none       -        23,440 um2  -
-   detailed route +24.6     0        +10.1     -          0        23,586 um2  89 s
-   ECO            +24.6     -        +10.1     -          -        unchanged   copy
-   final (fill)   +24.6     0        +10.1     -          -        23,586 um2  25 s
+   placement      -0.1      -0.1     -9.9 (SS) none       \-       22,558 um2  56 s
+   clock tree     +20.5     0        +13.4     \-         \-       23,440 um2  67 s
+   global route   -2.8      -2.8     +7.1      none       \-       23,440 um2  \-
+   detailed route +24.6     0        +10.1     \-         0        23,586 um2  89 s
+   ECO            +24.6     \-       +10.1     \-         \-       unchanged   copy
+   final (fill)   +24.6     0        +10.1     \-         \-       23,586 um2  25 s
    ============== ========= ======== ========= ========== ======== =========== ========
 
 The route stage's 89 s include global routing (30 s to its first report)

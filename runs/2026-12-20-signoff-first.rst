@@ -2,9 +2,9 @@
 .. 2026-12-20-signoff-first.rst  First whole sign-off of the routed block
 .. ==========================================================================
 
-==========================================
+=============================================
 Run record: first whole sign-off (sign-off 1)
-==========================================
+=============================================
 
 1. Run
 ======
@@ -22,18 +22,20 @@ and failed are listed below.
 
 .. table:: Checks of sign-off 1
 
-   ============================================ ================================================
-   Passed                                       Failed
-   ============================================ ================================================
-   lock, design, bench (16 items), coverage,    structure: 13 unread inputs and 4 constant
-   mutants, gatesim (24 items), size, equiv     outputs not listed
-   (6 items), placement, macros, grid, routing  crossings: 3,892 unlisted crossings, core_rst_n
-   (0 violations), power, lvs (7 items), drc    reaching 3,300 core flip-flops
-   (3 items), corners, parasitics, slack        rtl: the RTL reader was killed (signal 9)
-   (36 items), clocks (16 items), sdc,          electrical: 1 pin at 321.5 ps against 320 ps
-   constrained, exceptions, goals               ir: 6.39% on VDD, 11.56% on VSS against 3%
-                                                record: no runs/signoff.csv yet
-   ============================================ ================================================
+   ======= ================================================================================
+   Verdict Checks
+   ======= ================================================================================
+   pass    lock, design, bench (16 items), coverage, mutants, gatesim (24 items), size,
+           equiv (6 items), placement, macros, grid, routing (0 violations), power, lvs (7
+           items), drc (3 items), corners, parasitics, slack (36 items), clocks (16 items),
+           sdc, constrained, exceptions, goals
+   fail    structure: 13 unread inputs and 4 constant outputs not listed
+   fail    crossings: 3,892 unlisted crossings, core_rst_n reaching 3,300 core flip-flops
+   fail    rtl: the RTL reader was killed (signal 9)
+   fail    electrical: 1 pin at 321.5 ps against 320 ps
+   fail    ir: 6.39% on VDD, 11.56% on VSS against 3%
+   fail    record: no runs/signoff.csv yet
+   ======= ================================================================================
 
 The main figures printed by the run were these:
 

@@ -2,9 +2,9 @@
 .. 2026-12-20-signoff-second.rst  Sign-off of the fixes after sign-off 1
 .. ==========================================================================
 
-=============================================
+==============================================
 Run record: sign-off of the fixes (sign-off 2)
-=============================================
+==============================================
 
 1. Run
 ======
@@ -25,8 +25,8 @@ The layout's stage figures, as the make run printed them, are given below.
    ============= ========== ========= ========== ======== ==========
    Stage         Setup WNS  TNS       Hold WNS   Markers  Cell area
    ============= ========== ========= ========== ======== ==========
-   placement     -10.18     -25.54    +5.04 (SS) -        22,646 um2
-   clock tree    +14.4      0         +14.1      -        23,555 um2
+   placement     -10.18     -25.54    +5.04 (SS) \-       22,646 um2
+   clock tree    +14.4      0         +14.1      \-       23,555 um2
    final         +28.9      0         +6.1       0        23,690 um2
    ============= ========== ========= ========== ======== ==========
 

@@ -30,9 +30,9 @@ The count per unit against the plan's estimate is given below.
    cadence detector   4,941    2,281       3,500
    output formatter   2,375    636         1,500
    register file      980      175         1,500
-   stream input       806      267         -
+   stream input       806      267         \-
    14 SRAM wrappers   2,590    854         0
-   other              134      -           -
+   other              134      \-          \-
    total              84,306   20,855      53,600
    ================== ======== =========== ==========
 

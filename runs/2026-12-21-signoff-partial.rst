@@ -26,8 +26,8 @@ points of this layout, beside the RTL comparison of record
    ============= ========== ========= ========== ======== ==========
    Stage         Setup WNS  TNS       Hold WNS   Markers  Cell area
    ============= ========== ========= ========== ======== ==========
-   placement     0.00       0.00      +5.03 (SS) -        22,614 um2
-   clock tree    +18.1      0         +13.5      -        23,134 um2
+   placement     0.00       0.00      +5.03 (SS) \-       22,614 um2
+   clock tree    +18.1      0         +13.5      \-       23,134 um2
    final         +22.2      0         +4.2       0        23,305 um2
    ============= ========== ========= ========== ======== ==========
 

@@ -17,16 +17,16 @@ The DRC column gives router markers, or the sign-off's DRC check where it ran.
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
    Record                     Commit      Stage    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    Area (um2)
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
-   2026-12-20-synth-first     f488a2c     synth    -225      -262,677  -         -        -      19,656
-   2026-12-20-place-first     379aa36     place    -0.55     -0.55     +2.04     0        -      22,252
+   2026-12-20-synth-first     f488a2c     synth    -225      -262,677  \-        \-       \-     19,656
+   2026-12-20-place-first     379aa36     place    -0.55     -0.55     +2.04     0        \-     22,252
    2026-12-20-layout-first    165e5d3     final    +24.6     0         +10.1     0        0      23,586
    2026-12-20-signoff-first   4baed4b     sign-off +33.7     0         +9.4      0        0      23,657
    2026-12-20-signoff-second  c21a176     final    +28.9     0         +6.1      0        0      23,690
-   2026-12-20-ir-drop         21703e8     place    0.00      0.00      +5.03     0        -      22,614
+   2026-12-20-ir-drop         21703e8     place    0.00      0.00      +5.03     0        \-     22,614
    2026-12-20-hold            3b85bb3     route    +22.2     0         +4.2      0        0      23,305
    2026-12-20-eco-electrical  c21a176     eco      +28.9     0         +6.1      0        0      23,690
-   2026-12-20-views           73df40a     views    -         -         -         -        -      -
-   2026-12-20-rtl-comparison  c21a176     sign-off -         -         -         -        -      -
+   2026-12-20-views           73df40a     views    \-        \-        \-        \-       \-     \-
+   2026-12-20-rtl-comparison  c21a176     sign-off \-        \-        \-        \-       \-     \-
    2026-12-21-signoff-partial 73df40a     final    +22.2     0         +4.2      0        0      23,305
    2026-12-21-release         7a9214b     sign-off +28.8     0         +4.7      0        0      23,305
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
