@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk  Scan shift and reset X simulations
+# checks.mk  Scan shift, reset X and document checks
 # ==============================================================================
 
 CHECKS_DIR      ?= build/v
@@ -11,7 +11,7 @@ CHECKS_TIMEOUT  ?= 900
 # The simulator command comes from the tools include
 require_sim = @test -n "$(SIM)" || { echo "make $@: SIM (simulator command) is not set by $(TOOLS_MK)" >&2; exit 1; }
 
-.PHONY: scan-sim xcheck checks-fail
+.PHONY: scan-sim xcheck checks-fail docs-check docs-check-fail
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -69,3 +69,28 @@ checks-fail:
 	    echo "xcheck rejects the RTL without the write address reset:"; grep "XCHECK SIGNAL s_axil_awready" $(BAD_DIR)/xcheck.txt; \
 	fi; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Documents, every parser warning or error fails
+# ------------------------------------------------------------------------------
+# The shell expands the patterns, so a folder without documents fails on its
+# unexpanded name. The testbench notes are left out while they are revised.
+DOCS     ?= README.rst doc/*.rst runs/*.rst tools/README.rst
+DOCS_BAD := tests/docs/bad.rst
+DOCS_OUT := $(CHECKS_DIR)/docs
+
+docs-check:
+	python3 scripts/check_docs.py $(DOCS)
+
+# The bad document has a table with text in a column margin and a short title
+# overline, and must fail on both
+docs-check-fail:
+	@mkdir -p $(DOCS_OUT)
+	@if python3 scripts/check_docs.py $(DOCS_BAD) > $(DOCS_OUT)/bad.txt 2>&1; then \
+	    echo "docs-check passed $(DOCS_BAD)"; cat $(DOCS_OUT)/bad.txt; exit 1; \
+	elif ! grep -q "^$(DOCS_BAD):[0-9]*: (ERROR/3) Malformed table. Text in column margin" $(DOCS_OUT)/bad.txt \
+	        || ! grep -q "^$(DOCS_BAD):[0-9]*: (WARNING/2) Title overline too short" $(DOCS_OUT)/bad.txt; then \
+	    echo "docs-check failed, but not on the table margin and the title overline:"; cat $(DOCS_OUT)/bad.txt; exit 1; \
+	else \
+	    echo "docs-check rejects $(DOCS_BAD):"; grep "^$(DOCS_BAD):" $(DOCS_OUT)/bad.txt; \
+	fi
