@@ -113,8 +113,9 @@ sign-off of the block. ``scripts/power_sources.py`` derives the feed points
 from the final DEF under this rule.
 
 The static drop limit of 3% per rail is the block's own share, from the feed
-points on M7 to its cells. The chip's drop above M7, in its own bumps and
-M8 and M9, adds to it and must be budgeted at the chip level.
+points on M7 to its cells. The chip has no M8 or M9, and its bumps land
+directly on the block's M7 straps. The drop in the bumps adds to the block's
+share and must be budgeted at the chip level.
 
 6. Pins
 =======
