@@ -143,9 +143,16 @@ database of the release run.
    south  ``scan_in``, ``scan_out``    M5    32     167.4 to 204.2
    ====== ============================ ===== ====== =================
 
-The west and east edges beside the luma memory columns (about y = 83 to
-178 um) carry no pins, since the memories' M4 obstructions reach the core
-edge there.
+The west and east edges beside the luma memory columns (y = 83.24 to
+180.28 um) carry no pins, since the memories' M4 obstructions reach the core
+edge there. The encoder stream pins are therefore split on the east edge:
+``m_axis_tdata`` lies below the LN column and the 11 other ``m_axis_*`` pins
+lie above it, about 100 um from their data. The chip's route to the encoder
+must reach both groups. The specification, section 6.2, gives the reason.
+
+The pins are frozen from release 1.1 on, because the layout of release 1.1 is
+an ECO that keeps the ports, the pins and their order. Any regrouping of the
+encoder pins waits for a release that may move pins.
 
 7. Keep-out
 ===========

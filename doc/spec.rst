@@ -435,9 +435,24 @@ side, on M4) face the logic:
 Each macro's origin lies on a multiple of the M4 pitch, so that its pins sit
 on the routing tracks. The southwest 24 x 24 um is a placement blockage and a
 routing blockage on every layer. Fabric stream pins are on the north edge with
-``core_clk`` and ``core_rst_n`` at its centre, encoder stream pins on the east
-edge below the LN column, AXI4-Lite, ``axil_clk``, ``axil_rst_n`` and ``irq``
-on the west edge and the test pins on the south edge.
+``core_clk`` and ``core_rst_n`` at its centre, AXI4-Lite, ``axil_clk``,
+``axil_rst_n`` and ``irq`` on the west edge and the test pins on the south
+edge.
+
+The encoder stream pins are on the east edge in two groups, one on each side
+of the LN column. ``m_axis_tdata`` lies below the column (y = 70.2 to
+82.9 um), and the 11 other ``m_axis_*`` pins lie above it (y = 180.3 to
+181.3 um), about 100 um from their data (placed database of the release run,
+integration notes, section 6). The floorplan script constrains the
+``m_axis_*`` pins to the east edge only and keeps them out of the column's
+span, widened by 1 um at each end (y = 83.24 to 180.28 um), since the
+memories' M4 obstructions reach the core edge there. The pin placer then puts
+each pin at the free slot nearest the logic it connects to. For the data pins
+that slot lies below the column, and for the other eleven above it.
+
+The pins are frozen from release 1.1 on, because the layout of release 1.1 is
+an ECO that keeps the ports, the pins and their order. Regrouping the encoder
+pins must wait for a release that may move pins.
 
 6.3 Power grid
 --------------
