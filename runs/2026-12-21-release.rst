@@ -75,13 +75,101 @@ cells and memories and 35 mW the specification's 2.5 mW for each SRAM.
 The final netlist has 98,369 standard cells (SLVT 7.62%) besides fill, taps
 and the 14 memories.
 
+The RTL comparison (7,194.2 s) proved 21,487 of the 21,518 registers' next
+states equal to the RTL and found 0 differences in 64 random runs of 20,000
+cycles. The 31 compare points that it left to those runs are bits 3 to 9,
+18 to 25, 34 to 41 and 50 to 57 of ``u_blender.u_blend.pix_data``, listed in
+the check's ``points.txt``. The equivalence check proved 21,519 of 21,519
+registers and 117 of 117 outputs equal to the synthesized netlist.
+
 The routed layout is ``layout-final.png`` beside this record, drawn from the
 final DEF by ``flow/picture.tcl`` and scaled to 400 pixels.
 
-3. Project checks
+3. Notes of the sign-off
+========================
+
+The notes that the run printed under each check are quoted below from
+``report.json``. Long lists are cut at the first names. The checks lock,
+design, bench, gatesim, size, placement, macros, grid, routing, parasitics,
+clocks, sdc, exceptions and goals printed no notes.
+
+.. code-block:: text
+
+   rtl          compared only with scan_en = 0, test_mode = 0
+                outputs not compared: scan_out[0], scan_out[1], ... and 11 more
+                not a full proof: 31 of 65713 compare points rest on 20000
+                random cycles (u_blender.u_blend.pix_data[18], ... and 28 more)
+   equiv        compared only with scan_en = 0, test_mode = 0
+                outputs not compared: scan_out[0], scan_out[1], ... and 11 more
+   ir           static, with ideal supplies: VDD at the 664 points of
+                power.sources; VSS at the 834 points of power.sources
+   power        activity comes from a run without cell delays, so glitch
+                power is left out
+                the power of fakeram_256x64, fakeram7_128x64 is only what
+                Liberty and power.macro_mw state, if anything, so power and
+                IR drop are estimates
+   electrical   neither Liberty nor the SDC limits fanout
+   slack        paths that touch fakeram7_128x64, fakeram_256x64 are
+                estimates: the timing views are typical only
+   corners      one set of RC rules serves the slow and the fast corner
+   structure    constant outputs that are listed: 4
+                unread inputs that are listed: 13
+   crossings    declared related, and left to timing where the SDC times
+                them together: axil_clk, core_clk
+                mode shift only shifts scan chains, and was not searched
+                an input that the SDC times against a clock is taken as
+                synchronous unless a [[crossing]] names it
+                structure only: Gray coding, pulse widths and the data's
+                stability are left to the bench
+   constrained  timed by set_max_delay alone, with no port budget:
+                axil_rst_n, core_rst_n
+   coverage     29 points in constant functions, or in code that constants
+                switch off, are not counted
+   mutants      survivor 14 (all): rtl/mcdi_comb_sum.sv:53: bit 0 of a
+                constant inverted in '(int'(offset) + x) % 6'
+   lvs          black boxes with no layout, taken as their LEF pins:
+                fakeram7_128x64, fakeram_256x64
+                asap7 has no LVS deck: the GDS's metal and vias were traced
+                to the cells' pins, and no device was extracted
+   drc          black boxes with no layout, taken as their LEF pins:
+                fakeram7_128x64, fakeram_256x64
+                the deck ran on 89 of the die's 441 windows; --seed draws
+                others
+                87877 markers lie in 12 rules that stock blocks break too,
+                and are not judged
+
+Several of these notes limit what the pass means. The RTL comparison and the
+equivalence check leave out the scan mode. The power and drop figures count
+for the memories only what Liberty and the 2.5 mW for each macro give. Paths
+through the memories are timed with typical views at every corner, and the
+DRC deck ran on 89 of the 441 windows. Mutant 14 survived this run and is
+the one argued equivalent in the README.
+
+4. Project checks
 =================
 
 ``make signoff`` then ran the project's own checks on the final layout, and
 all passed: floorplan, straps and GDS, equivalence of the final netlist with
 the RTL, the scan shift through every chain, reset X and SLVT share of the
-final netlist, the views check, and the bad-input demonstrations. The whole make signoff ended with exit status 0 after 3 hours and 52 minutes.
+final netlist, the views check, and the bad-input demonstrations. The whole
+``make signoff`` ended with exit status 0 after 13,934 s (3 hours and 52
+minutes). The synthesis step and the checks printed these figures:
+
+.. code-block:: text
+
+   Note: [FLOW-040] 85805 cells, 21519 of them registers, area 20169.3; ...
+   SLVT cells 670 of 85791 standard cells (0.8%)
+   PASS utilization  (cells 13289.6 + macros 7102.7) / core 40787.8 um2 = 0.5000 (target 0.50 +- 0.01)
+   PASS outline      core 201.960 x 201.960 um, aspect (width / height) 1.000
+   PASS keepout      24.0 x 24.0 um at the die corner, blockages on 14 layers
+   PASS pins         north 145, east 75, south 34, west 109
+   PASS scan         axil_clk: 1 chains of [176]; core_clk: 15 chains of [1422, 1423]
+   PASS layers       routing layers M1 M2 M3 M4 M5 M6 M7 Pad, top signal layer M7
+   PASS straps M6   21.8 % of 3223 tracks closed (limit 25 %), strap widths [0.288] um
+   PASS straps M7   22.8 % of 3223 tracks closed (limit 25 %), strap widths [0.544] um
+   check_gds: PASS
+   equivalence proved: build/mcdi/final/mcdi.v against the RTL
+   scan_shift: PASS, every chain returned its pattern with the length of the chain file
+   xcheck: PASS, no control output unknown from E4 after reset release
+   vt_share: PASS, SLVT 7494 of 98369 standard cells (7.62%, limit below 25%), ...
+   views-check: PASS
