@@ -15,8 +15,8 @@ LIMIT = Reporter.WARNING_LEVEL
 
 
 class Reader(standalone.Reader):
-    # Every message goes through the reporter's observers, including those
-    # of the transforms, which never reach the document tree.
+    # The reporter's observer sees every message, also those that are not
+    # placed in the document tree.
     def __init__(self, messages):
         super().__init__()
         self.messages = messages
