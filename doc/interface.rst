@@ -464,4 +464,6 @@ or resource.
                                                                                     next job with field_start takes it
    CAD_CLEAR write during a field of the channel                                    The field completes as before; the clear acts
                                                                                     on the channel's next field
+   CAD_CLEAR write seen while the channel's field-start beat waits in the input     Order free: the clear is taken by that job or
+   register (section 6.3)                                                           by the channel's next one, exactly one clear
    ================================================================================ ===============================================
