@@ -363,8 +363,15 @@ first beat of every tile job that has ``field_start``. That job and the jobs
 after it use the sampled values, until the next job with ``field_start``. The
 cadence update at the end of a field uses the values of the job that ends it.
 At the same beat the job takes its channel's held CAD_CLEAR request, if there
-is one (section 6.5). The sampling beat is the core edge at which that first
-beat is accepted.
+is one (section 6.5).
+
+The sampling beat is the core edge at which the loader takes the job's first
+beat from the block's input register. When the loader is free, that is the
+core edge after the beat's handshake at ``s_axis``. The loader is free when
+no earlier beat waits in the input register and the phase that the beat
+starts may be accepted (section 4.4). Otherwise the beat waits in the input
+register, and the loader takes it at a later edge that the ports do not
+show.
 
 6.4 Interrupt
 -------------
