@@ -212,13 +212,14 @@ foreach inst [$block getInsts] {
 }
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {$inst ni $changed && $status in {PLACED FIRM}} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [list $inst $status]
     }
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
 
 # Nets of every cell that is new, resized or moved lose their wires, and so
 # do nets whose pins changed, such as the net left behind a removed buffer
