@@ -45,6 +45,7 @@ OUT_PARITY = 1 << 2
 OUT_RESTART = 1 << 3
 
 # register offsets
+REG_CAD_CLEAR = 0x018
 REG_IRQ_STATUS = 0x020
 REG_LAST_FIELD = 0x030
 REG_LAST_SAME = 0x034
@@ -388,6 +389,20 @@ class ChannelState:
         self.count32 = 0
         self.count22 = 0
         self.mode = MODE_INTERPOLATE
+        self.clear_held = False
+
+    def clear_cadence(self):
+        """Cadence clear. Returns whether a lock dropped."""
+        dropped = self.lock32 or self.lock22
+        self.still_history = [0] * self.HISTORY
+        self.partner_history = [0] * self.HISTORY
+        self.decisive_history = [0] * self.HISTORY
+        self.lock32 = False
+        self.lock22 = False
+        self.count32 = 0
+        self.count22 = 0
+        self.mode = MODE_INTERPOLATE
+        return dropped
 
     def add_block(self, same, comb_previous, comb_next):
         for index, value in enumerate((same, comb_previous, comb_next)):
@@ -426,7 +441,8 @@ class ChannelState:
 
     def status(self):
         return (self.mode | (int(self.lock32) << 2) | (int(self.lock22) << 3)
-                | (int(self.synced) << 4) | (self.count32 << 8) | (self.count22 << 12))
+                | (int(self.synced) << 4) | (int(self.clear_held) << 5)
+                | (self.count32 << 8) | (self.count22 << 12))
 
 
 def lock_step(locked, count, consistent, lock_n, unlock_n):
@@ -569,6 +585,7 @@ class Slice:
         self.last_sums = (0, 0, 0)
         self.field_done = False
         self.cadence_change = False
+        self.cadence_events = 0
         self.restart = True
         self.trace = []
 
@@ -576,18 +593,35 @@ class Slice:
         """New register values, used from the next job with field_start."""
         self.register_values = config
 
+    def request_clear(self, mask):
+        """CAD_CLEAR write, held per channel until its next job with field_start."""
+        for channel, state in enumerate(self.channels):
+            if (mask >> channel) & 1:
+                state.clear_held = True
+
     def run_job(self, job):
         """Returns the output beats of the job as (tdata, tuser, tdest, tlast)."""
         state = self.channels[job.channel]
+        clear = False
         if job.field_start:
             self.config = self.register_values
             state.synced = True
+            clear = state.clear_held
+            state.clear_held = False
         elif not state.synced:
             self.discarded_jobs += 1
             return []
         config = self.config
         rows = config.rows
         assert job.rows() == rows
+
+        # The sequential model has the previous field's update behind it here,
+        # which is where the clear acts on the detector.
+        dropped = False
+        if clear:
+            dropped = state.clear_cadence()
+            self.cadence_change |= dropped
+            self.cadence_events += int(dropped)
         mode = job_mode(config, state)
         windows = job.windows()
         previous, next_window, _ = windows
@@ -596,7 +630,8 @@ class Slice:
         finals = {}
         job_trace = {"channel": job.channel, "tile": job.tile, "mode": mode, "rows": rows,
                      "parity": job.parity, "field_start": job.field_start,
-                     "tile_last": job.tile_last, "blocks": []}
+                     "tile_last": job.tile_last, "clear": clear, "dropped": dropped,
+                     "cleared_status": state.status() if clear else None, "blocks": []}
         for k in range(rows):
             height = block_height(k, rows)
             for j in range(BLOCKS_PER_ROW):
@@ -632,6 +667,7 @@ class Slice:
         if job.tile_last:
             changed, sums = state.end_field(config)
             self.cadence_change |= changed
+            self.cadence_events += int(changed)
             self.field_done = True
             self.last_field = job.channel | 0x100
             self.last_sums = sums

@@ -309,6 +309,134 @@ def test_config_clamps():
 
 
 # ============================================================================
+# Cadence clear
+# ============================================================================
+
+def locked_state():
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x103)
+    state = m.ChannelState()
+    state.synced = True
+    for prev in (False, True, False, True):
+        field_end(state, config, False, prev)
+    assert state.lock22 and state.mode == m.MODE_WEAVE_NEXT
+    return state, config
+
+
+def test_clear_empties_the_cadence_state():
+    state, config = locked_state()
+    field_end(state, config, False, False)
+    assert state.count22 == 0 and state.mode == m.MODE_WEAVE_PREV
+    state.add_block(7, 8, 9)
+    assert state.clear_cadence()
+    assert state.status() == 0x10
+    assert state.sums == [7, 8, 9]
+    assert not any(state.still_history + state.partner_history + state.decisive_history)
+    # a second clear of an empty state drops nothing
+    assert not state.clear_cadence()
+    # the first field after a clear cannot be consistent with 2:2
+    field_end(state, config, False, True)
+    assert state.count22 == 0 and not state.lock22
+    field_end(state, config, False, False)
+    assert state.count22 == 1
+
+
+def test_clear_status_bit_and_counters():
+    state = m.ChannelState()
+    state.count32 = 3
+    state.count22 = 1
+    state.clear_held = True
+    assert state.status() == 0x1320
+    state.clear_cadence()
+    assert state.status() == 0x20
+
+
+def clear_jobs(rng, channel, count):
+    """count fields of one tile, alternating parity, as jobs."""
+    fields = [random_field(rng, 28, 64, (number + 1) % 2) for number in range(count + 2)]
+    return [m.Job(channel, 0, fields[number], fields[number + 2], fields[number + 1])
+            for number in range(count)]
+
+
+def test_clear_taken_by_the_next_field_start_only():
+    rng = np.random.default_rng(10)
+    jobs = clear_jobs(rng, 4, 4)
+    model = m.Slice(m.Config(field_rows=2, cad_lock=0x101))
+    model.request_clear(1 << 4)
+    model.request_clear(1 << 4)
+    assert model.channels[4].status() == 0x20
+    assert model.channels[5].status() == 0
+    model.run_job(jobs[0])
+    assert model.trace[0]["clear"] and not model.trace[0]["dropped"]
+    assert model.channels[4].status() & 0x20 == 0
+    # one request, however many writes, gives one clear
+    model.run_job(jobs[1])
+    assert not model.trace[1]["clear"]
+
+
+def test_clear_waits_for_a_field_start():
+    rng = np.random.default_rng(11)
+    fields = [random_field(rng, 28, 128, parity) for parity in (1, 0, 1, 0)]
+    tile0 = m.Job(1, 0, fields[0], fields[2], fields[1])
+    tile1 = m.Job(1, 1, fields[0], fields[2], fields[1])
+    following = m.Job(1, 0, fields[1], fields[3], fields[2])
+    model = m.Slice(m.Config(field_rows=2))
+    model.run_job(tile0)
+    model.request_clear(1 << 1)
+    model.run_job(tile1)
+    assert not model.trace[1]["clear"] and model.channels[1].status() & 0x20
+    model.run_job(following)
+    assert model.trace[2]["clear"] and model.channels[1].status() & 0x20 == 0
+
+
+def test_clear_after_the_previous_update_drops_the_lock():
+    # a channel set up locked to 2:2
+    config = m.Config(field_rows=2, cad_still=10, cad_comb=100, cad_lock=0x101)
+    model = m.Slice(config)
+    state = model.channels[0]
+    state.synced = True
+    state.lock22 = True
+    state.mode = m.MODE_WEAVE_PREV
+    state.decisive_history = [1] * 8
+    rng = np.random.default_rng(12)
+    job = clear_jobs(rng, 0, 1)[0]
+    model.request_clear(1)
+    model.run_job(job)
+    entry = model.trace[0]
+    assert entry["clear"] and entry["dropped"]
+    # the job interpolates, and CADENCE_CHANGE counts one event for the clear
+    assert entry["mode"] == m.MODE_INTERPOLATE
+    assert entry["cleared_status"] == 0x10
+    assert model.cadence_change and model.cadence_events >= 1
+    changes = model.cadence_events
+
+    # MODE_FORCE still decides the mode of a cleared field
+    forced = m.Slice(m.Config(field_rows=2, ctrl=0x23))
+    forced.channels[0].lock22 = True
+    forced.request_clear(1)
+    forced.run_job(job)
+    assert forced.trace[0]["mode"] == m.MODE_WEAVE_NEXT and forced.trace[0]["dropped"]
+    assert changes == 1 + int(model.trace[0]["field_end"]["status"] & 0xC != 0)
+
+
+def test_clear_keeps_sums_and_other_channels():
+    rng = np.random.default_rng(13)
+    fields = [random_field(rng, 28, 128, parity) for parity in (1, 0, 1, 0)]
+    model = m.Slice(m.Config(field_rows=2))
+    model.channels[3].lock32 = True
+    model.channels[3].mode = m.MODE_WEAVE_NEXT
+    model.run_job(m.Job(6, 0, fields[0], fields[2], fields[1]))
+    sums = list(model.channels[6].sums)
+    # tile 1 outstanding: the field's sums stay, the request waits
+    model.request_clear(1 << 6)
+    model.run_job(m.Job(6, 1, fields[0], fields[2], fields[1]))
+    assert model.channels[6].sums == [0, 0, 0] and sums != [0, 0, 0]
+    model.run_job(m.Job(6, 0, fields[1], fields[3], fields[2]))
+    assert model.trace[-1]["clear"]
+    assert model.channels[6].status() & 0x10
+    assert model.channels[3].lock32 and model.channels[3].mode == m.MODE_WEAVE_NEXT
+
+
+# ============================================================================
 # Streams
 # ============================================================================
 
@@ -467,6 +595,7 @@ def test_case_files_are_consistent():
         registers = read_hex(os.path.join(folder, "regs.hex"))
         field_ends = read_hex(os.path.join(folder, "fields.hex"))
         assert len(cfg) == 16 and cfg[11:] == [0] * 5
+        assert not os.path.exists(os.path.join(folder, "clears.hex"))
         assert len(field_ends) == 6 * cfg[10]
         assert cfg[10] == sum((flags >> 5) & 1 for flags in job_flags)
         assert all((job_flags[job] >> 5) & 1 for job in field_ends[0::6])
@@ -499,6 +628,43 @@ def test_case_files_are_consistent():
             assert not any(lanes)
         restart = [index for index, beat in enumerate(outputs) if (beat >> 67) & 1]
         assert restart == list(range(256))
+
+
+def test_clear_case_files():
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    names = ["clear32", "clear22", "clear_edges", "clear_channels", "clear_resets"]
+    for name in names:
+        folder = os.path.join(cases, name)
+        cfg = read_hex(os.path.join(folder, "cfg.hex"))
+        job_flags = read_hex(os.path.join(folder, "job_flags.hex"))
+        clears = read_hex(os.path.join(folder, "clears.hex"))
+        fields = read_hex(os.path.join(folder, "fields.hex"))
+        assert cfg[13:] == [0] * 3 and cfg[11] >= 1 and cfg[12] >= cfg[11]
+        assert len(clears) == 5 * cfg[11]
+        for record in range(cfg[11]):
+            job, channel, kind, status, dropped = clears[5 * record:5 * record + 5]
+            flags = job_flags[job]
+            assert (flags >> 4) & 1 and flags & 0xF == channel
+            assert 0 <= kind <= 5 and status & ~0x20 == 0x10 and dropped == 1
+            # the channel's last field end before the clear holds a lock
+            before = [fields[6 * n + 5] for n in range(cfg[10])
+                      if fields[6 * n] < job and job_flags[fields[6 * n]] & 0xF == channel]
+            assert before and before[-1] & 0xC
+
+
+def test_clear_other_outcome_files():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "clear22")
+    cfg = read_hex(os.path.join(folder, "cfg.hex"))
+    other_cfg = read_hex(os.path.join(folder, "other", "cfg.hex"))
+    clears = read_hex(os.path.join(folder, "clears.hex"))
+    other = read_hex(os.path.join(folder, "other", "clears.hex"))
+    job_out = read_hex(os.path.join(folder, "job_out.hex"))
+    out = read_hex(os.path.join(folder, "out.hex"))
+    other_out = read_hex(os.path.join(folder, "other", "out.hex"))
+    assert other_cfg[:12] == cfg[:12] and other_cfg[13:] == [0] * 3
+    # the write in the take window goes to field 7 (job 14) instead of field 8 (job 16)
+    assert clears[:5] == other[:5] and clears[5:8] == [16, 0, 5] and other[5:8] == [14, 0, 5]
+    assert out[:job_out[14]] == other_out[:job_out[14]] and out != other_out
 
 
 def main():
