@@ -128,6 +128,7 @@ $(REPORTS_DIR)/place.png: $(STAMPS)/place_picture.sha
 include flow/backend.mk
 include flow/final_checks.mk
 include flow/views_check.mk
+include eco/eco.mk
 
 # ============================================================================
 # Project checks
@@ -154,8 +155,9 @@ check-fail: $(TECH_DIR)/mcdi_tech.lef
 # Continuous integration
 # ============================================================================
 
-model-test:
-	python3 model/test_model.py
+# On the patched copy's cases, which add those of release 1.1 to the released ones
+model-test: $(ECO_DESIGN)
+	python3 model/test_model.py --cases $(ECO_COPY)/tests/cases
 
 # Feed points of pads across the die edge, and a pad that lands on nothing
 power-sources-test:
@@ -181,7 +183,7 @@ signoff-ci:
 early: $(PLACE)
 	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
 
-ci: docs-check docs-check-fail model-test power-sources-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
+ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

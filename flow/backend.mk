@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing, ECO, GDS, views and sign-off run
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds views power-sources signoff
+.PHONY: cts route eco finish gds views power-sources signoff signoff-record memory-check-fail
 
 # Layout runs repeat exactly only at a fixed thread count
 BACKEND_THREADS := 8
@@ -18,10 +18,12 @@ VIEWS_DIR  := $(BUILD)/views
 
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     ?= build/signoff/full
-# The run writes its figures to runs/signoff.csv, which is then committed.
 # Two checks at a time: the RTL comparison (21.5 GB) and the mutant proofs
-# (about 20 GB) do not both fit beside a third in the machine's 47 GB.
-SIGNOFF_FLAGS   ?= --record -j 2
+# (about 20 GB) do not both fit beside a third. The release run peaked at
+# about 50 GB of memory and swap together, so 56 GB are required.
+SIGNOFF_FLAGS   ?= -j 2
+SIGNOFF_MEMORY  := 56
+require_memory   = python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make $@"
 POWER_SOURCES   := signoff/$(DESIGN).sources.toml
 PYTHON_EXE      ?= python3
 
@@ -170,6 +172,7 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py flow/settings.tcl
 # most of the memory, and the own checks and the equivalence proof of the
 # final netlist follow it
 signoff: $(FINAL_GDS) views $(POWER_SOURCES)
+	@$(require_memory)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
@@ -184,3 +187,15 @@ signoff: $(FINAL_GDS) views $(POWER_SOURCES)
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory final-checks-fail || status=1; \
 	exit $$status
+
+# The record check compares a run with runs/signoff.csv; this run renews the
+# file instead, to be committed after a change that moves the figures
+signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
+	@$(require_memory)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record $(SIGNOFF_FLAGS)
+
+# The memory check must stop a run on a machine without swap
+memory-check-fail:
+	@! python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
+	    --meminfo tests/memory/no_swap.meminfo
+	@echo "memory check rejects 47 GiB of memory without swap"

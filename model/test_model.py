@@ -3,6 +3,7 @@
 # test_model.py  Hand-worked checks of the reference model
 # ============================================================================
 
+import argparse
 import os
 import sys
 
@@ -11,6 +12,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import mcdi_model as m
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
 def flat_field(lines, width, parity, value=0):
@@ -582,7 +585,7 @@ def read_hex(path):
 
 
 def test_case_files_are_consistent():
-    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    cases = CASES
     names = ["workload", "reset", "cadence32", "cadence22", "edges", "texture", "tall"]
     for name in names:
         folder = os.path.join(cases, name)
@@ -631,7 +634,7 @@ def test_case_files_are_consistent():
 
 
 def test_clear_case_files():
-    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    cases = CASES
     names = ["clear32", "clear22", "clear_edges", "clear_channels", "clear_resets"]
     for name in names:
         folder = os.path.join(cases, name)
@@ -653,7 +656,7 @@ def test_clear_case_files():
 
 
 def test_clear_other_outcome_files():
-    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "clear22")
+    folder = os.path.join(CASES, "clear22")
     cfg = read_hex(os.path.join(folder, "cfg.hex"))
     other_cfg = read_hex(os.path.join(folder, "other", "cfg.hex"))
     clears = read_hex(os.path.join(folder, "clears.hex"))
@@ -668,6 +671,11 @@ def test_clear_other_outcome_files():
 
 
 def main():
+    global CASES
+    parser = argparse.ArgumentParser(description="Self-checks of the reference model and its case files.")
+    parser.add_argument("--cases", default=CASES,
+                        help="case folder; the release 1.1 cases are in the patched copy's")
+    CASES = parser.parse_args().cases
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]
     failed = 0
