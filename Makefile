@@ -175,15 +175,19 @@ bench:
 SIGNOFF_CI    := build/signoff/ci
 SIGNOFF_EARLY := build/signoff/early
 
-.PHONY: signoff-ci early power-sources-test
+.PHONY: signoff-ci eco-signoff-ci early power-sources-test
 
 signoff-ci:
 	signoff run signoff/mcdi.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 
+# Release 1.1: the patched copy's bench, with the released runs, and its coverage
+eco-signoff-ci: $(ECO_DESIGN)
+	signoff run signoff/mcdi_eco.toml --only lock,design,bench,coverage --out build/signoff/eco-ci
+
 early: $(PLACE)
 	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
 
-ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
+ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci eco-signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

@@ -74,8 +74,8 @@ checks-fail:
 # Documents, every parser warning or error fails
 # ------------------------------------------------------------------------------
 # The shell expands the patterns, so a folder without documents fails on its
-# unexpanded name. The testbench notes are left out while they are revised.
-DOCS     ?= README.rst doc/*.rst runs/*.rst tools/README.rst
+# unexpanded name.
+DOCS     ?= README.rst doc/*.rst runs/*.rst tools/README.rst tb/README.rst
 DOCS_BAD := tests/docs/bad.rst
 DOCS_OUT := $(CHECKS_DIR)/docs
 
