@@ -175,7 +175,7 @@ set flop_names {
     engine_pointer_n      {u_loader.u_job_queue.engine_pointer[0]$_SDFFE_PP0P_ QN}
     blender_pointer_d     {u_loader.u_job_queue.blender_pointer[0]$_SDFFE_PP0P_ D}
     blender_pointer_n     {u_loader.u_job_queue.blender_pointer[0]$_SDFFE_PP0P_ QN}
-    job_mode_force0_n     {u_engine.u_search.job_mode_force[0]$_SDFFE_PP0P_ QN}
+    job_mode_force0_d     {u_engine.u_search.job_mode_force[0]$_SDFFE_PP0P_ D}
     cad_valid_n           {u_blender.u_comb_sum.cad_valid$_SDFF_PP0_ QN}
     read_valid_n          {u_cadence.read_valid$_SDFF_PP0_ QN}
     change_d              {u_cadence.ev_cadence_change$_SDFF_PP0_ D}
@@ -313,8 +313,7 @@ for {set channel 0} {$channel < 16} {incr channel} {
 }
 split_pin change_d_new "" {u_cadence.ev_cadence_change$_SDFF_PP0_} D
 split_pin rdata5_d_new "" {u_regs.s_axil_rdata[5]$_DFFE_PP_} D
-set old_mode_net [pin_net {u_engine.u_search.job_mode_force[0]$_SDFFE_PP0P_} D]
-split_pin job_mode_force0_d "" {u_engine.u_search.job_mode_force[0]$_SDFFE_PP0P_} D
+split_pin job_mode_force0_d_new "" {u_engine.u_search.job_mode_force[0]$_SDFFE_PP0P_} D
 foreach flop $new_flops {
     lassign $flop name output input
     set net [new_net "eco_[regsub -all {[^A-Za-z0-9]} $input _]"]
@@ -322,8 +321,8 @@ foreach flop $new_flops {
     dict set replaced $input $net
 }
 
-# The change_d and rdata5_d taps were read before their pins moved
-foreach port {change_d rdata5_d} {
+# These taps were read before their pins moved
+foreach port {change_d rdata5_d job_mode_force0_d} {
     if {![dict exists $taps $port]} { fail "tap $port missing" }
 }
 
@@ -359,30 +358,6 @@ foreach cell $patch_cells {
     }
 }
 
-# The old next-state logic of job_mode_force[0] has lost its load
-proc remove_unloaded {net} {
-    set removed {}
-    set pending [list [$net getName]]
-    while {[llength $pending]} {
-        set pending [lassign $pending name]
-        set net [$::block findNet $name]
-        if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        if {[string match {*DFF*} [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set input [$iterm getNet]
-            if {$input ne "NULL" && ![$iterm isOutputSignal] && ![$input isSpecial]} { lappend pending [$input getName] }
-        }
-        lappend removed "[$inst getName] ([[$inst getMaster] getName])"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    return $removed
-}
-set removed [remove_unloaded $old_mode_net]
-puts "ECO: removed [llength $removed] cells of the old job_mode_force\[0\] next state: $removed"
 
 # ============================================================================
 # Places
@@ -499,17 +474,29 @@ foreach flop $new_flops {
     set members [dict get $chains $best_chain]
     set next [instance [lindex $members [expr {$best_index + 1}]]]
     set previous [instance $best_member]
-    # The link may pass hold buffers: the new flip-flop goes ahead of them
+    # The link may pass buffers and inverters, some shared with the
+    # function. The new flip-flop takes the link at the last shared net, so
+    # that only cells of the scan path move behind it.
     set link [[$previous findITerm QN] getNet]
     set sink [$next findITerm SI]
-    while {[$sink getNet] ne $link} {
-        set driver [driver_of [$sink getNet]]
-        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { fail "chain $best_chain is not linked at $best_member" }
+    set cut ""
+    while 1 {
+        set net [$sink getNet]
+        if {$cut eq "" && ($net eq $link || [llength [$net getITerms]] > 2 || [llength [$net getBTerms]])} {
+            set cut $sink
+        }
+        if {$net eq $link} break
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]
+                && ![string match {INV*} [[[$driver getInst] getMaster] getName]]} {
+            fail "chain $best_chain is not linked at $best_member"
+        }
         set sink [[$driver getInst] findITerm A]
     }
-    $sink disconnect
-    $sink connect [[$inst findITerm QN] getNet]
-    [$inst findITerm SI] connect $link
+    set feed [$cut getNet]
+    $cut disconnect
+    $cut connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] connect $feed
     [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
     dict set chains $best_chain [linsert $members [expr {$best_index + 1}] $name]
     lappend stitch_report [list $name $best_chain [expr {$best_index + 1}] $best_member]
@@ -613,7 +600,7 @@ set_propagated_clock [all_clocks]
 
 set out [open $reports/eco_edit_summary.rpt w]
 puts $out "Cadence clear ECO on the released layout"
-puts $out "  new cells [llength $added] ([llength $new_flops] flip-flops), cells removed [llength $removed], filler cells taken out $removed_fill"
+puts $out "  new cells [llength $added] ([llength $new_flops] flip-flops), filler cells taken out $removed_fill"
 puts $out "  nets routed again or new [dict size $rerouted], router markers $markers"
 puts $out [format "  largest move from the centre of a new cell's pins %.2f um" $worst_move]
 puts $out "Scan: new flip-flop, chain, position, after"

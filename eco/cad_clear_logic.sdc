@@ -11,6 +11,7 @@ set_input_delay -clock virtual 150 [all_inputs]
 set_input_delay -clock virtual 350 [get_ports {core_reset arvalid araddr* state_enable*}]
 set_input_delay -clock virtual 450 [get_ports {engine_pointer_d change_d}]
 set_input_delay -clock virtual 550 [get_ports {blender_pointer_d state_d*}]
-set_input_delay -clock virtual 620 [get_ports {write_pointer_d rdata5_d}]
+set_input_delay -clock virtual 620 [get_ports {rdata5_d job_mode_force0_d}]
+set_input_delay -clock virtual 700 [get_ports {write_pointer_d}]
 
 set_output_delay -clock virtual 50 [all_outputs]

@@ -35,8 +35,8 @@ module cad_clear_logic (
   input  logic        engine_pointer_n,
   input  logic [1:0]  entry0_mode_force_n,
   input  logic [1:0]  entry1_mode_force_n,
-  input  logic        job_mode_force0_n,
-  output logic        job_mode_force0_d,
+  input  logic        job_mode_force0_d,
+  output logic        job_mode_force0_d_new,
 
   // Blender job start and first block
   input  logic        blender_pointer_d,
@@ -103,7 +103,8 @@ module cad_clear_logic (
     end
   end
 
-  // Mode of a job that took a clear
+  // Mode of a job that took a clear: with MODE_FORCE 0 the job starts as
+  // with MODE_FORCE 1, interpolation
   logic       engine_take;
   logic [1:0] mode_force;
   logic       job_clear_engine;
@@ -111,8 +112,8 @@ module cad_clear_logic (
   assign engine_take      = engine_pointer_d ^ ~engine_pointer_n;
   assign mode_force       = engine_pointer_n ? ~entry0_mode_force_n : ~entry1_mode_force_n;
   assign job_clear_engine = engine_pointer_n ? clear_entry[0] : clear_entry[1];
-  assign job_mode_force0_d = ~core_reset & (engine_take ? mode_force[0] | (~mode_force[1] & job_clear_engine)
-                                                        : ~job_mode_force0_n);
+  assign job_mode_force0_d_new = job_mode_force0_d
+                                 | (~core_reset & engine_take & ~mode_force[1] & job_clear_engine);
 
   // Blender job and its first block
   logic blender_take;

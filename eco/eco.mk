@@ -135,7 +135,7 @@ eco-views: $(ECO_VIEWS)
 
 $(ECO_VIEWS): $(ECO_FINAL_DB)
 	rm -rf $(@D)
-	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) -o $(ECO_FINAL_DB)
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) TECH_DIR=$(TECH_DIR) -o $(ECO_FINAL_DB)
 	touch $@
 
 # ============================================================================
@@ -151,10 +151,10 @@ eco-signoff: $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# Figures of runs/signoff.csv for release 1.1, renewed on purpose only
-eco-signoff-record: $(ECO_SIGNOFF_INPUTS)
-	@$(require_memory)
-	signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) --record $(ECO_SIGNOFF_FLAGS)
+# The same run, which writes its figures to runs/signoff.csv instead of
+# comparing them, for a change that moves them on purpose
+eco-signoff-record:
+	@$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="--record $(ECO_SIGNOFF_FLAGS)"
 
 eco-checks:
 	@status=0; \
@@ -171,7 +171,7 @@ eco-checks:
 	    EQUIV_DIR=$(ECO_BUILD)/equiv_final || status=1; \
 	$(MAKE) --no-print-directory final-checks FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
 	    FINAL_CHAINS=$(ECO_CHAINS) CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
-	$(MAKE) --no-print-directory views-check BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views \
+	$(MAKE) --no-print-directory views-check BUILD=$(ECO_BUILD) TECH_DIR=$(TECH_DIR) VIEWS_DIR=$(ECO_BUILD)/views \
 	    FINAL_DIR=$(ECO_FINAL_DIR) || status=1; \
 	$(MAKE) --no-print-directory final-checks-fail FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
 	    FINAL_CHAINS=$(ECO_CHAINS) CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \

@@ -36,7 +36,7 @@ def main():
     swap = figures["SwapTotal"] / 2**20
     if memory + swap < args.need_gb:
         print(f"{args.what} needs {args.need_gb:.0f} GiB of memory and swap together; this machine has "
-              f"{memory:.1f} GiB of memory and {swap:.1f} GiB of swap. Add swap (README, section 'Requirements') "
+              f"{memory:.1f} GiB of memory and {swap:.1f} GiB of swap. Add swap (README, section 'Use') "
               f"or run on a larger machine.", file=sys.stderr)
         return 1
     print(f"memory {memory:.1f} GiB and swap {swap:.1f} GiB, {args.what} needs {args.need_gb:.0f} GiB")

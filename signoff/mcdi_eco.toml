@@ -38,11 +38,11 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[goal]]
 figure = "cells_added"
-max    = 280
+max    = 276
 
 [[goal]]
 figure = "cells_removed"
-max    = 2
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
