@@ -62,3 +62,32 @@ The findings and their cover are listed in the table below.
    S5   A one-cycle core event can fall between two    blocks the   Every core event is held for two core cycles   irq
         axil_clk edges and be lost                     interrupt
    ==== ============================================== ============ ============================================== ==============================
+
+3. Review of release 1.1
+========================
+
+The plan of release 1.1, the cadence clear as an ECO on the release 1.0
+layout (specification, section 9), was reviewed against the released
+cadence, reset, register and meeting-case sections. The findings E1 to E5
+and their cover are listed in the table below.
+
+.. table:: Review findings of release 1.1
+
+   ==== ============================================== ============ ============================================== ==============================
+   ID   Failing case                                   Severity     Fix                                            Covered by
+   ==== ============================================== ============ ============================================== ==============================
+   E1   A clear applied at the take acts while the     blocks the   The request is taken with the configuration,   clear_lock32, clear_lock22
+        loader primes field N+1 during the last two    function     carried with the job and applied when its
+        block rows of field N, and field N's update                 first block reaches the cadence detector
+        then fills the cleared histories
+   E2   Clearing SYNCED would discard tiles 1 to 29    blocks the   SYNCED is not cleared                          clear_lock32, clear_lock22
+        of the field after the clear                   function
+   E3   New core flip-flops under a cadence-context    blocks a     New flip-flops join only leaves with buffers   ECO sign-off equiv and
+        clock gate lose the two-cycle request, and     target       alone above them; the leaf's load, slew and    gatesim, clock leaves of the
+        equivalence fails                                           arrival are reported before and after          ECO layout report
+   E4   All new flip-flops on the nearest chain        blocks a     Each new flip-flop joins the shortest core     scan shift of the ECO netlist,
+        unbalance the scan chains                      target       chain, so the chains stay within one           chain lengths of the ECO report
+   E5   A write seen on two core edges could be        degrades     The take reads only the held flip-flop and     clear_edges, clear_idle
+        taken and set again, two clears from one                    wins over a set in the same cycle
+        write
+   ==== ============================================== ============ ============================================== ==============================

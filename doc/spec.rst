@@ -502,3 +502,98 @@ power strap track share. ``make signoff`` runs the scan, reset and SLVT
 checks again on the final netlist, proves that netlist equal to the RTL, and
 reads the hand-off views back at a top level (integration notes, sections 7
 and 8).
+
+Release 1.1 adds six runs of the cadence clear and the CAD_CLEAR checks of
+the ``registers`` run (section 9.4).
+
+9. Release 1.1
+==============
+
+9.1 Change
+----------
+
+Release 1.1 adds the cadence clear of section 3.8 and of the interface
+specification, section 6.5. The RTL gains the CAD_CLEAR decode and
+CH_STATUS[5] in the register file, sixteen request flip-flops and the take
+in the loader, one request bit for each of the two job queue entries, forced
+interpolation in the search control for a job that took a clear, one bit in
+the line order and one in the cadence detector, and in the detector the
+clear term on the channel state's next value and clock-gate enable and the
+event of a dropped lock. The job descriptor keeps its fields, so every
+register of release 1.0 keeps its name and width. Synthesis of the changed
+RTL gives 177 cells more than release 1.0 (85,968 against 85,791, the
+release's synthesis script on the patched copy, ``make eco-synth``).
+
+9.2 ECO on the released layout
+------------------------------
+
+Release 1.1 changes the release 1.0 layout only where the function changes.
+The RTL, testbench and cases of release 1.0 stay as they were signed off,
+and ``make`` still builds release 1.0. The changes to the RTL and to the
+testbench and cases are patches in ``eco/``, which the build applies to a
+copy of those files. The copy is synthesized by the release's own script as
+the reference netlist for equivalence.
+
+The new logic is written once more as a gate module (``eco/cad_clear_logic.sv``)
+whose inputs are nets of the released layout: flip-flop outputs, buffered
+ports, the core reset, and next-state nets. Bit 0 of the job queue's write,
+engine and blender pointers toggles exactly when a job is pushed, started by
+the engine or taken by the blender, so each pointer's D net against its
+output gives that event. The next states of ``job_mode_force[0]``,
+CADENCE_CHANGE and read data bit 5 and the state clock-gate enables each
+gain one gate at their pin. The channel state's next-value nets are shared
+by the sixteen contexts, and each is split once at its driver. Synthesis maps the module with the arrival of each input in
+the released layout (``eco/cad_clear_logic.sdc``), which puts the late
+next-state nets last. The layout script ``eco/cad_clear.tcl`` then:
+
+- adds the module's 195 gates and 20 scan flip-flops, the flip-flops named as
+  synthesis names them in the reference netlist, and removes no cell: each
+  changed next state or enable is the released one with one gate added at
+  its pin;
+- places each new cell in the free sites nearest the centre of its pins,
+  with fill taken out around it and every released cell locked;
+- clocks each new flip-flop from the nearest leaf buffer of the core clock
+  tree that has only buffers above it, since the channel contexts sit under
+  clock gates, and reports each such leaf's sinks, slew and arrival before
+  and after;
+- stitches each new flip-flop into the shortest core chain after the member
+  nearest to it, ahead of any hold buffer on that link, so that the fifteen
+  core chains hold 1,423 or 1,424 flip-flops;
+- routes again only the nets whose pins changed.
+
+The release's own repair round then runs on the new extraction, up to three
+times until one leaves no fault, followed by fill, GDS and views. Macros,
+ports, pins, pin order, outline, clock tree buffers and the power grid stay
+as released.
+
+9.3 ECO goals
+-------------
+
+The sign-off of release 1.1 compares its layout with the release 1.0 layout
+and holds the ECO to the goals below, derived from the size of the change.
+Fill cells are not counted in these figures.
+
+.. table:: ECO goals
+
+   ================== ===== ==========================================================================
+   Figure             Goal  Derivation
+   ================== ===== ==========================================================================
+   ``cells_added``    276   215 cells of the change, and at most one repair buffer for each of the
+                            20 new flip-flops and the 41 module outputs that drive released pins
+   ``cells_removed``  0     Every change adds a gate at a released pin, and no cell is left unused
+   ``cells_moved``    0     Every released cell is locked in every legalisation
+   ``nets_rerouted``  480   About 410 nets of the change (one for each output of a new cell, the
+                            tapped nets, the split nets and the changed scan links and clock leaves),
+                            and up to 70 nets split by repair buffers
+   ================== ===== ==========================================================================
+
+9.4 Verification of release 1.1
+-------------------------------
+
+The sign-off of release 1.1 judges the patched copy's RTL and bench and the
+ECO layout. Every case of release 1.0 runs unchanged on the patched RTL and
+the ECO netlist, and the new runs are listed with the findings E1 to E5 in
+the design review record. The project's own checks run again on the ECO
+layout: floorplan, straps and GDS, equivalence of the ECO netlist with the
+patched RTL, the scan shift through every chain, reset X, the SLVT share,
+the feed points and the views.
