@@ -5,7 +5,8 @@
 
 """Write the patched copy's design.json with its sources, bench and cases
 named from the project's root, so that synthesis and sign-off read the copy
-and the project's own specification and model."""
+and the project's own specification and model. Every bench run is given the
+copy's case folder."""
 
 import argparse
 import json
@@ -34,6 +35,10 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(name) for name in bench.get(key, [])]
+
+    # The bench runs from the project's root and reads its cases in the copy
+    cases = moved("tests/cases")
+    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
