@@ -27,7 +27,7 @@ ECO_SIGNOFF_FLAGS ?= -j 2
 # Files that the patches change, copied from the checkout
 ECO_COPIED = $(shell git ls-files rtl tb tests/cases design.json)
 
-.PHONY: eco-copy eco-synth eco-layout eco-views eco-signoff eco-signoff-record eco-checks
+.PHONY: eco-copy eco-synth eco-layout eco-views eco-signoff eco-signoff-record eco-checks eco-picture
 
 # ============================================================================
 # Patched copy and its synthesis
@@ -176,3 +176,8 @@ eco-checks:
 	$(MAKE) --no-print-directory final-checks-fail FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
 	    FINAL_CHAINS=$(ECO_CHAINS) CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
 	exit $$status
+
+# Picture of the added cells on the released layout, for runs/layout-eco.png
+eco-picture: $(ECO_FINAL_DEF)
+	$(PYTHON_EXE) scripts/eco_picture.py --start-def $(FINAL_DEF) --def $(ECO_FINAL_DEF) \
+	    --lefs $(filter %fakeram7_128x64.lef %fakeram_256x64.lef,$(KIT_LEFS)) --out $(ECO_REPORTS)/eco_cells.png
