@@ -33,6 +33,13 @@ named in the README.
    ``mcdi_shift.sdc``       shift mode, as written by the timer
    ======================== ====================================================
 
+Release 1.1 adds the register CAD_CLEAR (interface specification, section
+6.5) by an ECO on the release 1.0 layout. Its ports, pins, pin order,
+outline, macros and power grid are those of release 1.0, so its views
+replace those of release 1.0 without a change at the top level. They are
+built by ``make eco-views`` into ``eco/views`` of the build, with the same
+names.
+
 2. Clocks
 =========
 
@@ -76,16 +83,19 @@ output; the project's scan shift simulation gives the polarity of each.
 
 .. table:: Scan chains
 
-   ============ ========= ======= =====================================
-   Chains       Clock     Count   Length (flip-flops)
-   ============ ========= ======= =====================================
-   0            axil_clk  1       176
-   1 to 15      core_clk  15      1,422 or 1,423
-   ============ ========= ======= =====================================
+   ============ ========= ======= ======================== ========================
+   Chains       Clock     Count   Release 1.0 (flip-flops) Release 1.1 (flip-flops)
+   ============ ========= ======= ======================== ========================
+   0            axil_clk  1       176                      176
+   1 to 15      core_clk  15      1,422 or 1,423           1,423 or 1,424
+   ============ ========= ======= ======================== ========================
 
 The clock tree stage orders each chain by clock-tree leaf, so its length and
 members stay as stitched at placement while the order changes. The final
-chain file is ``cts/scan_chains.txt`` of the build.
+chain file is ``cts/scan_chains.txt`` of the build. Release 1.1 adds its 20
+core flip-flops to the chains in the ECO (specification, section 9.2): 14
+chains hold 1,424 flip-flops and chain 10 holds 1,423. Its chain file is
+``eco/edit/scan_chains.txt`` of the build.
 
 5. Power
 ========
