@@ -241,6 +241,10 @@ foreach entry {0 1} {
 lappend new_flops [list {u_blender.u_line_order.job_cad_clear$_DFFE_PP_} job_clear_n job_clear_d]
 lappend new_flops [list {u_cadence.clear$_DFFE_PP_} clear_n clear_d]
 
+# The database keeps the brackets of an instance name escaped, as in the
+# released names; the chain file writes them plain
+set new_flops [lmap flop $new_flops { lreplace $flop 0 0 [string map {[ \\[ ] \\]} [lindex $flop 0]] }]
+
 set added {}
 set new_nets {}
 proc new_net {name} {
@@ -507,7 +511,7 @@ set handle [open $results/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chains]] {
     set position 0
     foreach name [dict get $chains $chain] {
-        puts $handle "$chain $position $name"
+        puts $handle "$chain $position [string map {\\[ [ \\] ]} $name]"
         incr position
     }
 }

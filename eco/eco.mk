@@ -27,7 +27,7 @@ ECO_SIGNOFF_FLAGS ?= -j 2
 # Files that the patches change, copied from the checkout
 ECO_COPIED = $(shell git ls-files rtl tb tests/cases design.json)
 
-.PHONY: eco-copy eco-synth eco-layout eco-views eco-signoff eco-signoff-record eco-checks eco-picture
+.PHONY: eco-copy eco-synth eco-layout eco-views eco-signoff eco-signoff-record eco-checks eco-picture eco-mutants
 
 # ============================================================================
 # Patched copy and its synthesis
@@ -181,3 +181,11 @@ eco-checks:
 eco-picture: $(ECO_FINAL_DEF)
 	$(PYTHON_EXE) scripts/eco_picture.py --start-def $(FINAL_DEF) --def $(ECO_FINAL_DEF) \
 	    --lefs $(filter %fakeram7_128x64.lef %fakeram_256x64.lef,$(KIT_LEFS)) --out $(ECO_REPORTS)/eco_cells.png
+
+# Hand-made mutants of the change, each caught by the bench runs that cover
+# it, and the same list unchanged, which no run may catch
+eco-mutants: $(ECO_DESIGN)
+	python3 eco/mutants.py --copy $(ECO_COPY) --out $(ECO_BUILD)/mutants
+	@! python3 eco/mutants.py --copy $(ECO_COPY) --out $(ECO_BUILD)/mutants_null --null \
+	    --only set_wins_over_take > $(ECO_BUILD)/mutants_null.txt 2>&1
+	@grep "SURVIVED" $(ECO_BUILD)/mutants_null.txt && echo "the mutant check fails a change that no run catches"
