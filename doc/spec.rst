@@ -596,4 +596,8 @@ the ECO netlist, and the new runs are listed with the findings E1 to E5 in
 the design review record. The project's own checks run again on the ECO
 layout: floorplan, straps and GDS, equivalence of the ECO netlist with the
 patched RTL, the scan shift through every chain, reset X, the SLVT share,
-the feed points and the views.
+the feed points and the views. Ten hand-made mutants of the change, one
+line each (``eco/mutants.py``, ``make eco-mutants``), must each fail a bench
+run that covers it; one of them, a clear repeated at every block of the
+clearing job, cannot fail any run, because the channel's state is written
+only by its field's end update, and is listed as equivalent.
