@@ -165,7 +165,7 @@ eco-checks:
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
 	python3 scripts/check_gds.py --gds $(ECO_FINAL_GDS) --settings flow/settings.tcl || status=1; \
 	python3 scripts/power_sources.py --def $(ECO_FINAL_DEF) --settings flow/settings.tcl \
-	    --out $(ECO_BUILD)/sources.toml && cmp $(ECO_BUILD)/sources.toml $(POWER_SOURCES) \
+	    --out $(ECO_BUILD)/$(notdir $(POWER_SOURCES)) && cmp $(ECO_BUILD)/$(notdir $(POWER_SOURCES)) $(POWER_SOURCES) \
 	    && echo "feed points of release 1.1 equal $(POWER_SOURCES)" || status=1; \
 	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
 	    EQUIV_DIR=$(ECO_BUILD)/equiv_final || status=1; \
