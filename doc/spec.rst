@@ -551,7 +551,9 @@ next-state nets last. The layout script ``eco/cad_clear.tcl`` then:
   changed next state or enable is the released one with one gate added at
   its pin;
 - places each new cell in the free sites nearest the centre of its pins,
-  with fill taken out around it and every released cell locked;
+  with every released cell locked; the fill of the whole layout is taken
+  out first, so that the repair round finds free sites, and the finish
+  stage fills the layout again;
 - clocks each new flip-flop from the nearest leaf buffer of the core clock
   tree that has only buffers above it, since the channel contexts sit under
   clock gates, and reports each such leaf's sinks, slew and arrival before
