@@ -29,4 +29,6 @@ The DRC column gives router markers, or the sign-off's DRC check where it ran.
    2026-12-20-rtl-comparison  c21a176     sign-off \-        \-        \-        \-       \-     \-
    2026-12-21-signoff-partial 73df40a     final    +22.2     0         +4.2      0        0      23,305
    2026-12-21-release         7a9214b     sign-off +28.8     0         +4.7      0        0      23,305
+   2026-12-21-eco-layout      36b5f97     eco      +5.5      0         +0.9      \-       0      \-
+   2026-12-21-release-1.1     feef0cb     sign-off +17.1     0         +3.0      \-       0      23,332
    ========================== =========== ======== ========= ========= ========= ======== ====== ==========
