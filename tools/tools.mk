@@ -83,9 +83,3 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 # Four-state simulator for the scan shift and reset checks (flow/checks.mk)
 SIM ?= poppy sim --threads 4 --build-threads 4
-
-# ------------------------------------------------------------------------------
-# ECO gates
-# ------------------------------------------------------------------------------
-# make eco-patch: the gate module of an ECO, mapped to the kit's cells
-PATCH_SYNTH := gatesyn tools/synth_patch.tcl
