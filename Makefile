@@ -128,7 +128,6 @@ $(REPORTS_DIR)/place.png: $(STAMPS)/place_picture.sha
 include flow/backend.mk
 include flow/final_checks.mk
 include flow/views_check.mk
-include eco/eco.mk
 
 # ============================================================================
 # Project checks
@@ -155,9 +154,8 @@ check-fail: $(TECH_DIR)/mcdi_tech.lef
 # Continuous integration
 # ============================================================================
 
-# On the patched copy's cases, which add those of release 1.1 to the released ones
-model-test: $(ECO_DESIGN)
-	python3 model/test_model.py --cases $(ECO_COPY)/tests/cases
+model-test:
+	python3 model/test_model.py --cases tests/cases
 
 # Feed points of pads across the die edge, and a pad that lands on nothing
 power-sources-test:
@@ -175,19 +173,26 @@ bench:
 SIGNOFF_CI    := build/signoff/ci
 SIGNOFF_EARLY := build/signoff/early
 
-.PHONY: signoff-ci eco-signoff-ci early power-sources-test
+.PHONY: signoff-ci early power-sources-test clear-mutants
 
 signoff-ci:
 	signoff run signoff/mcdi.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 
-# Release 1.1: the patched copy's bench, with the released runs, and its coverage
-eco-signoff-ci: $(ECO_DESIGN)
-	signoff run signoff/mcdi_eco.toml --only lock,design,bench,coverage --out build/signoff/eco-ci
+# Hand-made mutants of the cadence clear (specification, section 9.4), each
+# caught by the bench runs that cover it, and the same list unchanged, which
+# no run may catch
+CLEAR_MUTANTS := $(BUILD)/clear_mutants
+
+clear-mutants:
+	python3 scripts/clear_mutants.py --copy . --out $(CLEAR_MUTANTS)/run
+	@! python3 scripts/clear_mutants.py --copy . --out $(CLEAR_MUTANTS)/null --null \
+	    --only set_wins_over_take > $(CLEAR_MUTANTS)/null.txt 2>&1
+	@grep "SURVIVED" $(CLEAR_MUTANTS)/null.txt && echo "the mutant check fails a change that no run catches"
 
 early: $(PLACE)
 	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
 
-ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci eco-signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
+ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

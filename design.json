@@ -78,16 +78,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=reset_core",
+      "+test=reset_core,clear_resets",
       "+test=reset_axil",
-      "+test=registers",
-      "+test=cadence32",
-      "+test=cadence22",
+      "+test=registers,clear_channels",
+      "+test=cadence32,clear_lock32",
+      "+test=cadence22,clear_lock22",
       "+test=edges",
       "+test=texture",
       "+test=errors",
-      "+test=irq",
-      "+test=config"
+      "+test=irq,clear_edges",
+      "+test=config,clear_idle"
     ],
     "timescale": "1ns/1ps"
   },

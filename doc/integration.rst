@@ -37,8 +37,9 @@ Release 1.1 adds the register CAD_CLEAR (interface specification, section
 6.5) by an ECO on the release 1.0 layout. Its ports, pins, pin order,
 outline, macros and power grid are those of release 1.0, so its views
 replace those of release 1.0 without a change at the top level. They are
-built by ``make eco-views`` into ``eco/views`` of the build, with the same
-names.
+built by ``make eco-views`` at commit ``073becf`` into ``eco/views`` of its
+build, with the same names. The main line now builds release 1.2 from the
+release 1.1 RTL, and its views are those of ``make views``.
 
 2. Clocks
 =========
@@ -95,7 +96,7 @@ members stay as stitched at placement while the order changes. The final
 chain file is ``cts/scan_chains.txt`` of the build. Release 1.1 adds its 20
 core flip-flops to the chains in the ECO (specification, section 9.2): 14
 chains hold 1,424 flip-flops and chain 10 holds 1,423. Its chain file is
-``eco/edit/scan_chains.txt`` of the build.
+``eco/edit/scan_chains.txt`` of the build at commit ``073becf``.
 
 5. Power
 ========

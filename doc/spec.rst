@@ -522,17 +522,21 @@ clear term on the channel state's next value and clock-gate enable and the
 event of a dropped lock. The job descriptor keeps its fields, so every
 register of release 1.0 keeps its name and width. Synthesis of the changed
 RTL gives 177 cells more than release 1.0 (85,968 against 85,791, the
-release's synthesis script on the patched copy, ``make eco-synth``).
+release's synthesis script on the patched copy, ``make eco-synth`` at
+commit ``073becf``).
 
 9.2 ECO on the released layout
 ------------------------------
 
 Release 1.1 changes the release 1.0 layout only where the function changes.
-The RTL, testbench and cases of release 1.0 stay as they were signed off,
-and ``make`` still builds release 1.0. The changes to the RTL and to the
-testbench and cases are patches in ``eco/``, which the build applies to a
-copy of those files. The copy is synthesized by the release's own script as
-the reference netlist for equivalence.
+Up to commit ``073becf`` the RTL, testbench and cases of release 1.0 stayed
+as they were signed off, ``make`` built release 1.0, and the changes to the
+RTL and to the testbench and cases were patches in ``eco/``, which the build
+applied to a copy of those files. The copy was synthesized by the release's
+own script as the reference netlist for equivalence. Since then the main
+line holds those changes in ``rtl/``, ``tb/`` and ``tests/cases/`` and
+builds release 1.2 (section 10); the ECO's files and make targets described
+in this section are in the tree of ``073becf`` and earlier.
 
 The new logic is written once more as a gate module (``eco/cad_clear_logic.sv``)
 whose inputs are nets of the released layout: flip-flop outputs, buffered
@@ -599,7 +603,8 @@ the design review record. The project's own checks run again on the ECO
 layout: floorplan, straps and GDS, equivalence of the ECO netlist with the
 patched RTL, the scan shift through every chain, reset X, the SLVT share,
 the feed points and the views. Ten hand-made mutants of the change, one
-line each (``eco/mutants.py``, ``make eco-mutants``), must each fail a bench
+line each (``scripts/clear_mutants.py``, ``make clear-mutants``; at release
+1.1, ``make eco-mutants`` on the patched copy), must each fail a bench
 run that covers it; one of them, a clear repeated at every block of the
 clearing job, cannot fail any run, because the channel's state is written
 only by its field's end update, and is listed as equivalent.

@@ -86,9 +86,11 @@ module mcdi
   logic               job_e_valid;
   logic               job_e_ready;
   job_info_t          job_e_info;
+  logic               job_e_clear;
   logic               job_b_valid;
   logic               job_b_ready;
   job_info_t          job_b_info;
+  logic               job_b_clear;
   logic [15:0]        phase_count;
   logic               phase_p_done;
   logic               phase_n_done;
@@ -96,6 +98,8 @@ module mcdi
   logic               eng_block_done;
   logic               bld_block_done;
   logic [15:0]        synced;
+  logic [15:0]        cad_clear_write;
+  logic [15:0]        cad_clear_held;
 
   // Loader writes
   logic [3:0]         wr_luma_valid;
@@ -222,6 +226,7 @@ module mcdi
   logic [31:0]        cad_comb;
   logic [3:0]         cad_lock_n;
   logic [3:0]         cad_unlock_n;
+  logic               cad_clear;
   logic [3:0]         eng_mode_channel;
   logic [1:0]         cad_mode;
   logic [7:0]         cad_jobs_done;
@@ -304,19 +309,23 @@ module mcdi
     .cfg_cad_comb        (cfg_cad_comb),
     .cfg_lock_n          (cfg_lock_n),
     .cfg_unlock_n        (cfg_unlock_n),
+    .cad_clear_write     (cad_clear_write),
     .eng_block_done      (eng_block_done),
     .bld_block_done      (bld_block_done),
     .job_e_valid         (job_e_valid),
     .job_e_ready         (job_e_ready),
     .job_e_info          (job_e_info),
+    .job_e_clear         (job_e_clear),
     .job_b_valid         (job_b_valid),
     .job_b_ready         (job_b_ready),
     .job_b_info          (job_b_info),
+    .job_b_clear         (job_b_clear),
     .phase_count         (phase_count),
     .phase_p_done        (phase_p_done),
     .phase_n_done        (phase_n_done),
     .phase_n_lines       (phase_n_lines),
     .synced              (synced),
+    .cad_clear_held      (cad_clear_held),
     .ev_stream_error     (ev_stream_error),
     .wr_luma_valid       (wr_luma_valid),
     .wr_luma_next        (wr_luma_next),
@@ -459,6 +468,7 @@ module mcdi
     .job_e_valid      (job_e_valid),
     .job_e_ready      (job_e_ready),
     .job_e_info       (job_e_info),
+    .job_e_clear      (job_e_clear),
     .en_lp_req        (en_lp_req),
     .en_lp_tile       (en_lp_tile),
     .en_lp_row        (en_lp_row),
@@ -497,6 +507,7 @@ module mcdi
     .job_b_valid    (job_b_valid),
     .job_b_ready    (job_b_ready),
     .job_b_info     (job_b_info),
+    .job_b_clear    (job_b_clear),
     .phase_count    (phase_count),
     .vec_valid      (vec_valid),
     .vec_fx         (vec_fx),
@@ -554,7 +565,8 @@ module mcdi
     .cad_still      (cad_still),
     .cad_comb       (cad_comb),
     .cad_lock_n     (cad_lock_n),
-    .cad_unlock_n   (cad_unlock_n)
+    .cad_unlock_n   (cad_unlock_n),
+    .cad_clear      (cad_clear)
   );
 
   // ==========================================================================
@@ -576,6 +588,7 @@ module mcdi
     .cad_comb          (cad_comb),
     .cad_lock_n        (cad_lock_n),
     .cad_unlock_n      (cad_unlock_n),
+    .cad_clear         (cad_clear),
     .eng_mode_channel  (eng_mode_channel),
     .cad_mode          (cad_mode),
     .cad_jobs_done     (cad_jobs_done),
@@ -678,6 +691,7 @@ module mcdi
     .cfg_cad_comb        (cfg_cad_comb),
     .cfg_lock_n          (cfg_lock_n),
     .cfg_unlock_n        (cfg_unlock_n),
+    .cad_clear_write     (cad_clear_write),
     .field_done_held     (field_done_held),
     .stream_error_held   (stream_error_held),
     .cadence_change_held (cadence_change_held),
@@ -690,6 +704,7 @@ module mcdi
     .channel_lock32      (channel_lock32),
     .channel_lock22      (channel_lock22),
     .synced              (synced),
+    .cad_clear_held      (cad_clear_held),
     .channel_count32     (channel_count32),
     .channel_count22     (channel_count22),
     .block_count         (block_count),

@@ -13,6 +13,7 @@ module mcdi_blender
   input  logic             job_b_valid,
   output logic             job_b_ready,
   input  job_info_t        job_b_info,
+  input  logic             job_b_clear,
   input  logic [15:0]      phase_count,
 
   // Vectors and band credits
@@ -83,7 +84,8 @@ module mcdi_blender
   output logic [31:0]      cad_still,
   output logic [31:0]      cad_comb,
   output logic [3:0]       cad_lock_n,
-  output logic [3:0]       cad_unlock_n
+  output logic [3:0]       cad_unlock_n,
+  output logic             cad_clear
 );
 
   // ==========================================================================
@@ -293,6 +295,7 @@ module mcdi_blender
     .advance            (advance),
     .job_available      (job_b_valid & (mc_turn != output_turn) & (fetch_turn != output_turn)),
     .job_info           (job_b_info),
+    .job_clear          (job_b_clear),
     .job_take           (output_take),
     .ring_lines         (ring_lines),
     .ring_head          (ring_head),
@@ -320,7 +323,8 @@ module mcdi_blender
     .cad_still          (cad_still),
     .cad_comb           (cad_comb),
     .cad_lock_n         (cad_lock_n),
-    .cad_unlock_n       (cad_unlock_n)
+    .cad_unlock_n       (cad_unlock_n),
+    .cad_clear          (cad_clear)
   );
 
   // ==========================================================================

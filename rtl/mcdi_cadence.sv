@@ -21,6 +21,7 @@ module mcdi_cadence
   input  logic [31:0]      cad_comb,
   input  logic [3:0]       cad_lock_n,
   input  logic [3:0]       cad_unlock_n,
+  input  logic             cad_clear,
 
   // Mode lookup by the engine
   input  logic [3:0]       eng_mode_channel,
@@ -55,6 +56,8 @@ module mcdi_cadence
   logic [31:0] comb_threshold;
   logic [3:0]  lock_n;
   logic [3:0]  unlock_n;
+  logic        clear;
+  logic        clear_apply;
 
   // Pipeline
   // Every carry chain is cut at 16 bits, so a field sum takes two adder
@@ -150,6 +153,7 @@ module mcdi_cadence
       comb_threshold  <= cad_comb;
       lock_n          <= cad_lock_n;
       unlock_n        <= cad_unlock_n;
+      clear           <= cad_clear;
     end
   end
 
@@ -293,6 +297,12 @@ module mcdi_cadence
     end
   end
 
+  // A cadence clear empties the channel's state when the first block of its
+  // job is read, after the update of any earlier field: no update is
+  // written in that cycle, since a block is captured only after the one
+  // before has been written.
+  assign clear_apply = read_valid & clear;
+
   // Context registers
   // Each channel has one clock gate for its sums and one for its state. The
   // gates are open during reset so that the synchronous reset reaches them.
@@ -309,7 +319,7 @@ module mcdi_cadence
 
     mcdi_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (rst | (update_valid & field_end & channel == 4'(index))),
+      .enable      (rst | (((update_valid & field_end) | clear_apply) & channel == 4'(index))),
       .test_enable (test_mode),
       .gated_clk   (state_clk[index])
     );
@@ -323,7 +333,7 @@ module mcdi_cadence
     end
 
     always_ff @(posedge state_clk[index]) begin
-      if (rst) begin
+      if (rst || clear_apply) begin
         context_state <= '0;
       end else begin
         context_state <= state_write;
@@ -350,8 +360,9 @@ module mcdi_cadence
       if (update_valid && job_end) begin
         cad_jobs_done <= cad_jobs_done + 8'd1;
       end
-      ev_cadence_change <= update_valid & field_end
-                           & ((state_write.lock32 != state_old.lock32) | (state_write.lock22 != state_old.lock22));
+      ev_cadence_change <= (update_valid & field_end
+                            & ((state_write.lock32 != state_old.lock32) | (state_write.lock22 != state_old.lock22)))
+                           | (clear_apply & (state[channel].lock32 | state[channel].lock22));
     end
   end
 

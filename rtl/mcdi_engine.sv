@@ -15,6 +15,7 @@ module mcdi_engine
   input  logic               job_e_valid,
   output logic               job_e_ready,
   input  job_info_t          job_e_info,
+  input  logic               job_e_clear,
 
   // Window reads
   output logic               en_lp_req,
@@ -168,6 +169,7 @@ module mcdi_engine
     .job_e_valid       (job_e_valid),
     .job_e_ready       (job_e_ready),
     .job_e_info        (job_e_info),
+    .job_e_clear       (job_e_clear),
     .phase_count       (phase_count),
     .phase_p_done      (phase_p_done),
     .phase_n_lines     (phase_n_lines),

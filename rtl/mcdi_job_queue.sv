@@ -11,15 +11,18 @@ module mcdi_job_queue
   input  logic      store,
   input  logic      push,
   input  job_info_t push_info,
+  input  logic      push_clear,
   output job_info_t tail_info,
 
   output logic      job_e_valid,
   input  logic      job_e_ready,
   output job_info_t job_e_info,
+  output logic      job_e_clear,
 
   output logic      job_b_valid,
   input  logic      job_b_ready,
-  output job_info_t job_b_info
+  output job_info_t job_b_info,
+  output logic      job_b_clear
 );
 
   // Both readers share one store; an entry is free once both have taken it
@@ -33,6 +36,21 @@ module mcdi_job_queue
   assign job_e_info  = entries[engine_pointer[0]];
   assign job_b_info  = entries[blender_pointer[0]];
   assign tail_info   = entries[~write_pointer[0]];
+
+  // A cadence clear taken by a job travels with it. Unlike the descriptor it
+  // is written only with the push.
+  logic [1:0] clear_entries;
+
+  assign job_e_clear = clear_entries[engine_pointer[0]];
+  assign job_b_clear = clear_entries[blender_pointer[0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_entries <= 2'd0;
+    end else if (push) begin
+      clear_entries[write_pointer[0]] <= push_clear;
+    end
+  end
 
   // The free entry is written at every offered first beat and kept by push,
   // which keeps the acceptance decision off the entry enables

@@ -12,6 +12,7 @@ module mcdi_line_order
   // Job of the output blocks
   input  logic            job_available,
   input  job_info_t       job_info,
+  input  logic            job_clear,
   output logic            job_take,
 
   // Resources of the next line
@@ -47,7 +48,8 @@ module mcdi_line_order
   output logic [31:0]     cad_still,
   output logic [31:0]     cad_comb,
   output logic [3:0]      cad_lock_n,
-  output logic [3:0]      cad_unlock_n
+  output logic [3:0]      cad_unlock_n,
+  output logic            cad_clear
 );
 
   logic       loaded;
@@ -170,5 +172,16 @@ module mcdi_line_order
   assign cad_channel   = channel;
   assign cad_job_end   = job_last;
   assign cad_field_end = job_last & tile_last;
+
+  // A cadence clear taken by the job acts with its first block
+  logic job_cad_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst && job_take) begin
+      job_cad_clear <= job_clear;
+    end
+  end
+
+  assign cad_clear = job_cad_clear & first_block;
 
 endmodule

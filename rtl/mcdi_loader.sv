@@ -24,6 +24,7 @@ module mcdi_loader
   input  logic [31:0]      cfg_cad_comb,
   input  logic [3:0]       cfg_lock_n,
   input  logic [3:0]       cfg_unlock_n,
+  input  logic [15:0]      cad_clear_write,
 
   // Blocks whose window reads are finished
   input  logic             eng_block_done,
@@ -33,9 +34,11 @@ module mcdi_loader
   output logic             job_e_valid,
   input  logic             job_e_ready,
   output job_info_t        job_e_info,
+  output logic             job_e_clear,
   output logic             job_b_valid,
   input  logic             job_b_ready,
   output job_info_t        job_b_info,
+  output logic             job_b_clear,
 
   // Status
   output logic [15:0]      phase_count,
@@ -43,6 +46,7 @@ module mcdi_loader
   output logic             phase_n_done,
   output logic [4:0]       phase_n_lines,
   output logic [15:0]      synced,
+  output logic [15:0]      cad_clear_held,
   output logic             ev_stream_error,
 
   // Window writes
@@ -309,19 +313,38 @@ module mcdi_loader
     end
   end
 
+  // Cadence clear requests. A request is held until the channel's next job
+  // with field_start takes it with the configuration; the take reads only
+  // the held bit and wins over a write in the same cycle, so a write seen on
+  // two core edges gives one clear.
+  logic [15:0] cad_clear_take;
+
+  assign cad_clear_take = (push && field_start) ? 16'd1 << in_dest : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cad_clear_held <= 16'd0;
+    end else begin
+      cad_clear_held <= (cad_clear_held | cad_clear_write) & ~cad_clear_take;
+    end
+  end
+
   mcdi_job_queue u_job_queue (
     .clk         (clk),
     .rst         (rst),
     .store       (in_valid & at_job_start),
     .push        (push),
     .push_info   (push_info),
+    .push_clear  (field_start & cad_clear_held[in_dest]),
     .tail_info   (tail_info),
     .job_e_valid (job_e_valid),
     .job_e_ready (job_e_ready),
     .job_e_info  (job_e_info),
+    .job_e_clear (job_e_clear),
     .job_b_valid (job_b_valid),
     .job_b_ready (job_b_ready),
-    .job_b_info  (job_b_info)
+    .job_b_info  (job_b_info),
+    .job_b_clear (job_b_clear)
   );
 
   // ==========================================================================

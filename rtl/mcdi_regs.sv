@@ -36,6 +36,9 @@ module mcdi_regs (
   output logic [3:0]       cfg_lock_n,
   output logic [3:0]       cfg_unlock_n,
 
+  // Cadence clear requests, one bit a channel, during the write's cycle
+  output logic [15:0]      cad_clear_write,
+
   // Core events, held for two core cycles
   input  logic             field_done_held,
   input  logic             stream_error_held,
@@ -51,6 +54,7 @@ module mcdi_regs (
   input  logic [15:0]      channel_lock32,
   input  logic [15:0]      channel_lock22,
   input  logic [15:0]      synced,
+  input  logic [15:0]      cad_clear_held,
   input  logic [15:0][3:0] channel_count32,
   input  logic [15:0][3:0] channel_count22,
   input  logic [31:0]      block_count,
@@ -66,6 +70,7 @@ module mcdi_regs (
   localparam logic [9:0] ADDR_CAD_STILL      = 10'h003;
   localparam logic [9:0] ADDR_CAD_COMB       = 10'h004;
   localparam logic [9:0] ADDR_CAD_LOCK       = 10'h005;
+  localparam logic [9:0] ADDR_CAD_CLEAR      = 10'h006;
   localparam logic [9:0] ADDR_IRQ_STATUS     = 10'h008;
   localparam logic [9:0] ADDR_IRQ_ENABLE     = 10'h009;
   localparam logic [9:0] ADDR_LAST_FIELD     = 10'h00C;
@@ -176,6 +181,11 @@ module mcdi_regs (
 
   // Interrupt
   // A hardware set wins over a W1C clear of the same bit.
+  // CAD_CLEAR is write-only: the core holds each request (CH_STATUS[5]) and
+  // samples this write as it happens, on both core edges of the cycle
+  assign cad_clear_write = (write_enable && write_address == ADDR_CAD_CLEAR)
+                           ? write_data[15:0] & write_mask[15:0] : 16'd0;
+
   assign irq_set = {cadence_change_held, stream_error_held, field_done_held};
 
   always_comb begin
@@ -212,7 +222,8 @@ module mcdi_regs (
   assign channel_word = {16'd0,
                          channel_count22[read_address[3:0]],
                          channel_count32[read_address[3:0]],
-                         3'd0,
+                         2'd0,
+                         cad_clear_held[read_address[3:0]],
                          synced[read_address[3:0]],
                          channel_lock22[read_address[3:0]],
                          channel_lock32[read_address[3:0]],

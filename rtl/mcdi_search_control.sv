@@ -14,6 +14,7 @@ module mcdi_search_control
   input  logic                          job_e_valid,
   output logic                          job_e_ready,
   input  job_info_t                     job_e_info,
+  input  logic                          job_e_clear,
   input  logic [15:0]                   phase_count,
   input  logic                          phase_p_done,
   input  logic [4:0]                    phase_n_lines,
@@ -598,7 +599,10 @@ module mcdi_search_control
               job_rows       <= job_e_info.rows;
               job_channel    <= job_e_info.channel;
               job_tile_last  <= job_e_info.tile_last;
-              job_mode_force <= job_e_info.mode_force;
+              // A job that took a cadence clear starts from empty cadence
+              // state, whose mode is interpolation
+              job_mode_force <= (job_e_info.mode_force == 2'd0 && job_e_clear)
+                                ? 2'd1 : job_e_info.mode_force;
               block_last_row <= job_e_info.rows == 6'd1;
             end else begin
               block_last_row <= block_k == job_rows - 6'd1;

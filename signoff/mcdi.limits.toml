@@ -83,3 +83,7 @@ max    = 256
 [[goal]]
 figure = "die_area_um2"            # outline at 50% starting utilization, fixed at RTL freeze (206.28 x 206.28 um)
 max    = 42600
+
+[[goal]]
+figure = "power_mw"                # release 1.2: workload power at TT, 10% below release 1.1's 116.9 mW
+max    = 105

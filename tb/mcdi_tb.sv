@@ -18,6 +18,8 @@ module mcdi_tb;
   localparam int FIELD_WORDS   = 6;
   localparam int INJECT_MAX    = 16;
   localparam int MISMATCH_MAX  = 4;
+  localparam int CLEARS_MAX    = 8;
+  localparam int CLEAR_WORDS   = 5;
 
   localparam logic [11:0] ADDR_ID             = 12'h000;
   localparam logic [11:0] ADDR_CTRL           = 12'h004;
@@ -25,6 +27,7 @@ module mcdi_tb;
   localparam logic [11:0] ADDR_CAD_STILL      = 12'h00C;
   localparam logic [11:0] ADDR_CAD_COMB       = 12'h010;
   localparam logic [11:0] ADDR_CAD_LOCK       = 12'h014;
+  localparam logic [11:0] ADDR_CAD_CLEAR      = 12'h018;
   localparam logic [11:0] ADDR_IRQ_STATUS     = 12'h020;
   localparam logic [11:0] ADDR_IRQ_ENABLE     = 12'h024;
   localparam logic [11:0] ADDR_LAST_FIELD     = 12'h030;
@@ -41,6 +44,7 @@ module mcdi_tb;
   localparam int KIND_RO       = 1;
   localparam int KIND_RW       = 2;
   localparam int KIND_W1C      = 3;
+  localparam int KIND_WO       = 4;
 
   localparam int IRQ_FIELD_DONE     = 0;
   localparam int IRQ_STREAM_ERROR   = 1;
@@ -59,6 +63,16 @@ module mcdi_tb;
   localparam int BIT_FIELD_START = 129;
   localparam int BIT_LINE_START  = 134;
   localparam int BIT_TLAST       = 140;
+
+  // Placement of a CAD_CLEAR write in clears.hex
+  localparam int CLEAR_FIELD  = 0;
+  localparam int CLEAR_W1     = 1;
+  localparam int CLEAR_W2     = 2;
+  localparam int CLEAR_IDLE   = 3;
+  localparam int CLEAR_REPEAT = 4;
+  localparam int CLEAR_AFTER  = 5;
+
+  localparam logic [31:0] STATUS_HELD = 32'h0000_0020;
 
   // ==========================================================================
   // Clocks
@@ -185,6 +199,7 @@ module mcdi_tb;
   // ==========================================================================
 
   string test_name = "";
+  string fail_prefix = "";
   string case_root = "tests/cases";
   int    mismatches = 0;
   bit    finished = 1'b0;
@@ -192,7 +207,7 @@ module mcdi_tb;
   // The simulator completes the time step after $finish, so the calling
   // process is parked to keep it from printing more.
   task automatic fail(input string reason);
-    if (!finished) $display("BENCH FAIL %s", reason);
+    if (!finished) $display("BENCH FAIL %s%s", fail_prefix, reason);
     finished = 1'b1;
     $finish;
     forever #1;
@@ -224,6 +239,7 @@ module mcdi_tb;
     if (word == ADDR_CTRL || word == ADDR_FIELD_ROWS || word == ADDR_CAD_STILL ||
         word == ADDR_CAD_COMB || word == ADDR_CAD_LOCK || word == ADDR_IRQ_ENABLE) return KIND_RW;
     if (word == ADDR_IRQ_STATUS) return KIND_W1C;
+    if (word == ADDR_CAD_CLEAR) return KIND_WO;
     if (word >= ADDR_LAST_FIELD && word <= ADDR_LAST_COMB_NEXT) return KIND_RO;
     if (word >= ADDR_CH_STATUS && word < ADDR_CH_STATUS + 12'h040) return KIND_RO;
     if (word == ADDR_BLOCK_COUNT || word == ADDR_ERROR_COUNT) return KIND_RO;
@@ -272,6 +288,10 @@ module mcdi_tb;
   logic [31:0]  job_flags     [JOBS_MAX];
   logic [31:0]  reg_checks    [2 * CHECKS_MAX];
   logic [31:0]  field_ends    [FIELD_WORDS * FIELDS_MAX];
+  logic [31:0]  clear_words   [CLEAR_WORDS * CLEARS_MAX];
+  int           job_take      [JOBS_MAX];
+  int           clear_count = 0;
+  int           cadence_events_expect = 0;
   int           in_count   = 0;
   int           out_count  = 0;
   int           job_count  = 0;
@@ -311,6 +331,8 @@ module mcdi_tb;
     job_first_out[JOBS_MAX] = '1;
     for (int i = 0; i < 2 * CHECKS_MAX; i++) reg_checks[i] = '1;
     for (int i = 0; i < FIELD_WORDS * FIELDS_MAX; i++) field_ends[i] = '1;
+    for (int i = 0; i < CLEAR_WORDS * CLEARS_MAX; i++) clear_words[i] = '1;
+    for (int i = 0; i < JOBS_MAX; i++) job_take[i] = -1;
 
     $readmemh({dir, "/cfg.hex"}, case_cfg);
     in_count    = int'(case_cfg[0]);
@@ -318,8 +340,13 @@ module mcdi_tb;
     job_count   = int'(case_cfg[2]);
     check_count = int'(case_cfg[8]);
     field_count = int'(case_cfg[10]);
-    if (case_cfg[15] != 32'd0 || case_cfg[11] != 32'd0)
-      fail($sformatf("case %s: cfg.hex does not hold 16 words with words 11 to 15 zero", name));
+    clear_count = int'(case_cfg[11]);
+    cadence_events_expect = int'(case_cfg[12]);
+    if (case_cfg[15] != 32'd0 || case_cfg[14] != 32'd0 || case_cfg[13] != 32'd0 ||
+        (case_cfg[11] == 32'd0 && case_cfg[12] != 32'd0))
+      fail($sformatf("case %s: cfg.hex does not hold 16 words with words 13 to 15 zero", name));
+    if (clear_count > CLEARS_MAX)
+      fail($sformatf("case %s: %0d clear records, more than the bench holds", name, clear_count));
     if (in_count < 1 || in_count > IN_BEATS_MAX || out_count < 1 || out_count > OUT_BEATS_MAX ||
         job_count < 1 || job_count > JOBS_MAX || check_count > CHECKS_MAX || field_count > FIELDS_MAX)
       fail($sformatf("case %s: sizes out of the bench's range (in %0d, out %0d, jobs %0d, checks %0d, fields %0d)",
@@ -332,6 +359,7 @@ module mcdi_tb;
     $readmemh({dir, "/job_flags.hex"}, job_flags);
     if (check_count > 0) $readmemh({dir, "/regs.hex"}, reg_checks);
     if (field_count > 0) $readmemh({dir, "/fields.hex"}, field_ends);
+    load_clears(dir);
 
     // Line counts against cfg.hex
     if (in_beats[in_count - 1][143:141] != 3'd0 ||
@@ -362,9 +390,93 @@ module mcdi_tb;
           (n > 0 && field_ends[FIELD_WORDS * n] <= field_ends[FIELD_WORDS * (n - 1)]))
         fail($sformatf("case %s: field end %0d is not at a later job with tile_last", name, n));
     end
-    $display("case %s: %0d input beats, %0d output beats, %0d jobs, %0d register checks, %0d field ends",
-             name, in_count, out_count, job_count, check_count, field_count);
+    $display("case %s: %0d input beats, %0d output beats, %0d jobs, %0d register checks, %0d field ends, %0d clears",
+             name, in_count, out_count, job_count, check_count, field_count, clear_count);
   endtask
+
+  task automatic load_clears(input string dir);
+    for (int i = 0; i < CLEAR_WORDS * CLEARS_MAX; i++) clear_words[i] = '1;
+    for (int i = 0; i < JOBS_MAX; i++) job_take[i] = -1;
+    if (clear_count == 0) return;
+    need_file({dir, "/clears.hex"});
+    $readmemh({dir, "/clears.hex"}, clear_words);
+    if (clear_words[CLEAR_WORDS * clear_count - 1] == 32'hFFFF_FFFF ||
+        (clear_count < CLEARS_MAX && clear_words[CLEAR_WORDS * clear_count] != 32'hFFFF_FFFF))
+      fail($sformatf("%s: clears.hex does not hold exactly %0d records", dir, clear_count));
+    for (int r = 0; r < clear_count; r++) begin
+      if (clear_job(r) >= job_count || !job_flags[clear_job(r)][4] ||
+          int'(job_flags[clear_job(r)][3:0]) != clear_channel(r) || clear_kind(r) > CLEAR_AFTER)
+        fail($sformatf("%s: clear record %0d is not at a field start of its channel", dir, r));
+      job_take[clear_job(r)] = r;
+    end
+  endtask
+
+  // Other outcome of a write in the take window. Only the outputs, field
+  // ends, clears and final registers change, and they agree with the case up
+  // to the job that the sink holds back.
+  task automatic load_other(input int first_out);
+    string       dir;
+    logic [31:0] cfg [16];
+    logic [79:0] shown [$];
+    dir = {case_root, "/", case_name, "/other"};
+    need_file({dir, "/cfg.hex"});
+    need_file({dir, "/out.hex"});
+    need_file({dir, "/regs.hex"});
+    need_file({dir, "/fields.hex"});
+    for (int i = 0; i < 16; i++) cfg[i] = '1;
+    $readmemh({dir, "/cfg.hex"}, cfg);
+    for (int i = 0; i < 11; i++)
+      if (cfg[i] != case_cfg[i]) fail($sformatf("%s: cfg.hex word %0d differs from the case", dir, i));
+    if (cfg[11] != case_cfg[11] || cfg[13] != 32'd0 || cfg[14] != 32'd0 || cfg[15] != 32'd0)
+      fail($sformatf("%s: cfg.hex words 11 and 13 to 15 do not fit the case", dir));
+    for (int i = 0; i < first_out; i++) shown.push_back(out_beats[i]);
+    for (int i = 0; i < OUT_BEATS_MAX; i++) out_beats[i] = '1;
+    for (int i = 0; i < 2 * CHECKS_MAX; i++) reg_checks[i] = '1;
+    for (int i = 0; i < FIELD_WORDS * FIELDS_MAX; i++) field_ends[i] = '1;
+    $readmemh({dir, "/out.hex"}, out_beats);
+    $readmemh({dir, "/regs.hex"}, reg_checks);
+    $readmemh({dir, "/fields.hex"}, field_ends);
+    if (out_beats[out_count - 1][79:73] != 7'd0 ||
+        (out_count < OUT_BEATS_MAX && out_beats[out_count][79:73] != 7'h7F))
+      fail($sformatf("%s: out.hex does not hold exactly %0d beats", dir, out_count));
+    for (int i = 0; i < first_out; i++)
+      if (out_beats[i] != shown[i]) fail($sformatf("%s: out.hex differs from the case at beat %0d", dir, i));
+    if ((field_count < FIELDS_MAX && field_ends[FIELD_WORDS * field_count] != 32'hFFFF_FFFF) ||
+        field_ends[FIELD_WORDS * field_count - 1] == 32'hFFFF_FFFF ||
+        reg_checks[2 * check_count - 1] == 32'hFFFF_FFFF)
+      fail($sformatf("%s: fields.hex or regs.hex does not fit the case", dir));
+    cadence_events_expect = int'(cfg[12]);
+    load_clears(dir);
+  endtask
+
+  function automatic int clear_job(input int r);
+    return int'(clear_words[CLEAR_WORDS * r]);
+  endfunction
+
+  function automatic int clear_channel(input int r);
+    return int'(clear_words[CLEAR_WORDS * r + 1]);
+  endfunction
+
+  function automatic int clear_kind(input int r);
+    return int'(clear_words[CLEAR_WORDS * r + 2]);
+  endfunction
+
+  function automatic logic [31:0] clear_status(input int r);
+    return clear_words[CLEAR_WORDS * r + 3];
+  endfunction
+
+  // Job of the same channel before a job, with field_start if asked
+  function automatic int channel_job_before(input int job, input bit field_start);
+    for (int j = job - 1; j >= 0; j--)
+      if (job_flags[j][3:0] == job_flags[job][3:0] && (!field_start || job_flags[j][4])) return j;
+    return -1;
+  endfunction
+
+  function automatic int channel_field_start_after(input int job);
+    for (int j = job + 1; j < job_count; j++)
+      if (job_flags[j][3:0] == job_flags[job][3:0] && job_flags[j][4]) return j;
+    return -1;
+  endfunction
 
   function automatic int job_blocks(input int job);
     return 4 * int'(job_flags[job][13:8]);
@@ -385,6 +497,15 @@ module mcdi_tb;
   longint      first_in_cycle      = -1;
   longint      last_in_cycle       = -1;
   longint      progress_cycle      = 0;
+
+  // First beats held back until a core edge, for CAD_CLEAR placement
+  int          held_beat    [CLEARS_MAX];
+  longint      held_release [CLEARS_MAX];
+  int          held_count       = 0;
+  int          accepted_jobs    = 0;
+  longint      job_accept_cycle [JOBS_MAX];
+  bit          clear_held_expect [16] = '{default: 1'b0};
+  int          clear_take_job    [16] = '{default: -1};
 
   int          inject_beat   [INJECT_MAX];
   int          inject_kind   [INJECT_MAX];
@@ -409,6 +530,12 @@ module mcdi_tb;
       end
     end
     return word;
+  endfunction
+
+  function automatic bit source_held(input int index);
+    for (int k = 0; k < held_count; k++)
+      if (held_beat[k] == index && core_cycle + 1 < held_release[k]) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit source_aligned(input int index);
@@ -436,7 +563,7 @@ module mcdi_tb;
     end
     if (!source_on || source_index >= source_end || gap ||
         (source_hold_field && in_beats[source_index][BIT_TILE_START] && in_beats[source_index][BIT_FIELD_START]) ||
-        !source_aligned(source_index)) begin
+        !source_aligned(source_index) || source_held(source_index)) begin
       s_axis_tvalid = 1'b0;
       s_axis_tdata  = {source_rng, ~source_rng, source_rng ^ 32'hA5A5_5A5A, source_rng};
       s_axis_tuser  = source_rng[23:16];
@@ -463,6 +590,16 @@ module mcdi_tb;
         progress_cycle = core_cycle;
         for (int k = 0; k < inject_count; k++)
           if (inject_beat[k] == source_index) inject_cycle[k] = core_cycle;
+        // The loader takes a first beat from the input register at the core
+        // edge after its handshake, or later when the beat has to wait, which
+        // the ports do not show. Until the job's first output beat the held
+        // bit may read either way.
+        if (in_beats[source_index][BIT_TILE_START] && accepted_jobs < JOBS_MAX) begin
+          job_accept_cycle[accepted_jobs] = core_cycle;
+          if (accepted_jobs < job_count && job_take[accepted_jobs] >= 0)
+            clear_take_job[int'(job_flags[accepted_jobs][3:0])] = accepted_jobs;
+          accepted_jobs++;
+        end
         source_index++;
       end
       @(negedge core_clk);
@@ -480,6 +617,7 @@ module mcdi_tb;
   int          restart_last       = -1;
   bit          sink_on            = 1'b0;
   bit          sink_hold_check    = 1'b1;
+  int          sink_hold_index    = -1;
   int          sink_stall_percent = 0;
   bit          sink_long_stalls   = 1'b0;
   int          sink_pause         = 0;
@@ -496,6 +634,7 @@ module mcdi_tb;
   int          idle_longest_beat [JOBS_MAX];
   bit          hold_pending       = 1'b0;
   logic [72:0] hold_beat          = '0;
+  longint      job_last_out_cycle [JOBS_MAX];
 
   // Blocks of the last block row are 192 beats long
   function automatic int job_block(input int job, input int offset);
@@ -544,6 +683,12 @@ module mcdi_tb;
         fail($sformatf("%0d output mismatches, the first ones listed above", mismatches));
     end
     while (out_job + 1 < job_count && expect_index >= int'(job_first_out[out_job + 1])) out_job++;
+    for (int c = 0; c < 16; c++)
+      if (clear_take_job[c] >= 0 && expect_index >= int'(job_first_out[clear_take_job[c]])) begin
+        clear_held_expect[c] = 1'b0;
+        clear_take_job[c] = -1;
+      end
+    if (expect_index + 1 == int'(job_first_out[out_job + 1])) job_last_out_cycle[out_job] = core_cycle;
     if (last_out_cycle >= 0 && core_cycle - last_out_cycle > 1) begin
       idle_cycles[out_job] += core_cycle - last_out_cycle - 1;
       if (idle_report && core_cycle - last_out_cycle > 16)
@@ -575,6 +720,7 @@ module mcdi_tb;
   function automatic logic sink_ready();
     int parity;
     sink_rng = xorshift(sink_rng);
+    if (expect_index == sink_hold_index) return 1'b0;
     if (sink_pause > 0) begin
       sink_pause--;
       return 1'b0;
@@ -689,6 +835,8 @@ module mcdi_tb;
   longint w_edge  = 0;
   longint r_edge  = 0;
   longint b_edge  = 0;
+  longint write_taken_core  = 0;
+  longint write_launch_core = 0;
 
   task automatic axil_sync();
     @(negedge core_clk);
@@ -786,6 +934,8 @@ module mcdi_tb;
       // Write response at most two cycles after both halves were taken
       if (aw_done && w_done && !b_done) begin
         if (s_axil_bvalid === 1'b1) begin
+          // Sampled here, so launched at the axil_clk edge before
+          if (!b_seen) write_launch_core = core_cycle - 2;
           b_seen = 1'b1;
           if (s_axil_bready) begin
             b_done = 1'b1;
@@ -808,7 +958,10 @@ module mcdi_tb;
         w_done = 1'b1;
         w_edge = axil_cycle;
       end
-      if (do_write && aw_done && w_done && both_edge == 0) both_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+      if (do_write && aw_done && w_done && both_edge == 0) begin
+        both_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+        write_taken_core = core_cycle;
+      end
       @(negedge core_clk);
     end
     axil_idle();
@@ -829,6 +982,7 @@ module mcdi_tb;
   logic [31:0] request_result    = '0;
   bit          request_completed = 1'b0;
   int          access_count      = 0;
+  bit          axil_busy         = 1'b0;
 
   initial begin : axil_master
     forever begin
@@ -849,6 +1003,9 @@ module mcdi_tb;
                               input logic [3:0] write_strb, input int ar_delay, input int aw_delay,
                               input int w_delay, input int r_delay, input int b_delay, input bit sync,
                               output bit completed);
+    // More than one process may issue accesses in the clear runs
+    while (axil_busy) @(negedge core_clk);
+    axil_busy          = 1'b1;
     request_read       = do_read;
     request_read_addr  = read_addr;
     request_write      = do_write;
@@ -861,6 +1018,7 @@ module mcdi_tb;
     wait (!request_pending);
     read_data = request_result;
     completed = request_completed;
+    axil_busy = 1'b0;
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
@@ -943,6 +1101,11 @@ module mcdi_tb;
   task automatic stream_begin(input int first_out);
     @(posedge core_clk);
     source_index   = 0;
+    accepted_jobs  = 0;
+    for (int j = 0; j < JOBS_MAX; j++) begin
+      job_accept_cycle[j] = -1;
+      job_last_out_cycle[j] = -1;
+    end
     source_end     = in_count;
     expect_index   = first_out;
     expect_end     = out_count;
@@ -967,6 +1130,7 @@ module mcdi_tb;
   bit          skip_cadence_state  = 1'b0;
   bit          skip_irq_status     = 1'b0;
   logic [31:0] irq_status_extra    = '0;
+  logic [31:0] irq_status_cleared  = '0;
   longint      block_count_expect  = -1;
   longint      error_count_expect  = -1;
   longint      irq_enable_expect   = -1;
@@ -979,7 +1143,7 @@ module mcdi_tb;
       expected = reg_checks[2 * k + 1];
       if (skip_cadence_state && addr >= ADDR_CH_STATUS && addr < ADDR_BLOCK_COUNT) continue;
       if (skip_irq_status && addr == ADDR_IRQ_STATUS) continue;
-      if (addr == ADDR_IRQ_STATUS) expected = expected | irq_status_extra;
+      if (addr == ADDR_IRQ_STATUS) expected = (expected | irq_status_extra) & ~irq_status_cleared;
       if (addr == ADDR_BLOCK_COUNT && block_count_expect >= 0) expected = 32'(block_count_expect);
       if (addr == ADDR_ERROR_COUNT && error_count_expect >= 0) expected = 32'(error_count_expect);
       if (addr == ADDR_IRQ_ENABLE && irq_enable_expect >= 0) expected = 32'(irq_enable_expect);
@@ -1002,19 +1166,51 @@ module mcdi_tb;
   // The registers are read some cycles after the field's last beat, which the
   // update has to have reached. The reads must be over before the next field
   // end can start to change them, which is after its last block starts.
+  // CH_STATUS of a channel. Bit 5 is the request that the bench knows to be
+  // held at the read, and may change during it. Once the channel's next field
+  // start has taken a request, the clear can act before the read, so the
+  // cleared value is accepted as well. While a take is unseen, bit 5 may
+  // read 0 too.
+  task automatic status_expect(input int channel, input logic [31:0] expected, input int take_job,
+                               input logic [31:0] cleared, input string what);
+    logic [31:0] got;
+    logic [31:0] held [4];
+    bit          match;
+    held[0] = clear_held_expect[channel] ? STATUS_HELD : 32'h0;
+    held[2] = clear_take_job[channel] >= 0 ? 32'h0 : held[0];
+    reg_read(ADDR_CH_STATUS + 12'(4 * channel), got);
+    held[1] = clear_held_expect[channel] ? STATUS_HELD : 32'h0;
+    held[3] = clear_take_job[channel] >= 0 ? 32'h0 : held[1];
+    match = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (got === ((expected & ~STATUS_HELD) | held[k])) match = 1'b1;
+      if (take_job >= 0 && job_accept_cycle[take_job] >= 0 && got === ((cleared & ~STATUS_HELD) | held[k]))
+        match = 1'b1;
+    end
+    if (!match) begin
+      register_errors++;
+      $display("MISMATCH register 0x%03h (CH_STATUS of channel %0d, %s): expected 0x%08h with bit 5 %0d%s got 0x%08h",
+               ADDR_CH_STATUS + 12'(4 * channel), channel, what, expected & ~STATUS_HELD, held[1] != 0,
+               take_job >= 0 && job_accept_cycle[take_job] >= 0 ? $sformatf(" (or cleared 0x%08h)", cleared) : "", got);
+      if (register_errors >= MISMATCH_MAX) fail($sformatf("%0d register mismatches, the first ones listed above", register_errors));
+    end
+  endtask
+
   task automatic check_field_end(input int n);
-    logic [11:0] status_addr;
     string       what;
     int          job;
+    int          take;
     job = field_job(n);
-    status_addr = ADDR_CH_STATUS + 12'(4 * int'(job_flags[job][3:0]));
     what = $sformatf("after the field that job %0d ends", job);
     repeat (8) @(posedge axil_clk);
     reg_expect(ADDR_LAST_FIELD, field_ends[FIELD_WORDS * n + 1], what);
     reg_expect(ADDR_LAST_SAME, field_ends[FIELD_WORDS * n + 2], what);
     reg_expect(ADDR_LAST_COMB_PREV, field_ends[FIELD_WORDS * n + 3], what);
     reg_expect(ADDR_LAST_COMB_NEXT, field_ends[FIELD_WORDS * n + 4], what);
-    reg_expect(status_addr, field_ends[FIELD_WORDS * n + 5], what);
+    take = channel_field_start_after(job);
+    if (take >= 0 && job_take[take] < 0) take = -1;
+    status_expect(int'(job_flags[job][3:0]), field_ends[FIELD_WORDS * n + 5], take,
+                  take >= 0 ? clear_status(job_take[take]) : 32'h0, what);
     if (n + 1 < field_count && expect_index >= int'(job_first_out[field_job(n + 1) + 1]) - 192)
       fail($sformatf("bench: the registers of field end %0d were read after the next field's last block started", n));
     if (register_errors > 0) fail($sformatf("%0d register mismatches at a field end, listed above", register_errors));
@@ -1463,7 +1659,23 @@ module mcdi_tb;
     if (data !== 32'h0000_0105) fail($sformatf("read beside a write to another register returned 0x%08h", data));
     reg_expect(ADDR_FIELD_ROWS, 32'h0000_0005, "written beside a read");
 
-    // Registers keep their values across a core reset
+    // CAD_CLEAR reads zero and holds one request a channel, shown in CH_STATUS[5]
+    reg_write(ADDR_CAD_CLEAR, 32'h0000_FFFF, 4'h0);
+    reg_write(ADDR_CAD_CLEAR, 32'hFFFF_0000);
+    reg_write(ADDR_CAD_CLEAR, 32'h0000_FF00, 4'hD);
+    reg_write(ADDR_CAD_CLEAR, 32'h0000_0000);
+    for (int c = 0; c < 16; c++)
+      reg_expect(ADDR_CH_STATUS + 12'(4 * c), 32'h0, "no request from CAD_CLEAR zeros, bits 31:16 or strobes low");
+    reg_write(ADDR_CAD_CLEAR, 32'h0000_FFFF, 4'h2);
+    reg_expect(ADDR_CAD_CLEAR, 32'h0, "CAD_CLEAR reads zero");
+    reg_write(ADDR_CAD_CLEAR | 12'h3, 32'h0000_0021, 4'h1);
+    reg_write(ADDR_CAD_CLEAR, 32'h0000_0001);
+    for (int c = 0; c < 16; c++)
+      reg_expect(ADDR_CH_STATUS + 12'(4 * c), (c >= 8 || c == 0 || c == 5) ? STATUS_HELD : 32'h0,
+                 "CAD_CLEAR request held with no job");
+    reg_expect(ADDR_CAD_CLEAR, 32'h0, "CAD_CLEAR reads zero with requests held");
+
+    // Registers keep their values across a core reset, which drops the requests
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (12) @(posedge core_clk);
@@ -1476,6 +1688,8 @@ module mcdi_tb;
     reg_expect(ADDR_CAD_LOCK, 32'h0000_0105, "after core reset");
     reg_expect(ADDR_FIELD_ROWS, 32'h0000_0005, "after core reset");
     reg_expect(ADDR_ID, ID_VALUE, "after core reset");
+    for (int c = 0; c < 16; c++)
+      reg_expect(ADDR_CH_STATUS + 12'(4 * c), 32'h0, "CAD_CLEAR requests after core reset");
 
     // In test_mode the pins reset the logic without the synchronizers, so the
     // ports go quiet from E1 and a waiting request is taken by E3.
@@ -1765,18 +1979,475 @@ module mcdi_tb;
     $display("run %s: configuration changed in %0d fields, outputs equal to the model", test_name, fields);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Cadence clear
+  // --------------------------------------------------------------------------
+
+  // CADENCE_CHANGE events counted by a process of its own, which clears each
+  // one it sees. Events of the clear runs lie at least a block slot apart.
+  bit poll_on             = 1'b0;
+  bit poll_active         = 1'b0;
+  int cadence_events_seen = 0;
+
+  task automatic cadence_poll();
+    logic [31:0] status;
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_CADENCE_CHANGE]) begin
+      cadence_events_seen++;
+      reg_write(ADDR_IRQ_STATUS, 32'h0000_0004);
+    end
+  endtask
+
+  initial begin : cadence_poller
+    forever begin
+      @(posedge axil_clk);
+      if (poll_on) begin
+        poll_active = 1'b1;
+        cadence_poll();
+        poll_active = 1'b0;
+        repeat (2) @(posedge axil_clk);
+      end
+    end
+  end
+
+  task automatic poll_pause();
+    poll_on = 1'b0;
+    while (poll_active) @(negedge core_clk);
+  endtask
+
+  // The slave holds both write halves from the handshake edge and performs
+  // the write in the axil_clk cycle after it, so W1 and W2 are one and two
+  // core edges after the handshake. s_axil_bvalid then rises at W2.
+  localparam longint WRITE_DELAY = 2;
+  longint write_delay = WRITE_DELAY;
+
+  task automatic check_write_timing();
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    $display("write timing: both halves taken at core edge %0d, s_axil_bvalid launched at %0d, W1 and W2 %0d and %0d core edges after the handshake",
+             write_taken_core, write_launch_core, write_delay - 1, write_delay);
+    if (write_launch_core - write_taken_core != WRITE_DELAY)
+      fail($sformatf("s_axil_bvalid launched %0d core edges after the write handshake, not in the cycle after the write",
+                     write_launch_core - write_taken_core));
+  endtask
+
+  task automatic clear_write(input logic [31:0] value, input logic [3:0] strb = 4'hF);
+    reg_write(ADDR_CAD_CLEAR, value, strb);
+    for (int c = 0; c < 16; c++)
+      if (value[c] && strb[c / 8]) clear_held_expect[c] = 1'b1;
+  endtask
+
+  // CAD_CLEAR write placed so that its W2 is core edge w2
+  task automatic clear_write_at(input logic [31:0] value, input longint w2);
+    longint      taken;
+    bit          completed;
+    logic [31:0] unused;
+    taken = w2 - write_delay;
+    do @(negedge core_clk); while (core_cycle < taken - 2);
+    if (core_cycle != taken - 2 || axil_clk !== 1'b1)
+      fail($sformatf("bench: CAD_CLEAR write for W2 at core edge %0d planned too late", w2));
+    axil_request(1'b0, 12'h000, unused, 1'b1, ADDR_CAD_CLEAR, value, 4'hF, 0, 0, 0, 0, 0, 1'b0, completed);
+    if (!completed || write_taken_core != taken || write_launch_core != w2)
+      fail($sformatf("bench: CAD_CLEAR write taken at core edge %0d with W2 at %0d, planned %0d and %0d",
+                     write_taken_core, write_launch_core, taken, w2));
+  endtask
+
+  // Held-bit mismatches are counted apart, so that the run goes on to check
+  // the outputs and field ends, and fails at its end
+  int held_errors = 0;
+
+  task automatic held_expect(input int channel, input bit held, input string what);
+    logic [31:0] got;
+    reg_read(ADDR_CH_STATUS + 12'(4 * channel), got);
+    if (got[5] !== held) begin
+      held_errors++;
+      $display("MISMATCH register 0x%03h (CH_STATUS[5] of channel %0d, %s): expected %0d got 0x%08h",
+               ADDR_CH_STATUS + 12'(4 * channel), channel, what, held, got);
+    end
+  endtask
+
+  function automatic int clear_placement(input int r, input bit idle_only);
+    return idle_only ? CLEAR_IDLE : clear_kind(r);
+  endfunction
+
+  // Job whose first beat the bench holds back for a record, or the job whose
+  // sampling beat the write follows
+  function automatic int clear_held_job(input int r, input int kind);
+    return (kind == CLEAR_W1 || kind == CLEAR_AFTER) ? channel_job_before(clear_job(r), 1'b1) : clear_job(r);
+  endfunction
+
+  function automatic bit clear_due(input int r, input int kind);
+    int earlier;
+    int job;
+    if (kind == CLEAR_FIELD || kind == CLEAR_REPEAT) begin
+      earlier = channel_job_before(clear_job(r), 1'b0);
+      return source_index >= int'(job_first_in[earlier]) + int'(job_first_in[earlier + 1] - job_first_in[earlier]) / 2;
+    end
+    job = clear_held_job(r, kind);
+    if (kind == CLEAR_AFTER) return job_accept_cycle[job] >= 0;
+    return expect_index >= int'(job_first_out[job]) && source_index == int'(job_first_in[job]);
+  endfunction
+
+  // Sampling beat of the held job on W1 or W2 of the write. The first beat
+  // is presented only after every earlier output beat has been taken and 100
+  // more cycles, so no beat waits in the input register and the previous
+  // job has finished reading its windows. The loader is then free, and takes
+  // the beat at the core edge after its handshake.
+  task automatic clear_aligned(input int r, input bit at_w2);
+    int     job;
+    int     channel;
+    longint w2;
+    longint sample;
+    channel = clear_channel(r);
+    job = clear_held_job(r, at_w2 ? CLEAR_W2 : CLEAR_W1);
+    repeat (100) @(posedge core_clk);
+    if (s_axis_tready !== 1'b1) fail("bench: s_axis_tready low with the stream stopped ahead of a field start");
+    if (expect_index != int'(job_first_out[job]) || m_axis_tvalid !== 1'b0)
+      fail($sformatf("bench: output of an earlier job pending ahead of the sampling beat of job %0d", job));
+    poll_pause();
+    @(negedge core_clk);
+    w2 = core_cycle + 12 + (axil_clk === 1'b1 ? 0 : 1);
+    sample = at_w2 ? w2 : w2 - 1;
+    held_release[r] = sample - 1;
+    clear_write_at(32'(1) << channel, w2);
+    if (job_accept_cycle[job] != sample - 1)
+      fail($sformatf("bench: first beat of job %0d taken at s_axis at core edge %0d, planned %0d",
+                     job, job_accept_cycle[job], sample - 1));
+    clear_held_expect[channel] = !at_w2;
+    if (at_w2) clear_take_job[channel] = -1;
+    $display("clear %0d: CAD_CLEAR write with W1 at core edge %0d and W2 at %0d, first beat of job %0d at s_axis at %0d, sampling beat at %0d (%s)",
+             r, w2 - 1, w2, job, sample - 1, sample, at_w2 ? "W2" : "W1");
+    poll_on = 1'b1;
+  endtask
+
+  // Register reset with a request held; a write in the reset is refused, one
+  // in the first cycle after it is taken at E5
+  task automatic clear_register_reset(input int channel);
+    bit          completed;
+    logic [31:0] unused;
+    longint      assert_edge;
+    longint      release_edge;
+    poll_pause();
+    cadence_poll();
+    axil_sync();
+    axil_rst_n = 1'b0;
+    axil_monitor_on = 1'b0;
+    assert_edge = axil_cycle;
+    while (axil_cycle < assert_edge + 3) @(posedge axil_clk);
+    @(negedge core_clk);
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = ADDR_CAD_CLEAR;
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = 32'(1) << (channel + 1);
+    s_axil_wstrb   = 4'hF;
+    s_axil_bready  = 1'b1;
+    for (int k = 4; k < 16; k++) begin
+      @(posedge axil_clk);
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0)
+        fail($sformatf("CAD_CLEAR write taken at axil edge E%0d of a register reset", k));
+    end
+    @(negedge core_clk);
+    axil_idle();
+    axil_sync();
+    axil_rst_n = 1'b1;
+    release_edge = axil_cycle;
+    @(posedge axil_clk);
+    @(negedge core_clk);
+    axil_request(1'b0, 12'h000, unused, 1'b1, ADDR_CAD_CLEAR, 32'(1) << (channel + 2), 4'hF, 0, 0, 0, 0, 0, 1'b0, completed);
+    if (!completed || aw_edge != release_edge + 5 || w_edge != release_edge + 5)
+      fail($sformatf("CAD_CLEAR write presented after register reset release taken at E%0d and E%0d, not E5",
+                     aw_edge - release_edge, w_edge - release_edge));
+    clear_held_expect[channel + 2] = 1'b1;
+    axil_monitor_restart();
+    status_expect(channel, field_ends[FIELD_WORDS * (field_next - 1) + 5], -1, 32'h0, "request kept across a register reset");
+    status_expect(channel + 1, 32'h0, -1, 32'h0, "CAD_CLEAR write presented during a register reset");
+    status_expect(channel + 2, 32'h0, -1, 32'h0, "CAD_CLEAR write in the first cycle after a register reset");
+    configure_case();
+    poll_on = 1'b1;
+  endtask
+
+  task automatic clear_act(input int r, input int kind, input bit register_reset);
+    int channel;
+    int job;
+    channel = clear_channel(r);
+    job = clear_job(r);
+    case (kind)
+      CLEAR_W1, CLEAR_W2: begin
+        clear_aligned(r, kind == CLEAR_W2);
+        held_expect(channel, kind == CLEAR_W1, kind == CLEAR_W1 ? "write seen at the W1 sampling beat, held at W2"
+                                                                 : "write taken at the W2 sampling beat");
+        return;
+      end
+      CLEAR_IDLE: begin
+        repeat (200) @(posedge core_clk);
+        clear_write(32'(1) << channel);
+        for (int k = 0; k < 4; k++) begin
+          held_expect(channel, 1'b1, "request with no job in progress");
+          repeat (100) @(posedge axil_clk);
+        end
+        if (register_reset) clear_register_reset(channel);
+      end
+      CLEAR_AFTER: begin
+        // The earlier field start's first beat may still wait in the input
+        // register, so either field start may take the write. The sink holds
+        // that job's first output beat, which follows its take, while the
+        // held bit tells which one did.
+        job = clear_held_job(r, kind);
+        sink_hold_index = int'(job_first_out[job]);
+        clear_write(32'(1) << channel);
+        $display("clear %0d: CAD_CLEAR written for channel %0d with W2 at core edge %0d, after the first beat of job %0d at s_axis at %0d, before its first output beat",
+                 r, channel, write_launch_core, job, job_accept_cycle[job]);
+        if (expect_index >= int'(job_first_out[job]))
+          fail($sformatf("bench: CAD_CLEAR write after job %0d had begun its output", job));
+        clear_either(r, job);
+        return;
+      end
+      CLEAR_REPEAT: begin
+        clear_write(32'(1) << channel);
+        held_expect(channel, 1'b1, "after the first of three writes");
+        clear_write(32'hFFFF_0000 | (32'(1) << channel));
+        clear_write(32'(1) << channel, 4'(1 << (channel / 8)));
+      end
+      default: clear_write(32'(1) << channel);
+    endcase
+    held_expect(channel, 1'b1, "request ahead of the channel's field start");
+    $display("clear %0d: CAD_CLEAR written for channel %0d ahead of job %0d (placement %0d)", r, channel, job, kind);
+    held_release[r] = 0;
+  endtask
+
+  // Which field start took a write in the take window
+  task automatic clear_either(input int r, input int job);
+    logic [31:0] got;
+    int          channel;
+    channel = clear_channel(r);
+    while (!(expect_index == sink_hold_index && m_axis_tvalid === 1'b1)) @(posedge core_clk);
+    reg_read(ADDR_CH_STATUS + 12'(4 * channel), got);
+    if (got[5] === 1'b0) begin
+      load_other(sink_hold_index);
+      clear_held_expect[channel] = 1'b0;
+      clear_take_job[channel] = -1;
+    end else if (got[5] !== 1'b1) begin
+      fail($sformatf("CH_STATUS of channel %0d reads 0x%08h at the first output beat of job %0d", channel, got, job));
+    end
+    $display("clear %0d: CH_STATUS[5] reads %0d at the first output beat of job %0d, the write is taken by job %0d",
+             r, got[5], job, clear_job(r));
+    if (clear_job(r) != (got[5] ? channel_field_start_after(job) : job))
+      fail($sformatf("bench: clear record %0d names job %0d", r, clear_job(r)));
+    sink_hold_index = -1;
+  endtask
+
+  // The held bit after the take: with the loader free at once after the
+  // sampling beat, otherwise from the job's first output beat
+  function automatic bit clear_taken_due(input int r, input int kind);
+    int job;
+    job = clear_job(r);
+    if (job_accept_cycle[job] < 0) return 1'b0;
+    if (kind == CLEAR_IDLE) return core_cycle > job_accept_cycle[job] + 1;
+    return expect_index > int'(job_first_out[job]);
+  endfunction
+
+  task automatic clear_taken_check(input int r, input int kind);
+    int channel;
+    channel = clear_channel(r);
+    if (kind == CLEAR_IDLE) begin
+      clear_held_expect[channel] = 1'b0;
+      clear_take_job[channel] = -1;
+    end
+    held_expect(channel, 1'b0, kind == CLEAR_IDLE ? "request taken at the sampling beat, loader free"
+                                                   : "request taken, read after the job's first output beat");
+  endtask
+
+  // Every field start of a channel with clears is read after its first two
+  // blocks: cleared where the model takes a request, else as at the end of
+  // the channel's previous field. Cleared fields are counted.
+  int mid_cleared = 0;
+
+  function automatic bit clear_channel_used(input int channel);
+    for (int r = 0; r < clear_count; r++)
+      if (clear_channel(r) == channel) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int field_end_before(input int job);
+    int found;
+    found = -1;
+    for (int n = 0; n < field_count; n++)
+      if (field_job(n) < job && job_flags[field_job(n)][3:0] == job_flags[job][3:0]) found = n;
+    return found;
+  endfunction
+
+  function automatic bit mid_due(input int job);
+    return job < job_count && expect_index >= int'(job_first_out[job]) + 512;
+  endfunction
+
+  function automatic int mid_after(input int job);
+    for (int j = job + 1; j < job_count; j++)
+      if (job_flags[j][4] && clear_channel_used(int'(job_flags[j][3:0])) && field_end_before(j) >= 0) return j;
+    return job_count;
+  endfunction
+
+  task automatic clear_mid_check(input int job);
+    int          channel;
+    int          last;
+    int          previous;
+    logic [31:0] expected;
+    channel = int'(job_flags[job][3:0]);
+    previous = field_end_before(job);
+    last = job;
+    while (!job_flags[last][5] || job_flags[last][3:0] != job_flags[job][3:0]) last++;
+    expected = job_take[job] >= 0 ? clear_status(job_take[job]) : field_ends[FIELD_WORDS * previous + 5];
+    if (field_next <= previous)
+      fail($sformatf("bench: field end %0d not read ahead of the mid-field read of job %0d", previous, job));
+    status_expect(channel, expected, -1, 32'h0,
+                  $sformatf("in the field that job %0d starts, after its first two blocks (%s)", job,
+                            job_take[job] >= 0 ? "cleared" : "not cleared"));
+    if (job_take[job] >= 0) mid_cleared++;
+    if (expect_index >= int'(job_first_out[last + 1]) - 192)
+      fail($sformatf("bench: CH_STATUS of job %0d read after the field's last block started", job));
+  endtask
+
+  task automatic run_clear(input string name, input bit idle_only, input bit register_reset);
+    int r_next;
+    int r_taken;
+    int mid_job;
+    int kind;
+    int job;
+    int earlier;
+    load_case(name);
+    if (clear_count < 1) fail($sformatf("case %s holds no cadence clear", name));
+    power_on();
+    configure_case();
+    check_write_timing();
+    held_count = clear_count;
+    for (int r = 0; r < clear_count; r++) begin
+      job = clear_held_job(r, clear_placement(r, idle_only));
+      if (job < 0) fail($sformatf("case %s: clear %0d has no earlier field start of its channel", name, r));
+      held_beat[r] = clear_placement(r, idle_only) == CLEAR_AFTER ? -1 : int'(job_first_in[job]);
+      held_release[r] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    held_errors = 0;
+    cadence_events_seen = 0;
+    poll_on = 1'b1;
+    stream_begin(0);
+    field_next = 0;
+    r_next = 0;
+    r_taken = 0;
+    mid_cleared = 0;
+    mid_job = mid_after(-1);
+    while (expect_index < expect_end) begin
+      if (field_ended(field_next)) begin
+        check_field_end(field_next);
+        field_next++;
+      end else if (r_next < clear_count && clear_due(r_next, clear_placement(r_next, idle_only))) begin
+        clear_act(r_next, clear_placement(r_next, idle_only), register_reset);
+        r_next++;
+      end else if (r_taken < r_next && clear_placement(r_taken, idle_only) == CLEAR_W2) begin
+        r_taken++;
+      end else if (r_taken < r_next && clear_taken_due(r_taken, clear_placement(r_taken, idle_only))) begin
+        clear_taken_check(r_taken, clear_placement(r_taken, idle_only));
+        r_taken++;
+      end else if (mid_due(mid_job)) begin
+        clear_mid_check(mid_job);
+        mid_job = mid_after(mid_job);
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    stream_finish();
+    while (field_next < field_count) begin
+      check_field_end(field_next);
+      field_next++;
+    end
+    if (r_next != clear_count || r_taken != clear_count || mid_job != job_count)
+      fail("bench: not every clear was placed and checked");
+    $display("cleared fields: %0d read in the cleared state, %0d clears in the model", mid_cleared, clear_count);
+    if (mid_cleared != clear_count) fail("bench: a cleared field was not read");
+
+    // Jobs back to back in the runs of one channel: the take came before the
+    // last output of the field before
+    for (int r = 0; r < clear_count; r++) begin
+      kind = clear_placement(r, idle_only);
+      job = clear_job(r);
+      earlier = channel_job_before(job, 1'b0);
+      $display("clear %0d: first beat of job %0d at s_axis at core edge %0d, job %0d before it output its last beat at %0d",
+               r, job, job_accept_cycle[job], earlier, job_last_out_cycle[earlier]);
+      if (kind == CLEAR_FIELD && job_accept_cycle[job] >= job_last_out_cycle[earlier])
+        fail($sformatf("bench: job %0d was not taken before the previous job of its channel ended", job));
+    end
+
+    repeat (200) @(posedge axil_clk);
+    poll_pause();
+    cadence_poll();
+    $display("CADENCE_CHANGE events: %0d seen, %0d in the model", cadence_events_seen, cadence_events_expect);
+    if (cadence_events_seen != cadence_events_expect)
+      fail($sformatf("CADENCE_CHANGE seen %0d times, the model raises it %0d times", cadence_events_seen, cadence_events_expect));
+    irq_status_cleared = 32'h0000_0004;
+    check_case_registers();
+    print_figures(1'b0);
+    $display("run %s: %0d clears, %0d field ends, %0d output beats compared", test_name, clear_count, field_count, out_taken);
+    if (held_errors > 0) fail($sformatf("%0d CH_STATUS[5] mismatches, listed above", held_errors));
+  endtask
+
+  // Requests and core resets: dropped at a reset, not held from a write in
+  // it, held after it when W2 is at E4 or later
+  task automatic clear_core_resets();
+    longint assert_cycle;
+    longint release_cycle;
+    longint after_axil;
+    longint w2;
+    int     channel;
+    clear_write(32'h0000_0008);
+    status_expect(3, 32'h0, -1, 32'h0, "request of a channel with no jobs");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    assert_cycle = core_cycle;
+    while (core_cycle < assert_cycle + 6) @(posedge core_clk);
+    for (int c = 0; c < 16; c++) clear_held_expect[c] = 1'b0;
+    reg_write(ADDR_CAD_CLEAR, 32'h0000_0010);
+    reg_expect(ADDR_CH_STATUS + 12'h10, 32'h0, "core status during a core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    while (core_cycle < release_cycle + 8) @(posedge core_clk);
+    for (int c = 0; c < 5; c++)
+      reg_expect(ADDR_CH_STATUS + 12'(4 * c), 32'h0, "requests after a core reset, and a write during it");
+
+    for (int trial = 0; trial < 2; trial++) begin
+      channel = 5 + trial;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (12) @(posedge core_clk);
+      for (int c = 0; c < 16; c++) clear_held_expect[c] = 1'b0;
+      @(negedge core_clk);
+      while (axil_clk !== 1'b1) @(negedge core_clk);
+      after_axil = core_cycle;
+      w2 = after_axil + 4 + write_delay;
+      // Released after core edge w2 - 4 + trial, so that W2 is E4 or E3
+      fork
+        clear_write_at(32'(1) << channel, w2);
+        begin
+          while (core_cycle < w2 - 4 + trial) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          release_cycle = core_cycle;
+        end
+      join
+      $display("core reset released after core edge %0d, CAD_CLEAR write for channel %0d with W2 at core edge %0d (E%0d)",
+               release_cycle, channel, w2, w2 - release_cycle);
+      if (w2 - release_cycle != 4 - trial) fail("bench: CAD_CLEAR write not placed at E4 or E3 of the release");
+      clear_held_expect[channel] = trial == 0;
+      while (core_cycle < release_cycle + 8) @(posedge core_clk);
+      status_expect(5, 32'h0, -1, 32'h0, trial == 0 ? "write with W2 at E4 after a core reset" : "after the next core reset");
+      status_expect(6, 32'h0, -1, 32'h0, "write with W2 at E3 after a core reset");
+    end
+    if (register_errors > 0) fail($sformatf("%0d register mismatches, listed above", register_errors));
+  endtask
+
   // ==========================================================================
-  // Main
+  // Restart between the tests of a run
   // ==========================================================================
 
-  initial begin : main
-    int    seed;
-    string run_kind;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_root));
-    idle_report = $test$plusargs("idle_report");
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
+  // Bench state of time zero, with the random sources seeded from +seed
+  task automatic bench_defaults(input int seed);
     source_rng = xorshift(32'h1357_9BDF ^ 32'(seed));
     sink_rng   = xorshift(32'h2468_ACE1 ^ (32'(seed) << 7));
     for (int j = 0; j < JOBS_MAX; j++) begin
@@ -1786,33 +2457,186 @@ module mcdi_tb;
     end
     irq_masked   = '{0, 0, 0};
     irq_unmasked = '{0, 0, 0};
-    cycle_limit  = 300000;
-    $display("run %s, core_clk period %0d ps", test_name, period_ps);
+    cycle_limit  = core_cycle + 300000;
+  endtask
 
-    // Each run task has one caller, to keep the compiled bench small
-    case (test_name)
-      "workload":     run_kind = "case";
-      "backpressure": run_kind = "case";
-      "cadence32":    run_kind = "case";
-      "cadence22":    run_kind = "case";
-      "edges":        run_kind = "case";
-      "texture":      run_kind = "case";
-      default:        run_kind = test_name;
-    endcase
-    case (run_kind)
-      "case":
-        for (int c = 0; c < (test_name == "texture" ? 2 : 1); c++)
-          run_case(c > 0 ? "tall" : test_name == "backpressure" ? "workload" : test_name, c > 0,
-                   test_name == "backpressure" ? 25 : 0, test_name == "backpressure" ? 30 : 0,
-                   test_name == "workload", test_name == "cadence32" || test_name == "cadence22");
-      "reset_core":   run_reset_core();
-      "reset_axil":   run_reset_axil();
-      "registers":    run_registers();
-      "errors":       run_errors();
-      "irq":          run_irq();
-      "config":       run_config();
-      default:        fail($sformatf("unknown run '+test=%s'", test_name));
-    endcase
+  // Both resets are asserted and every bench variable that a test changes
+  // goes back to its value at time zero, so the next test starts as it
+  // would in a run of its own. The restart ends in the low phase of core_clk
+  // ahead of an odd core edge, as time zero does, and after the source and
+  // sink have drawn their random numbers for that phase.
+  task automatic restart(input int seed);
+    poll_pause();
+    while (axil_busy) @(negedge core_clk);
+    @(negedge core_clk);
+    progress_watch  = 1'b0;
+    edge_check_on   = 1'b0;
+    axil_monitor_on = 1'b0;
+    source_on       = 1'b0;
+    sink_on         = 1'b0;
+    core_rst_n      = 1'b0;
+    axil_rst_n      = 1'b0;
+    axil_idle();
+    repeat (8) @(negedge core_clk);
+    while (core_cycle % 2 != 0) @(negedge core_clk);
+    #((period_ps / 2) / 4000.0);
+
+    // Ports
+    s_axis_tdata   = '0;
+    s_axis_tvalid  = 1'b0;
+    s_axis_tlast   = 1'b0;
+    s_axis_tuser   = '0;
+    s_axis_tdest   = '0;
+    m_axis_tready  = 1'b0;
+    s_axil_awaddr  = '0;
+    s_axil_wdata   = '0;
+    s_axil_wstrb   = '0;
+    s_axil_araddr  = '0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+
+    // Case and verdict
+    mismatches      = 0;
+    register_errors = 0;
+    held_errors     = 0;
+    clear_count     = 0;
+    cadence_events_expect = 0;
+    in_count    = 0;
+    out_count   = 0;
+    job_count   = 0;
+    check_count = 0;
+    field_count = 0;
+    field_next  = 0;
+    case_name   = "";
+
+    // Source
+    source_index       = 0;
+    source_end         = 0;
+    source_gap_percent = 0;
+    source_long_gaps   = 1'b0;
+    source_pause       = 0;
+    source_hold_field  = 1'b0;
+    first_in_cycle     = -1;
+    last_in_cycle      = -1;
+    progress_cycle     = 0;
+    held_count         = 0;
+    accepted_jobs      = 0;
+    inject_count       = 0;
+    for (int c = 0; c < 16; c++) begin
+      clear_held_expect[c] = 1'b0;
+      clear_take_job[c] = -1;
+    end
+
+    // Sink
+    expect_index       = 0;
+    expect_end         = 0;
+    restart_first      = -1;
+    restart_last       = -1;
+    sink_hold_check    = 1'b1;
+    sink_hold_index    = -1;
+    sink_stall_percent = 0;
+    sink_long_stalls   = 1'b0;
+    sink_pause         = 0;
+    sink_align_base    = -1;
+    first_out_cycle    = -1;
+    last_out_cycle     = -1;
+    out_taken          = 0;
+    block_position     = 0;
+    out_job            = 0;
+    hold_pending       = 1'b0;
+    hold_beat          = '0;
+
+    // AXI4-Lite master and register checks
+    ar_edge = 0;
+    aw_edge = 0;
+    w_edge  = 0;
+    r_edge  = 0;
+    b_edge  = 0;
+    write_taken_core   = 0;
+    write_launch_core  = 0;
+    access_count       = 0;
+    core_release_cycle = 0;
+    axil_release_cycle = 0;
+    skip_cadence_state = 1'b0;
+    skip_irq_status    = 1'b0;
+    irq_status_extra   = '0;
+    irq_status_cleared = '0;
+    block_count_expect = -1;
+    error_count_expect = -1;
+    irq_enable_expect  = -1;
+    cadence_events_seen = 0;
+    mid_cleared         = 0;
+    write_delay         = WRITE_DELAY;
+    bench_defaults(seed);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  // A run holds one test or several separated by commas, each after both
+  // resets. Only the first one gives the cycles figure.
+  initial begin : main
+    int    seed;
+    int    start;
+    string run_name;
+    string tests [$];
+    string run_kind;
+    run_name = "";
+    void'($value$plusargs("test=%s", run_name));
+    void'($value$plusargs("cases=%s", case_root));
+    idle_report = $test$plusargs("idle_report");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(i > start ? run_name.substr(start, i - 1) : "");
+        start = i + 1;
+      end
+    bench_defaults(seed);
+
+    foreach (tests[t]) begin
+      if (t > 0) restart(seed);
+      test_name = tests[t];
+      if (tests.size() > 1) fail_prefix = {test_name, ": "};
+      $display("run %s, core_clk period %0d ps", test_name, period_ps);
+
+      // Each run task has one caller, to keep the compiled bench small
+      case (test_name)
+        "workload":     run_kind = "case";
+        "backpressure": run_kind = "case";
+        "cadence32":    run_kind = "case";
+        "cadence22":    run_kind = "case";
+        "edges":        run_kind = "case";
+        "texture":      run_kind = "case";
+        "clear_lock32", "clear_lock22", "clear_edges", "clear_channels", "clear_idle", "clear_resets":
+                        run_kind = "clear";
+        default:        run_kind = test_name;
+      endcase
+      case (run_kind)
+        "case":
+          for (int c = 0; c < (test_name == "texture" ? 2 : 1); c++)
+            run_case(c > 0 ? "tall" : test_name == "backpressure" ? "workload" : test_name, c > 0,
+                     test_name == "backpressure" ? 25 : 0, test_name == "backpressure" ? 30 : 0,
+                     test_name == "workload", test_name == "cadence32" || test_name == "cadence22");
+        "reset_core":   run_reset_core();
+        "reset_axil":   run_reset_axil();
+        "registers":    run_registers();
+        "errors":       run_errors();
+        "irq":          run_irq();
+        "config":       run_config();
+        "clear": begin
+          run_clear(test_name == "clear_lock32" ? "clear32" : test_name == "clear_lock22" ? "clear22" :
+                    test_name == "clear_idle" ? "clear_edges" : test_name,
+                    test_name == "clear_idle", test_name == "clear_resets");
+          if (test_name == "clear_resets") clear_core_resets();
+        end
+        default:        fail($sformatf("unknown run '+test=%s'", test_name));
+      endcase
+      if (tests.size() > 1) $display("test %s passed", test_name);
+    end
     pass();
   end
 

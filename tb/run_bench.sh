@@ -9,7 +9,8 @@ cd "$(dirname "$0")/.."
 OUT=${OUT:-build/tb}
 JOBS=${JOBS:-3}
 PERIOD_NS=${PERIOD_NS:-0.909}
-RUNS=${*:-"workload backpressure reset_core reset_axil registers cadence32 cadence22 edges texture errors irq config"}
+RUNS=${*:-"workload backpressure reset_core,clear_resets reset_axil registers,clear_channels cadence32,clear_lock32
+           cadence22,clear_lock22 edges texture errors irq,clear_edges config,clear_idle"}
 
 # Package first, top last, models and bench after the RTL
 RTL=${RTL:-rtl}
@@ -30,7 +31,7 @@ for RUN in $RUNS; do
     VERDICT=$(grep -E '^BENCH (PASS|FAIL)' "$LOG" | tail -1)
     SECONDS_CPU=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$LOG")
     FIGURES=$(grep '^FIGURE' "$LOG" | sed 's/^FIGURE //' | tr '\n' ' ')
-    printf '%-14s %6s s  %s  %s\n' "$RUN" "${SECONDS_CPU:-?}" "${VERDICT:-no verdict}" "$FIGURES"
+    printf '%-26s %6s s  %s  %s\n' "$RUN" "${SECONDS_CPU:-?}" "${VERDICT:-no verdict}" "$FIGURES"
     case "$VERDICT" in
         "BENCH PASS") ;;
         *) STATUS=1 ;;

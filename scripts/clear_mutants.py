@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mutants.py  Hand-made mutants of the release 1.1 change
+# clear_mutants.py  Hand-made mutants of the cadence clear
 # ============================================================================
 
-"""Change one line of the patched RTL at a time, in a copy, and run the
-bench runs that cover it. Every mutant must fail a run; the unchanged copy
-must pass them all."""
+"""Change one line of the cadence clear's RTL (specification, section 9.4)
+at a time, in a copy of rtl/, and run the bench runs that cover it. Every
+mutant must fail a run; the unchanged RTL must pass them all."""
 
 import argparse
 import os
@@ -73,7 +73,7 @@ def run_bench(copy, rtl, out, runs, jobs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--copy", required=True, help="patched copy with rtl/, tb/ and tests/")
+    parser.add_argument("--copy", required=True, help="project root or a copy with rtl/, tb/ and tests/")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="mutant names")
@@ -91,7 +91,7 @@ def main():
                              runs, args.jobs)
     print(text.rstrip())
     if status != 0:
-        print("MUTANTS FAIL: the unchanged copy fails a run")
+        print("MUTANTS FAIL: the unchanged RTL fails a run")
         return 1
 
     caught = 0
