@@ -434,26 +434,26 @@ module mcdi
   );
 
   // Luma previous
-  mcdi_sram_128x64 u_lp0 (.clk(core_clk), .ce(sram_lp_ce[0]), .we(sram_lp_we[0]), .addr(sram_lp_addr[0]), .wdata(sram_lp_wdata[0]), .rdata(sram_lp_rdata[0]));
-  mcdi_sram_128x64 u_lp1 (.clk(core_clk), .ce(sram_lp_ce[1]), .we(sram_lp_we[1]), .addr(sram_lp_addr[1]), .wdata(sram_lp_wdata[1]), .rdata(sram_lp_rdata[1]));
-  mcdi_sram_128x64 u_lp2 (.clk(core_clk), .ce(sram_lp_ce[2]), .we(sram_lp_we[2]), .addr(sram_lp_addr[2]), .wdata(sram_lp_wdata[2]), .rdata(sram_lp_rdata[2]));
-  mcdi_sram_128x64 u_lp3 (.clk(core_clk), .ce(sram_lp_ce[3]), .we(sram_lp_we[3]), .addr(sram_lp_addr[3]), .wdata(sram_lp_wdata[3]), .rdata(sram_lp_rdata[3]));
+  mcdi_sram_128x64 u_lp0 (.clk(core_clk), .test_mode(test_mode), .ce(sram_lp_ce[0]), .we(sram_lp_we[0]), .addr(sram_lp_addr[0]), .wdata(sram_lp_wdata[0]), .rdata(sram_lp_rdata[0]));
+  mcdi_sram_128x64 u_lp1 (.clk(core_clk), .test_mode(test_mode), .ce(sram_lp_ce[1]), .we(sram_lp_we[1]), .addr(sram_lp_addr[1]), .wdata(sram_lp_wdata[1]), .rdata(sram_lp_rdata[1]));
+  mcdi_sram_128x64 u_lp2 (.clk(core_clk), .test_mode(test_mode), .ce(sram_lp_ce[2]), .we(sram_lp_we[2]), .addr(sram_lp_addr[2]), .wdata(sram_lp_wdata[2]), .rdata(sram_lp_rdata[2]));
+  mcdi_sram_128x64 u_lp3 (.clk(core_clk), .test_mode(test_mode), .ce(sram_lp_ce[3]), .we(sram_lp_we[3]), .addr(sram_lp_addr[3]), .wdata(sram_lp_wdata[3]), .rdata(sram_lp_rdata[3]));
 
   // Luma next
-  mcdi_sram_128x64 u_ln0 (.clk(core_clk), .ce(sram_ln_ce[0]), .we(sram_ln_we[0]), .addr(sram_ln_addr[0]), .wdata(sram_ln_wdata[0]), .rdata(sram_ln_rdata[0]));
-  mcdi_sram_128x64 u_ln1 (.clk(core_clk), .ce(sram_ln_ce[1]), .we(sram_ln_we[1]), .addr(sram_ln_addr[1]), .wdata(sram_ln_wdata[1]), .rdata(sram_ln_rdata[1]));
-  mcdi_sram_128x64 u_ln2 (.clk(core_clk), .ce(sram_ln_ce[2]), .we(sram_ln_we[2]), .addr(sram_ln_addr[2]), .wdata(sram_ln_wdata[2]), .rdata(sram_ln_rdata[2]));
-  mcdi_sram_128x64 u_ln3 (.clk(core_clk), .ce(sram_ln_ce[3]), .we(sram_ln_we[3]), .addr(sram_ln_addr[3]), .wdata(sram_ln_wdata[3]), .rdata(sram_ln_rdata[3]));
+  mcdi_sram_128x64 u_ln0 (.clk(core_clk), .test_mode(test_mode), .ce(sram_ln_ce[0]), .we(sram_ln_we[0]), .addr(sram_ln_addr[0]), .wdata(sram_ln_wdata[0]), .rdata(sram_ln_rdata[0]));
+  mcdi_sram_128x64 u_ln1 (.clk(core_clk), .test_mode(test_mode), .ce(sram_ln_ce[1]), .we(sram_ln_we[1]), .addr(sram_ln_addr[1]), .wdata(sram_ln_wdata[1]), .rdata(sram_ln_rdata[1]));
+  mcdi_sram_128x64 u_ln2 (.clk(core_clk), .test_mode(test_mode), .ce(sram_ln_ce[2]), .we(sram_ln_we[2]), .addr(sram_ln_addr[2]), .wdata(sram_ln_wdata[2]), .rdata(sram_ln_rdata[2]));
+  mcdi_sram_128x64 u_ln3 (.clk(core_clk), .test_mode(test_mode), .ce(sram_ln_ce[3]), .we(sram_ln_we[3]), .addr(sram_ln_addr[3]), .wdata(sram_ln_wdata[3]), .rdata(sram_ln_rdata[3]));
 
   // Chroma previous and next
-  mcdi_sram_256x64 u_cp0 (.clk(core_clk), .ce(sram_cp_ce[0]), .we(sram_cp_we[0]), .addr(sram_cp_addr[0]), .wdata(sram_cp_wdata[0]), .rdata(sram_cp_rdata[0]));
-  mcdi_sram_256x64 u_cp1 (.clk(core_clk), .ce(sram_cp_ce[1]), .we(sram_cp_we[1]), .addr(sram_cp_addr[1]), .wdata(sram_cp_wdata[1]), .rdata(sram_cp_rdata[1]));
-  mcdi_sram_256x64 u_cn0 (.clk(core_clk), .ce(sram_cn_ce[0]), .we(sram_cn_we[0]), .addr(sram_cn_addr[0]), .wdata(sram_cn_wdata[0]), .rdata(sram_cn_rdata[0]));
-  mcdi_sram_256x64 u_cn1 (.clk(core_clk), .ce(sram_cn_ce[1]), .we(sram_cn_we[1]), .addr(sram_cn_addr[1]), .wdata(sram_cn_wdata[1]), .rdata(sram_cn_rdata[1]));
+  mcdi_sram_256x64 u_cp0 (.clk(core_clk), .test_mode(test_mode), .ce(sram_cp_ce[0]), .we(sram_cp_we[0]), .addr(sram_cp_addr[0]), .wdata(sram_cp_wdata[0]), .rdata(sram_cp_rdata[0]));
+  mcdi_sram_256x64 u_cp1 (.clk(core_clk), .test_mode(test_mode), .ce(sram_cp_ce[1]), .we(sram_cp_we[1]), .addr(sram_cp_addr[1]), .wdata(sram_cp_wdata[1]), .rdata(sram_cp_rdata[1]));
+  mcdi_sram_256x64 u_cn0 (.clk(core_clk), .test_mode(test_mode), .ce(sram_cn_ce[0]), .we(sram_cn_we[0]), .addr(sram_cn_addr[0]), .wdata(sram_cn_wdata[0]), .rdata(sram_cn_rdata[0]));
+  mcdi_sram_256x64 u_cn1 (.clk(core_clk), .test_mode(test_mode), .ce(sram_cn_ce[1]), .we(sram_cn_we[1]), .addr(sram_cn_addr[1]), .wdata(sram_cn_wdata[1]), .rdata(sram_cn_rdata[1]));
 
   // Current field
-  mcdi_sram_256x64 u_cf0 (.clk(core_clk), .ce(sram_cf_ce[0]), .we(sram_cf_we[0]), .addr(sram_cf_addr[0]), .wdata(sram_cf_wdata[0]), .rdata(sram_cf_rdata[0]));
-  mcdi_sram_256x64 u_cf1 (.clk(core_clk), .ce(sram_cf_ce[1]), .we(sram_cf_we[1]), .addr(sram_cf_addr[1]), .wdata(sram_cf_wdata[1]), .rdata(sram_cf_rdata[1]));
+  mcdi_sram_256x64 u_cf0 (.clk(core_clk), .test_mode(test_mode), .ce(sram_cf_ce[0]), .we(sram_cf_we[0]), .addr(sram_cf_addr[0]), .wdata(sram_cf_wdata[0]), .rdata(sram_cf_rdata[0]));
+  mcdi_sram_256x64 u_cf1 (.clk(core_clk), .test_mode(test_mode), .ce(sram_cf_ce[1]), .we(sram_cf_we[1]), .addr(sram_cf_addr[1]), .wdata(sram_cf_wdata[1]), .rdata(sram_cf_rdata[1]));
 
   // ==========================================================================
   // Search and blend
