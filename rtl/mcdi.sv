@@ -296,6 +296,7 @@ module mcdi
   mcdi_loader u_loader (
     .clk                 (core_clk),
     .rst                 (core_reset),
+    .test_mode           (test_mode),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
     .in_data             (in_data),

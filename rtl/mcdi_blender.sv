@@ -260,6 +260,7 @@ module mcdi_blender
 
   mcdi_line_buffer u_line_buffer (
     .clk          (clk),
+    .test_mode    (test_mode),
     .write_valid  (ring_write),
     .write_slot   (ring_write_slot),
     .write_word   (ring_write_word),

@@ -347,6 +347,7 @@ module mcdi_engine
   ) u_vector (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .minima         (minima),
     .select_valid   (select_valid),
     .select_side    (select_side),

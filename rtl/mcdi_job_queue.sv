@@ -7,6 +7,7 @@ module mcdi_job_queue
 (
   input  logic      clk,
   input  logic      rst,
+  input  logic      test_mode,
 
   input  logic      store,
   input  logic      push,
@@ -54,9 +55,18 @@ module mcdi_job_queue
 
   // The free entry is written at every offered first beat and kept by push,
   // which keeps the acceptance decision off the entry enables
-  always_ff @(posedge clk) begin
-    if (store) begin
-      entries[write_pointer[0]] <= push_info;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+
+    mcdi_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (store & write_pointer[0] == 1'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_info;
     end
   end
 

@@ -4,6 +4,7 @@
 
 module mcdi_line_buffer (
   input  logic            clk,
+  input  logic            test_mode,
 
   // Words from the current-field reads
   input  logic            write_valid,
@@ -39,16 +40,39 @@ module mcdi_line_buffer (
     pair_offset = 2'((luma_offset + 3'd1) >> 1);
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
+  // One clock gate for the luma and one for the chroma of each slot. A word
+  // covers a different run of columns for each first column, so the word
+  // select stays on the columns behind the gate.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic luma_clk;
+    logic chroma_clk;
+
+    mcdi_clock_gate u_luma_gate (
+      .clk         (clk),
+      .enable      (write_valid & write_slot == 2'(slot) & ~write_word[0]),
+      .test_enable (test_mode),
+      .gated_clk   (luma_clk)
+    );
+
+    mcdi_clock_gate u_chroma_gate (
+      .clk         (clk),
+      .enable      (write_valid & write_slot == 2'(slot) & write_word[0]),
+      .test_enable (test_mode),
+      .gated_clk   (chroma_clk)
+    );
+
+    always_ff @(posedge luma_clk) begin
       for (int t = 0; t < 18; t++) begin
-        if (!write_word[0] && write_word[2:1] == 2'((int'(luma_offset) + t) / 6)) begin
-          luma[write_slot][t] <= write_data[10 * ((int'(luma_offset) + t) % 6) +: 10];
+        if (write_word[2:1] == 2'((int'(luma_offset) + t) / 6)) begin
+          luma[slot][t] <= write_data[10 * ((int'(luma_offset) + t) % 6) +: 10];
         end
       end
+    end
+
+    always_ff @(posedge chroma_clk) begin
       for (int m = 0; m < 8; m++) begin
-        if (write_word[0] && write_word[2:1] == 2'((int'(pair_offset) + m) / 3)) begin
-          chroma[write_slot][m] <= write_data[20 * ((int'(pair_offset) + m) % 3) +: 20];
+        if (write_word[2:1] == 2'((int'(pair_offset) + m) / 3)) begin
+          chroma[slot][m] <= write_data[20 * ((int'(pair_offset) + m) % 3) +: 20];
         end
       end
     end

@@ -7,6 +7,7 @@ module mcdi_loader
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
 
   // Registered fabric stream
   input  logic             in_valid,
@@ -332,6 +333,7 @@ module mcdi_loader
   mcdi_job_queue u_job_queue (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .store       (in_valid & at_job_start),
     .push        (push),
     .push_info   (push_info),
@@ -390,6 +392,7 @@ module mcdi_loader
   mcdi_window_writer u_writer (
     .clk               (clk),
     .rst               (rst),
+    .test_mode         (test_mode),
     .fill_present      (in_valid),
     .fill_valid        (fill_valid),
     .fill_window       (window),

@@ -9,6 +9,7 @@ module mcdi_vector
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_mode,
 
   input  logic [SAD_COLUMNS-1:0][18:0]     minima,
   input  logic                             select_valid,
@@ -158,10 +159,27 @@ module mcdi_vector
   always_ff @(posedge clk) begin
     if (chosen_valid) begin
       last_vector                <= final_vector;
-      upper_row[held_j][sub]     <= final_vector;
       if (sub == 2'd3) begin
         left_column[held_band]   <= final_vector;
       end
+    end
+  end
+
+  // Upper row, one clock gate for each block column. The sub-block select
+  // stays on the entries behind a gate, whose ten bits are too few for a
+  // gate each.
+  for (genvar j = 0; j < 4; j++) begin : g_upper
+    logic upper_clk;
+
+    mcdi_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (chosen_valid & held_j == 2'(j)),
+      .test_enable (test_mode),
+      .gated_clk   (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      upper_row[j][sub] <= final_vector;
     end
   end
 

@@ -7,6 +7,7 @@ module mcdi_window_writer
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
 
   // Beats of kept jobs
   input  logic             fill_present,
@@ -164,15 +165,25 @@ module mcdi_window_writer
   // Every presented beat is stored while a slot is free, so the enable of
   // the store stays clear of the acceptance and discard decision; a beat
   // that is not taken is stored again when it is
-  always_ff @(posedge clk) begin
-    if (fill_present && fill_free) begin
-      luma_store[fill_position]   <= slot_luma;
-      chroma_store[fill_position] <= slot_chroma;
-      // Group 0 of a left-edge tile lies wholly outside the field
-      if (left_window) begin
-        luma_store[slot_t'(fill_position - 1'b1)]   <= outside_luma;
-        chroma_store[slot_t'(fill_position - 1'b1)] <= outside_chroma;
-      end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_outside;
+    logic slot_enable;
+    logic slot_clk;
+
+    // Group 0 of a left-edge tile lies wholly outside the field
+    assign slot_outside = left_window & slot_t'(fill_position - 1'b1) == slot_t'(slot);
+    assign slot_enable  = fill_present & fill_free & (fill_position == slot_t'(slot) | slot_outside);
+
+    mcdi_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      luma_store[slot]   <= slot_outside ? outside_luma : slot_luma;
+      chroma_store[slot] <= slot_outside ? outside_chroma : slot_chroma;
     end
   end
 
