@@ -3,7 +3,9 @@
 # strip_outputs.py -- turn named top outputs of a netlist into wires
 # ==============================================================================
 """Copy a flat gate netlist, leaving the named output ports out of the port
-list and declaring them as plain wires, so that their drivers stay."""
+list and declaring them as plain wires, so that their drivers stay. Cells
+whose instance name has a given prefix (the spare cells, inputs tied and
+outputs open) are left out of the copy and counted."""
 
 import argparse
 import re
@@ -29,17 +31,30 @@ def strip(text, top, names):
     return text
 
 
+def drop_instances(text, prefix):
+    statement = re.compile(r"^\s*\w+\s+\\?" + re.escape(prefix) + r"\S*\s*\(.*?\);[ \t]*\n", re.M | re.S)
+    text, count = statement.subn("", text)
+    if count == 0:
+        sys.exit(f"strip_outputs: no instance named {prefix}* in the netlist")
+    return text, count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--drop-prefix", help="leave out the instances with this name prefix")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
     with open(args.netlist) as source:
         text = source.read()
+    text = strip(text, args.top, args.port)
+    if args.drop_prefix:
+        text, count = drop_instances(text, args.drop_prefix)
+        print(f"strip_outputs: {count} instances named {args.drop_prefix}* left out")
     with open(args.output, "w") as target:
-        target.write(strip(text, args.top, args.port))
+        target.write(text)
 
 
 if __name__ == "__main__":

@@ -56,6 +56,8 @@ EQUIV_NETLIST ?= build/mcdi/place/mcdi.v
 EQUIV_DIR     ?= build/mcdi/equiv
 EQUIV_BUDGET  ?= 3600
 EQUIV_THREADS ?= 6
+# Spare cells, inputs tied and outputs open, are left out of the netlist
+EQUIV_SPARES  ?= spare_
 EQUIV_LIBS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -67,7 +69,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	gatesyn ref --top $(RTL_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 tools/strip_outputs.py --top $(RTL_TOP) --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	python3 tools/strip_outputs.py --top $(RTL_TOP) --port scan_out --drop-prefix $(EQUIV_SPARES) \
+	    $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case)[[:space:]]' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
@@ -83,3 +86,6 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 # Four-state simulator for the scan shift and reset checks (flow/checks.mk)
 SIM ?= poppy sim --threads 4 --build-threads 4
+
+# Gate-level workload run with SAIF output, for the power estimate
+ACTIVITY_SIM := python3 tools/activity_sim.py
