@@ -16,6 +16,8 @@ SDC_FUNC     ?= constraints/mcdi_func.sdc
 SDC_SHIFT    ?= constraints/mcdi_shift.sdc
 SCAN_SWAP    ?= flow/scan_swap.tcl
 SCAN_STITCH  ?= flow/scan_stitch.tcl
+# Outline, pins and macros of the released base
+RELEASED_FLOORPLAN := flow/floorplan_release_1.1.txt
 
 TECH_DIR     := $(BUILD)/tech
 STAMPS       := $(BUILD)/stamps
@@ -86,7 +88,8 @@ floorplan: $(FLOORPLAN)
 
 $(STAMPS)/floorplan.sha: $(TECH_OUT) $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(TECH_OUT) $(SYNTH_NETLIST) $(SDC_FUNC) $(SCAN_SWAP) \
-	    flow/floorplan.tcl flow/pdn.tcl $(FLOW_TCL) $(KIT_LEFS) $(KIT_LIBS) --text "$(PNR)"
+	    flow/floorplan.tcl flow/pdn.tcl flow/floorplan_release_1.1.txt $(FLOW_TCL) $(KIT_LEFS) $(KIT_LIBS) \
+	    --text "$(PNR)"
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha
 	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS)
@@ -103,7 +106,7 @@ PLACE := $(BUILD)/place/$(DESIGN).odb
 place: $(PLACE) $(REPORTS_DIR)/place.png
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
-	@$(STAMP) $@ $(FLOORPLAN) $(SDC_FUNC) $(SCAN_STITCH) flow/place.tcl $(FLOW_TCL) \
+	@$(STAMP) $@ $(FLOORPLAN) $(SDC_FUNC) $(SCAN_STITCH) flow/spares.tcl flow/place.tcl $(FLOW_TCL) \
 	    $(KIT_LIBS) --text "$(PNR)"
 
 $(PLACE): $(STAMPS)/place.sha
@@ -140,12 +143,29 @@ check: $(PLACE)
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
 	python3 scripts/check_straps.py --def $(PLACE:.odb=.def) \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_spares.py --def $(PLACE:.odb=.def) --settings flow/settings.tcl \
+	    --lefs $(KIT_LEFS) || status=1; \
+	python3 scripts/check_frozen.py --def $(PLACE:.odb=.def) --sources signoff/$(DESIGN).sources.toml \
+	    --compare $(RELEASED_FLOORPLAN) || status=1; \
 	exit $$status
 
-# Each check must reject its bad case
-check-fail: $(TECH_DIR)/mcdi_tech.lef
+# Each check must reject its bad case; the placed layout with a pin and a
+# macro moved must fail the released floorplan
+FROZEN_BAD := $(BUILD)/frozen_bad.def
+
+check-fail: $(TECH_DIR)/mcdi_tech.lef $(PLACE)
 	python3 scripts/expect_failure.py tests/cases/layout --settings flow/settings.tcl \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS)
+	python3 scripts/expect_failure.py tests/layout --settings flow/settings.tcl \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS)
+	python3 tests/frozen/move_pin_macro.py --def $(PLACE:.odb=.def) --pin 's_axis_tdata[5]' \
+	    --macro u_lp0.u_macro --out $(FROZEN_BAD)
+	@python3 scripts/check_frozen.py --def $(FROZEN_BAD) --sources signoff/$(DESIGN).sources.toml \
+	    --compare $(RELEASED_FLOORPLAN) > $(FROZEN_BAD).txt 2>&1; status=$$?; cat $(FROZEN_BAD).txt; \
+	if [ $$status -ne 1 ] || ! grep -q "pin s_axis_tdata\[5\] changed" $(FROZEN_BAD).txt \
+	        || ! grep -q "macro u_lp0.u_macro changed" $(FROZEN_BAD).txt; then \
+	    echo "check_frozen did not reject the moved pin and macro"; exit 1; fi; \
+	echo "check_frozen rejects the moved pin and macro"
 	@echo "reducing the reduced LEF again must fail:"
 	@! python3 flow/reduce_stack.py --tech-lef $(TECH_DIR)/mcdi_tech.lef --rc $(KIT_RC) \
 	    --tracks $(KIT_TRACKS) --lyt $(KIT_LYT) --lyp $(KIT_LYP) --out $(BUILD)/tech_twice

@@ -124,9 +124,14 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 
 VIEW_CORNERS := slow typical fast
 VIEW_OUT     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-                $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN).spef
+                $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_spares.txt
 
 views: $(VIEW_OUT)
+
+# Spare cells with their locations, for metal-only changes after tape-out
+$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(FINAL_DB) scripts/check_spares.py flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --settings flow/settings.tcl --lefs $(KIT_LEFS) --list $@
 
 # Constraints without the driving cell, which the model would count into
 # every arc
@@ -181,6 +186,9 @@ signoff: $(FINAL_GDS) views $(POWER_SOURCES)
 	python3 scripts/check_straps.py --def $(FINAL_DEF) \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
 	python3 scripts/check_gds.py --gds $(FINAL_GDS) --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_frozen.py --def $(FINAL_DEF) --sources $(POWER_SOURCES) \
+	    --compare $(RELEASED_FLOORPLAN) || status=1; \
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --settings flow/settings.tcl --lefs $(KIT_LEFS) || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN).v EQUIV_DIR=$(BUILD)/equiv_final \
 	    || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
@@ -199,3 +207,27 @@ memory-check-fail:
 	@! python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
 	    --meminfo tests/memory/no_swap.meminfo
 	@echo "memory check rejects 47 GiB of memory without swap"
+
+# ============================================================================
+# Workload power estimate of a stage's database
+# ============================================================================
+# make power-estimate [POWER_STAGE=cts]: the stage's netlist runs the workload
+# at gate level, and its activity gives the power at TT on the stage's
+# database with estimated wires. The calibration is the release 1.1
+# sign-off's figure over this estimate on the clock tree stage of the same
+# layout (run record 2026-12-21-power-breakdown).
+
+.PHONY: power-estimate
+POWER_STAGE       ?= cts
+POWER_DIR         := $(BUILD)/power/$(POWER_STAGE)
+POWER_CALIBRATION := 0.9995
+
+power-estimate:
+	@test -f $(BUILD)/$(POWER_STAGE)/$(DESIGN).odb || { echo "no $(POWER_STAGE) database in $(BUILD)"; exit 1; }
+	$(ACTIVITY_SIM) --netlist $(BUILD)/$(POWER_STAGE)/$(DESIGN).v --out $(POWER_DIR)/activity --jobs $(BACKEND_THREADS)
+	STAGE_DB=$(BUILD)/$(POWER_STAGE)/$(DESIGN).odb ACTIVITY_SAIF=$(POWER_DIR)/activity/activity.saif \
+	    POWER_TABLE=$(POWER_DIR)/instances.tsv THREADS=$(BACKEND_THREADS) \
+	    $(PNR) flow/power_estimate.tcl > $(POWER_DIR)/estimate.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/estimate.log; exit 1; }
+	python3 scripts/power_split.py --table $(POWER_DIR)/instances.tsv --def $(BUILD)/$(POWER_STAGE)/$(DESIGN).def \
+	    --calibration $(POWER_CALIBRATION) --label "$(POWER_STAGE) estimate" | tee $(POWER_DIR)/split.txt

@@ -104,15 +104,27 @@ proc check_timing_setup {report} {
     }
     set faults {}
     set hold_cut {}
+    set spares {}
     set section ""
     foreach line [split $text \n] {
         if {[string match Warning:* $line]} {
-            set section [expr {[string match "*unconstrained endpoint*" $line] ? "endpoint" : "other"}]
-            if {$section eq "other"} { lappend faults $line }
+            if {[string match "*unconstrained endpoint*" $line]} {
+                set section endpoint
+            } elseif {[string match "*unclocked register*" $line]} {
+                set section unclocked
+            } else {
+                set section other
+                lappend faults $line
+            }
             continue
         }
         set item [string trim $line]
         if {$item eq ""} continue
+        # Spare flip-flops have their clock pins tied
+        if {$section eq "unclocked" && [string match ${::spare_prefix}* $item]} {
+            lappend spares $item
+            continue
+        }
         if {$section ne "endpoint"} {
             lappend faults "  $item"
             continue
@@ -130,6 +142,7 @@ proc check_timing_setup {report} {
     set out [open $report w]
     puts $out "Endpoints timed for setup with the hold check cut by an exception: [llength $hold_cut]"
     foreach item $hold_cut { puts $out "  $item" }
+    puts $out "Spare flip-flops with their clock pins tied: [llength $spares]"
     puts $out "Faults: [llength $faults]"
     foreach item $faults { puts $out $item }
     close $out

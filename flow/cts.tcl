@@ -35,24 +35,36 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 
 # ============================================================================
-# Memory clock pins off the tree
+# Memory clock gates off the tree
 # ============================================================================
 
-# The tree builder would give the memories a tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off here and
-# joined to the register tree afterwards.
+# Each macro is clocked through a clock gate of its own. The tree builder
+# would give those gates a tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off here and joined to the
+# register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        lappend macro_clocks [list $iterm [$net getName]]
-        $iterm disconnect
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "macro [$inst getName] has no clock net" }
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
     }
+    if {$gate eq ""} { error "macro [$inst getName] is not clocked by a clock gate" }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_clocks [list $gate_clock [[$gate_clock getNet] getName] $inst]
+    $gate_clock disconnect
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$gate getBBox]
+    puts [format "  %-28s %6.2f um from the clock pin of %s" [$gate getName] \
+        [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]] \
+        [$inst getName]]
 }
-puts "memory clock pins taken off the tree: [llength $macro_clocks]"
-if {[llength $macro_clocks] != 14} { error "expected 14 memory clock pins, found [llength $macro_clocks]" }
+puts "memory clock gates taken off the tree: [llength $macro_clocks]"
+if {[llength $macro_clocks] != 14} { error "expected 14 memory clock gates, found [llength $macro_clocks]" }
 
 # ============================================================================
 # Clock trees
@@ -64,7 +76,7 @@ if {[llength $macro_clocks] != 14} { error "expected 14 memory clock pins, found
 clock_tree_synthesis -max_skew 30 -apply_ndr none
 
 # ============================================================================
-# Memory clock pins onto copies of the nearest register leaf driver
+# Memory clock gates onto copies of the nearest register leaf driver
 # ============================================================================
 
 proc leaf_nets {root_name} {
@@ -104,9 +116,11 @@ proc net_driver_location {net} {
 set leaf_cache {}
 set macro_leaf_count 0
 foreach entry $macro_clocks {
-    lassign $entry iterm root
+    lassign $entry iterm root macro
     if {![dict exists $leaf_cache $root]} { dict set leaf_cache $root [leaf_nets $root] }
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    set gate_box [[$iterm getInst] getBBox]
+    set pin_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+    set pin_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
     set best ""
     set best_distance 0
     foreach net [dict get $leaf_cache $root] {
@@ -120,7 +134,7 @@ foreach entry $macro_clocks {
     }
     if {$best eq ""} { error "no register leaf of $root for [[$iterm getInst] getName]" }
 
-    # A copy of the leaf's driver, fed from the same net, drives the memory
+    # A copy of the leaf's driver, fed from the same net, drives the gate
     # alone. Put on the leaf itself, the memory's pin and wire slowed the
     # edges of every register there past the clock slew limit.
     foreach driver_pin [$best getITerms] {
@@ -141,7 +155,7 @@ foreach entry $macro_clocks {
     $iterm connect $leaf
     $copy setLocation {*}[$driver getLocation]
     $copy setPlacementStatus PLACED
-    puts [format "  %-18s on a copy of %-24s %7.2f um away" [[$iterm getInst] getName] [$driver getName] \
+    puts [format "  %-28s on a copy of %-24s %7.2f um away" [[$iterm getInst] getName] [$driver getName] \
         [ord::dbu_to_microns $best_distance]]
 }
 

@@ -131,6 +131,25 @@ set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 if {$core_width / $core_height < $aspect_min - 1e-9} {
     set core_width [snap_up [expr {$core_height * $aspect_min}] $site_width]
 }
+
+# A new base keeps the released outline, pins and macros, so that the
+# chip's top is not planned again: the die comes from the released
+# floorplan, and the macros follow from it as they did there.
+set released {}
+if {$released_floorplan ne ""} {
+    set handle [open $released_floorplan]
+    foreach line [split [read $handle] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lappend released $line
+    }
+    close $handle
+    set die_line [lsearch -inline $released "die *"]
+    if {$die_line eq ""} { error "$released_floorplan gives no die" }
+    lassign $die_line - die_lx die_ly die_ux die_uy
+    set core_width  [expr {[ord::dbu_to_microns [expr {$die_ux - $die_lx}]] - 2 * $core_margin}]
+    set core_height [expr {[ord::dbu_to_microns [expr {$die_uy - $die_ly}]] - 2 * $core_margin}]
+    puts [format "released outline from %s: core %.3f x %.3f um" $released_floorplan $core_width $core_height]
+}
 set aspect [expr {$core_width / $core_height}]
 
 # The lowest memory pin is 0.048 um above the macro edge, too near the
@@ -342,6 +361,24 @@ place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
     -exclude [format "right:%.3f-%.3f" [expr {$column_y - 1}] [expr {$column_top + 1}]] \
     -exclude [format "bottom:0-%.3f" [expr {$keepout_width + 1}]] \
     -exclude [format "left:0-%.3f" [expr {$keepout_height + 1}]]
+
+# The released pins replace those just placed, each on its layer and spot
+set pins_moved 0
+foreach line $released {
+    lassign $line kind name layer x y orient rect_lx rect_ly rect_ux rect_uy
+    if {$kind ne "pin" || $name in {VDD VSS}} continue
+    if {![llength [get_ports -quiet $name]]} { error "released pin $name is no port of the design" }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -pin_size [list [ord::dbu_to_microns [expr {$rect_ux - $rect_lx}]] [ord::dbu_to_microns [expr {$rect_uy - $rect_ly}]]]
+    incr pins_moved
+}
+if {[llength $released]} {
+    if {$pins_moved != [llength $all_ports]} {
+        error "$pins_moved released pins for [llength $all_ports] ports"
+    }
+    puts "released pins placed: $pins_moved"
+}
 
 # ============================================================================
 # Scan flip-flops

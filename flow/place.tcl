@@ -25,7 +25,41 @@ set_dont_use $dont_use_cells
 
 global_placement -timing_driven -routability_driven -density $place_density
 source $::env(SCAN_STITCH)
+source $::env(FLOW_DIR)/spares.tcl
 global_placement -incremental -timing_driven -density $place_density
+
+# ============================================================================
+# Memory clock gates at their macros
+# ============================================================================
+
+# Each macro's clock gate goes in front of the macro's clock pin, outside
+# its halo, so that the gated clock wire stays short. Legalisation below
+# moves it to the nearest free site.
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} { error "macro [$inst getName] is not clocked by a clock gate" }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set width [[$gate getMaster] getWidth]
+    set halo [ord::microns_to_dbu [expr {$macro_halo_x + 0.5}]]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $halo - $width}]
+    } else {
+        set x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $x $pin_y
+    incr gates_moved
+}
+puts "memory clock gates put at their macros' clock pins: $gates_moved"
 
 # ============================================================================
 # Repair and legalisation

@@ -196,6 +196,7 @@ set flop_named {}
 set domain_of {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${::spare_prefix}* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {[$clock_pin getNet] eq "NULL"} { error "scan_reorder: [$inst getName] has no clock" }
     dict set flop_named [plain_name $inst] $inst

@@ -57,6 +57,10 @@ set aspect_max       1.3
 # sits on the core edge
 set core_margin      2.16
 
+# Outline, pins and macros of the released base (scripts/check_frozen.py
+# wrote the file from the release 1.1 layout); empty to derive them anew
+set released_floorplan flow/floorplan_release_1.1.txt
+
 # Southwest keep-out, measured from the die corner
 set keepout_width    24.0
 set keepout_height   24.0
@@ -116,3 +120,26 @@ set clock_min_layer  M4
 set place_density    0.62
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set scan_chain_count 16
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters at about 30 um over the core, each about 3.5 um2, about 1% of
+# the standard-cell area in all. The kit has no two-input multiplexer, so
+# AO22x1 with an inverter of the cluster stands in for one.
+set spare_prefix     spare_
+set spare_pitch      30.0
+set spare_face_clear 10.0
+set spare_cells {
+    INVx2_ASAP7_75t_R   6
+    BUFx2_ASAP7_75t_R   6
+    NAND2x1_ASAP7_75t_R 4
+    NOR2x1_ASAP7_75t_R  4
+    AOI22x1_ASAP7_75t_R 2
+    OAI22x1_ASAP7_75t_R 2
+    AO22x1_ASAP7_75t_R  2
+    XOR2x1_ASAP7_75t_R  2
+    SDFHx1_ASAP7_75t_R  2
+}
+set spare_tie        TIELOx1_ASAP7_75t_R

@@ -517,14 +517,21 @@ def check_scan(results, design, settings, macros):
             faults.append("chain %d spans clocks %s" % (index, sorted(str(root) for root in roots)))
         domains[index] = sorted(str(root) for root in roots)[0] if roots else "none"
 
+    # Every flip-flop is on a chain but the reset synchronizers and the
+    # spare cells, which must be on none
+    # A settings file without a spare prefix has no spare cells
+    spare_prefix = settings.get("spare_prefix")
     on_chain = {instance for flops in chains.values() for instance in flops}
+    spares = 0
     for component in design.components.values():
         if not is_flop(component.master):
             continue
         synchronizer = component.master.startswith("DFFASRHQN")
-        if synchronizer and component.name in on_chain:
-            faults.append("reset synchronizer %s is on a chain" % component.name)
-        if not synchronizer and component.name not in on_chain:
+        spare = spare_prefix is not None and component.name.startswith(spare_prefix)
+        spares += spare
+        if (synchronizer or spare) and component.name in on_chain:
+            faults.append("%s %s is on a chain" % ("spare" if spare else "reset synchronizer", component.name))
+        if not synchronizer and not spare and component.name not in on_chain:
             faults.append("flip-flop %s (%s) is on no chain" % (component.name, component.master))
 
     lengths = defaultdict(list)
@@ -538,7 +545,8 @@ def check_scan(results, design, settings, macros):
 
     summary = "; ".join("%s: %d chains of %s" % (domain, len(values), sorted(set(values)))
                         for domain, values in sorted(lengths.items()))
-    results.report("scan", faults, summary or "no chains")
+    summary = "%s; %d spare flip-flops (%s*) on no chain" % (summary or "no chains", spares, spare_prefix or "none")
+    results.report("scan", faults, summary)
 
 
 # ============================================================================
