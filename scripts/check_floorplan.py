@@ -119,11 +119,26 @@ def check_utilization(results, floorplan, settings, macros):
     faults = ["no LEF view for %s" % name for name in sorted(missing)]
     target = setting(settings, "core_utilization")
     utilization = (cell_area + macro_area) / core_area
+    summary = "(cells %.1f + macros %.1f) / core %.1f um2 = %.4f" % (cell_area, macro_area, core_area, utilization)
+
+    # The target sizes a new outline. A layout on the released outline,
+    # which was sized to it, reports its utilization; check_frozen.py
+    # judges the outline itself.
+    released = settings.get("released_floorplan")
+    if released and released_die(released) == tuple(floorplan.die):
+        results.report("utilization", faults, summary + " on the released outline of %s" % released)
+        return
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append("utilization %.4f is not within %.2f of %.2f" % (utilization, UTILIZATION_TOLERANCE, target))
-    results.report("utilization", faults,
-                   "(cells %.1f + macros %.1f) / core %.1f um2 = %.4f (target %.2f +- %.2f)"
-                   % (cell_area, macro_area, core_area, utilization, target, UTILIZATION_TOLERANCE))
+    results.report("utilization", faults, summary + " (target %.2f +- %.2f)" % (target, UTILIZATION_TOLERANCE))
+
+
+def released_die(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("die "):
+                return tuple(int(value) for value in line.split()[1:5])
+    raise LayoutError("%s gives no die" % path)
 
 
 def check_outline(results, design, settings):
