@@ -154,6 +154,10 @@ foreach entry $macro_clocks {
     }
     $iterm connect $leaf
     $copy setLocation {*}[$driver getLocation]
+
+    # The RTL's gate is the smallest; at the macro's 25 fF clock pin its
+    # edge took 311 ps at the slow corner
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster $memory_gate_cell]
     $copy setPlacementStatus PLACED
     puts [format "  %-28s on a copy of %-24s %7.2f um away" [[$iterm getInst] getName] [$driver getName] \
         [ord::dbu_to_microns $best_distance]]

@@ -51,9 +51,13 @@ proc worst_slacks {} {
     return $worst
 }
 
+# Flat timing at a top has read hold 4 to 6 ps worse than the block alone,
+# so the block keeps that much hold slack
+set hold_floor 8.0
+
 proc timing_met {worst} {
     dict for {corner slacks} $worst {
-        if {[lindex $slacks 0] < 0 || [lindex $slacks 1] < 0} { return 0 }
+        if {[lindex $slacks 0] < 0 || [lindex $slacks 1] < $::hold_floor} { return 0 }
     }
     return 1
 }
@@ -200,7 +204,7 @@ lift_case_values
 repair_design -slew_margin 10 -cap_margin 10
 restore_case_values
 repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_floor -skip_cell_moves -skip_placing_again
 
 # Only new and resized cells move in legalisation
 set changed {}

@@ -48,7 +48,7 @@ lift_case_values
 repair_design -slew_margin 10
 restore_case_values
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_connect
 check_placement -verbose

@@ -119,6 +119,8 @@ set max_route_layer  M7
 set clock_min_layer  M4
 set place_density    0.62
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# Clock gate of each macro, sized for the macro's clock pin
+set memory_gate_cell ICGx4_ASAP7_75t_L
 set scan_chain_count 16
 
 # ============================================================================
