@@ -91,3 +91,37 @@ and their cover are listed in the table below.
         taken and set again, two clears from one                    wins over a set in the same cycle
         write
    ==== ============================================== ============ ============================================== ==============================
+
+4. Review of release 1.2
+========================
+
+The plan of release 1.2, power recovery in a new base with spare cells
+(specification, section 10), was reviewed against the release 1.1 power
+figure, the memory views and the scan and equivalence checks. The findings
+P1 to P5 and the test or run that covers each are listed in the table below.
+
+.. table:: Review findings of release 1.2
+
+   ==== ============================================== ============ ============================================== ==============================
+   ID   Failing case                                   Severity     Fix                                            Covered by
+   ==== ============================================== ============ ============================================== ==============================
+   P1   The memories take 43.4 mW of release 1.1's     blocks a     Each macro's clock pin is gated in its         Power split of release 1.1 and
+        figure, 41.4 mW of it clock-pin energy that    target       wrapper by the chip-enable request, hung on    of the release run; hold at FF
+        the views charge whatever the enable, so                    the register leaf in place of the macro pin;   on the memory inputs in the
+        register gating, data gating and leakage                    hold at the memory inputs repaired again       sign-off's slack; workload run
+        reach only 109 to 112 mW                                                                                   (8-cycle read path) in bench
+   P2   Spare flip-flops outside the chains fail the   blocks a     One name prefix, ``spare_``; the scan check    Scan check and equivalence on
+        project's scan check, and the equivalence job  target       and the equivalence job leave it out and       the placed and final netlists;
+        ignores only tap, fill and decap cells                      report the spare count                         ``tests/layout/flop_off_chain``
+                                                                                                                   in ``make check-fail``
+   P3   Gates inferred by synthesis with test enable   blocks a     Gates written in the RTL through               Equivalence of the final
+        ``test_mode`` differ from the RTL when         target       ``mcdi_clock_gate``, test enable               netlist; scan shift through
+        ``test_mode`` is 1, or break the chains when                ``test_mode``; the comparison holds            every chain of the final
+        it is tied low                                              ``test_mode`` at 0                             netlist
+   P4   Changes judged after placement, before the     degrades     Each change measured on the clock tree         Run record
+        tree and the gates' own power exist                         stage's database with the workload's           ``2026-12-21-power-breakdown``
+                                                                    activity at TT, calibrated once                and the release 1.2 record
+   P5   Size recovery on the routed database moves     degrades     Only swaps between flavours of one footprint   Sign-off routing and LVS of the
+        pins off their wires; cells leak about                      after routing; sizing before routing           final layout
+        0.3 mW at TT
+   ==== ============================================== ============ ============================================== ==============================

@@ -31,6 +31,7 @@ named in the README.
    ``mcdi.spef``            extraction of the final layout, for every corner
    ``mcdi_func.sdc``        functional mode, as written by the timer
    ``mcdi_shift.sdc``       shift mode, as written by the timer
+   ``mcdi_spares.txt``      spare cells with their cell and location (release 1.2)
    ======================== ====================================================
 
 Release 1.1 adds the register CAD_CLEAR (interface specification, section
@@ -96,7 +97,29 @@ members stay as stitched at placement while the order changes. The final
 chain file is ``cts/scan_chains.txt`` of the build. Release 1.1 adds its 20
 core flip-flops to the chains in the ECO (specification, section 9.2): 14
 chains hold 1,424 flip-flops and chain 10 holds 1,423. Its chain file is
-``eco/edit/scan_chains.txt`` of the build at commit ``073becf``.
+``eco/edit/scan_chains.txt`` of the build at commit ``073becf``. Release 1.2
+is stitched anew at placement with the chain lengths of release 1.1, 1,423 or
+1,424 in the core domain.
+
+Release 1.2 holds 86 spare scan flip-flops, named ``spare_*``, which are on
+no chain and whose clock, data, scan and enable pins are tied low. With
+``test_mode`` high the memory clock gates are open as well, so the macros
+see every shift clock.
+
+4.1 Spare cells
+---------------
+
+Release 1.2 has 43 clusters of spare cells on a 30 um grid over the core for
+metal-only changes after tape-out, each of six inverters, six buffers, four
+NAND2, four NOR2, two AOI22, two OAI22, two AO22 (a multiplexer with an
+inverted select), two XOR2, two scan flip-flops and one tie-low cell
+(specification, section 10.4). Every input is on the cluster's tie-low net
+and every output is open. A cluster stands at the nearest free spot within
+15 um of its grid point, outside the macros' halos and 10 um clear of their
+pin faces. ``mcdi_spares.txt`` lists each spare instance with its cell, the
+lower-left corner of its placement in um and its orientation. A change that
+uses a spare must cut its inputs from the tie net, and a spare flip-flop
+joins neither a scan chain nor the clock tree unless the change routes them.
 
 5. Power
 ========

@@ -393,14 +393,15 @@ after the port handshakes have dropped. Every ready and valid output takes
 the interface specification, section 3. Core events reach the register domain
 as two-cycle pulses (interface specification, section 6.4).
 
-Full scan: every flip-flop but the reset synchronizers is a scan flip-flop,
-in 16 chains, each in one clock domain. The register domain has 176
+Full scan: every flip-flop but the reset synchronizers and the spare cells
+(section 10.4) is a scan flip-flop, in 16 chains, each in one clock domain. The register domain has 176
 flip-flops and forms one chain. The core domain's 15 chains are balanced to
 within one flip-flop of each other. Balance across the two domains is not
 possible with one chain in the register domain. Clock gates use the kit's ICG
 cell through ``mcdi_clock_gate``, with the test enable on ``test_mode``. They
 gate the SAD columns, the reference registers, the refinement staging, the
-blender's band slots and the per-channel cadence contexts. In the ``shift``
+blender's band slots and the per-channel cadence contexts, and from release
+1.2 the macros, their read data and the storage of section 10.3. In the ``shift``
 mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
 
 6. Floorplan and power
@@ -608,3 +609,153 @@ line each (``scripts/clear_mutants.py``, ``make clear-mutants``; at release
 run that covers it; one of them, a clear repeated at every block of the
 clearing job, cannot fail any run, because the channel's state is written
 only by its field's end update, and is listed as equivalent.
+
+10. Release 1.2
+===============
+
+10.1 Target and power split
+---------------------------
+
+Release 1.2 lays the block out again in a new base, with at most 105 mW on
+the sign-off's workload power at TT (the whole ``workload`` run, 2.5 mW
+allowed for each SRAM), 10% below release 1.1's 116.9 mW. Every other target
+of release 1.0 stays. The split of release 1.1's figure (run record
+``2026-12-21-power-breakdown``) calls for each change below.
+
+.. table:: Release 1.1 power on the workload at TT
+
+   ====================== ======== ===============================================
+   Group                  mW       Note
+   ====================== ======== ===============================================
+   SRAM allowance         35.00    fixed, 14 x 2.5 mW
+   Memories               41.64    41.4 mW of it clock-pin energy at the full rate
+   Clock network          9.43     tree buffers and clock gates
+   Registers              17.51    mostly clock pins of ungated flip-flops
+   Combinational          11.42
+   Leakage                1.91     1.82 mW of it in the macros
+   ====================== ======== ===============================================
+
+Changes are measured on the clock tree stage's database with the workload's
+activity at TT (``make power-estimate``), an estimate that read 116.97 mW on
+the release 1.1 layout and is scaled by 0.9995 to the sign-off's figure. A
+placement figure is not used, since the tree's leaf buffers and the gates'
+own power do not exist there.
+
+10.2 Memory clock gates
+-----------------------
+
+The memory views charge 1.345 pJ on each edge of the clock pin whatever the
+chip enable, and the chip enables are high in 28 to 63% of the workload's
+cycles. Each SRAM wrapper therefore clocks its macro through
+``mcdi_clock_gate``, enabled by the request that drives the macro's chip
+enable in that cycle, with ``test_mode`` as test enable. The read data
+register behind the macro loads through a second gate on ``read_issued``
+instead of a hold multiplexer. The 8-cycle read path of section 4.5 does not
+change.
+
+The layout puts each memory gate in front of its macro's clock pin and, at
+the clock tree stage, hangs the gate on a copy of the nearest register leaf
+driver, as the macro pins were in release 1.0. The gate is then sized from
+the RTL's ICGx1 to ICGx4, whose edge at the macro's 25 fF clock pin stays
+sharp. The macro clock arrives later by the gate's delay, so the hold of the
+memory inputs is repaired again, and the enable must meet its setup at the
+gate, which sees the clock earlier than the macro.
+
+A compiled memory whose clock energy follows its chip enable would save
+less by this gate, since only its idle cycles' clock-pin energy and the
+gate's own power would change.
+
+10.3 Register clock gates
+-------------------------
+
+The storage that the workload loads rarely and that no gate served is
+clocked through ``mcdi_clock_gate``, with ``test_mode`` as test enable. Each
+gate replaces a hold multiplexer and is enabled by the group's load
+condition, so that an enable stuck at 1 corrupts the group's data. No group
+has a reset value. The enables are two to six cells from flip-flops.
+
+.. table:: Register clock gates of release 1.2
+
+   ================================ ======= ============ ===================================
+   Storage                          Gates   Flip-flops   Enable
+   ================================ ======= ============ ===================================
+   Loader beat slots                16      1,920        beat stored in this slot, or in the
+                                                         slot before it at a left-edge tile
+   Blender current-line ring        8       1,360        line word written to this slot,
+                                                         luma and chroma apart
+   Job queue entries                2       182          job stored in this entry
+   Vector upper rows                4       160          chosen vector stored in this row
+   Memory read data                 14      840          ``read_issued``
+   ================================ ======= ============ ===================================
+
+Groups of the vector stores whose enable, stuck at 1, changes no output
+(the tags, the last vector and the left column) keep their hold
+multiplexers, since no bench run could catch such a fault. The blender's
+job-start sample (86 flip-flops) keeps its multiplexer, since its load
+condition is 13 to 15 cells deep.
+
+10.4 Spare cells
+----------------
+
+The base holds spare cells for metal-only changes after tape-out. They
+stand in 43 clusters on a 30 um grid over the core, each placed at the
+nearest free spot within half a pitch of its grid point, outside the
+macros' halos and 10 um clear of each macro's pin face. A cluster fills two
+rows and holds the cells below, every input on the cluster's tie-low cell
+and every output open. All their names begin with ``spare_``. They are
+outside the scan chains and the clock tree, and the scan rule of section 5
+leaves them out.
+
+.. table:: Contents of a spare cluster
+
+   ====================== ===== ======================================
+   Cell                   Count Function
+   ====================== ===== ======================================
+   ``INVx2``              6     inverter
+   ``BUFx2``              6     buffer
+   ``NAND2x1``            4     two-input NAND
+   ``NOR2x1``             4     two-input NOR
+   ``AOI22x1``            2     AND-OR-invert
+   ``OAI22x1``            2     OR-AND-invert
+   ``AO22x1``             2     multiplexer with a select and its inverse
+   ``XOR2x1``             2     exclusive OR
+   ``SDFHx1``             2     scan flip-flop
+   ``TIELOx1``            1     tie for the cluster's inputs
+   ====================== ===== ======================================
+
+The kit has no two-input multiplexer, so ``AO22x1`` with one of the
+cluster's inverters on the select serves as one. The 43 clusters hold
+1,333 cells with 86 flip-flops, 148.6 um2, 0.96% of the standard-cell area
+at placement.
+
+10.5 Layout of the new base
+---------------------------
+
+The outline, the macro placement, the pins and their order, the power grid
+and the feed points stay as released in release 1.1, so that the chip's top
+is not planned again. The floorplan stage reads them from a snapshot of the
+release 1.1 layout (``flow/floorplan_release_1.1.txt``), and
+``scripts/check_frozen.py`` compares each layout with it. The release 1.2
+netlist fills 48.94% of the released core at the start, against the 50% at
+which release 1.0 sized it. Placement, the clock tree and routing are new.
+
+The clock nets have no non-default rule. At TT the release 1.1 clock reached
+its registers with at most 27.1 ps of slew against a limit of 60 ps, and
+coupling was 29.7% of the clock wires' capacitance. The largest mean current
+of a clock net, C V f at 0.7 V and 1.1 GHz, was 28.0 uA, 1.55 mA/um over the
+narrowest wire used (``scripts/clock_wires.py`` on the release 1.1 layout).
+The kit's technology LEF gives no current-density limit. Wider or spaced
+clock wires would buy margin that the slew and skew figures do not need,
+and the sign-off's DEF reader stops on a rule without M8 and M9.
+
+10.6 Verification of release 1.2
+--------------------------------
+
+Every locked bench run passes on the RTL and on the final netlist. The
+equivalence check and the RTL comparison judge the new netlist against the
+new RTL with ``scan_en`` and ``test_mode`` at 0, so that each gate is
+compared as an enable, and the project's equivalence job leaves the spare
+cells out of the netlist. The scan shift runs through every chain with
+``test_mode`` at 1 on every gate, the memory gates included. The project's
+scan check reports the spare flip-flops and fails on any other flip-flop
+that is on no chain.
