@@ -78,4 +78,19 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/finish_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/finish_hold_paths.rpt
 report_clock_arrivals $reports/finish_clocks.rpt
+
+# Worst hold slack of each path group at each corner, with the ports and
+# the memory inputs in groups of their own, for the margin a top keeps
+group_path -name input_ports -from [all_inputs]
+group_path -name output_ports -to [all_outputs]
+group_path -name memory_inputs -to [get_cells *u_macro]
+with_output_to_variable text {
+    foreach scene [sta::scenes] {
+        puts "corner [$scene name]"
+        report_checks -path_delay min -group_path_count 1 -format end -scenes [$scene name] -digits 1
+    }
+}
+set out [open $reports/finish_hold_groups.rpt w]
+puts $out $text
+close $out
 write_summary $reports/finish_summary.rpt "Final layout, func constraints, extracted wires" $start
