@@ -742,11 +742,16 @@ which release 1.0 sized it. Placement, the clock tree and routing are new.
 The clock nets have no non-default rule. At TT the release 1.1 clock reached
 its registers with at most 27.1 ps of slew against a limit of 60 ps, and
 coupling was 29.7% of the clock wires' capacitance. The largest mean current
-of a clock net, C V f at 0.7 V and 1.1 GHz, was 28.0 uA, 1.55 mA/um over the
-narrowest wire used (``scripts/clock_wires.py`` on the release 1.1 layout).
-The kit's technology LEF gives no current-density limit. Wider or spaced
-clock wires would buy margin that the slew and skew figures do not need,
-and the sign-off's DEF reader stops on a rule without M8 and M9.
+of a clock net, C V f at 0.7 V with every clock net taken at the full
+1.1 GHz, was 28.0 uA, 1.55 mA/um over the narrowest wire used
+(``scripts/clock_wires.py`` on the release 1.1 layout). On the release 1.2
+layout of commit ``784679e`` coupling was 30.9% and the largest such current
+37.3 uA (2.07 mA/um), on a gated net of the blender's line ring that toggles
+far below the full rate. The kit's technology LEF gives no current-density
+limit, so the chip's own rule decides whether these currents need wider
+wires. Wider or spaced clock wires would buy margin that the slew and skew
+figures do not need, and the sign-off's DEF reader stops on a rule without
+M8 and M9.
 
 10.6 Verification of release 1.2
 --------------------------------

@@ -51,6 +51,28 @@ def clock_nets(def_path):
     return names
 
 
+def net_layers(def_path, wanted):
+    """Routing layers of each wanted net's wires, in one pass over NETS."""
+    layers = defaultdict(set)
+    in_nets = False
+    current = None
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            head = re.match(r"\s*-\s+(\S+)", line)
+            if head:
+                current = head.group(1) if head.group(1) in wanted else None
+            if current:
+                layers[current].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", line))
+    return layers
+
+
 def spef_caps(path, wanted):
     """Total and coupling wire capacitance (pF) of the wanted nets."""
     names = {}
@@ -163,13 +185,9 @@ def main():
         load = wire * 1e3 + pins
         current_ua = load * 1e-15 * args.voltage * args.frequency_ghz * 1e9 * 1e6
         rows.append((current_ua, name, wire * 1e3, coupling * 1e3, pins))
-    with open(args.def_path) as handle:
-        text = handle.read()
-    for name in names:
-        block = re.search(r"^\s*-\s+" + re.escape(name) + r"\s.*?;", text, re.M | re.S)
-        if block:
-            for layer in set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", block.group(0))):
-                layers_used[layer] += 1
+    for name, layers in net_layers(args.def_path, names).items():
+        for layer in layers:
+            layers_used[layer] += 1
     narrow = min(widths[layer] for layer in layers_used if layer in widths)
     rows.sort(reverse=True)
     print(f"clock nets {len(names)}, wire {total_wire * 1e3:.1f} fF, coupling {total_coupling * 1e3:.1f} fF "

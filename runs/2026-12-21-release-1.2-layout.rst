@@ -1,0 +1,82 @@
+.. ==========================================================================
+.. 2026-12-21-release-1.2-layout.rst  Power recovery steps of release 1.2
+.. ==========================================================================
+
+=============================================
+Run record: power recovery steps, release 1.2
+=============================================
+
+1. Steps on the estimate
+========================
+
+Each step was laid out through the clock tree stage and measured there with
+``make power-estimate`` (run record ``2026-12-21-power-breakdown``): the
+stage's netlist runs the workload at gate level, and its activity gives the
+power at TT on the stage's database. The table gives the uncalibrated groups
+in mW and the total scaled by 0.9995.
+
+.. table:: Workload power at TT on the clock tree stage's database
+
+   ============================== ========= ======== ======= ===== ===== ===== ===== ==========
+   Step                           Commit    Outline  Memory  Clock Regs  Comb  Leak  Total, cal.
+   ============================== ========= ======== ======= ===== ===== ===== ===== ==========
+   Release 1.1 layout             7a9214b   released 41.64   9.62  17.56 11.24 1.91  116.91
+   Memory clock and data gates    182b4ef   derived  16.88   8.87  16.83 11.03 1.89  90.46
+   Register gates, spare cells    a2d29e8   released 16.85   6.17  12.98 11.05 1.90  83.92
+   Macro gates at ICGx4, hold     784679e   released 16.85   6.18  13.01 10.86 1.90  83.76
+   ============================== ========= ======== ======= ===== ===== ===== ===== ==========
+
+The memory step ran on the RTL of ``182b4ef`` with the layout scripts as
+they stood before ``a2d29e8`` was committed, whose outline was still derived
+from the netlist at 50% (205.79 x 205.74 um). Every later step keeps the
+released outline. Leakage recovery was not done: the cells leak about
+0.09 mW at TT, the rest of the leakage group is the macros' own.
+
+The memory gates saved 26.5 mW, more than the 15 to 20 mW of the plan,
+because the workload's chip enables are high in 40% of the macro cycles on
+average. Each gate costs about 0.01 mW. The clock network fell by 0.75 mW
+as well; the likely cause is that each macro's leaf copy now drives a gate's
+clock pin instead of the macro's 25 fF clock pin. The register gates saved
+6.5 mW, of which 3.9 mW in the registers' clock pins and 2.7 mW in the tree,
+whose buffers went from 942 to 896. The sizing of the macro gates and the added hold buffers
+changed the total by less than 0.2 mW.
+
+2. Layout of commit 784679e
+===========================
+
+The layout ran from synthesis through GDS and views on 8 threads. The flow's
+own timing is given below, with the functional constraints.
+
+.. table:: Flow timing of the release 1.2 layout, commit 784679e
+
+   ============ ============ =========== =========== ===========
+   Stage        Setup SS     Hold SS     Hold FF     Faults
+   ============ ============ =========== =========== ===========
+   Clock tree   +7.5 ps      +18.6 ps    +13.3 ps    none
+   Route        +18.5 ps     +23.7 ps    +8.3 ps     0 markers
+   ECO round    no change, hold over its 8 ps floor
+   ============ ============ =========== =========== ===========
+
+The first layout with the RTL's ICGx1 on the macros left a 311.5 ps edge at
+the macros' clock pins at SS and 3.4 ps of hold at FF on the memories'
+write data, since the slow gate delayed the macro clock by about 85 ps.
+With the gates sized to ICGx4 after the tree, the worst slew at SS is on a
+``test_mode`` pin (275 ps, limit 320 ps), which is constant in the
+functional mode.
+
+On that layout the sign-off's timing groups (``--only slack,clocks,
+electrical,sdc,constrained,exceptions``, a run of its own) gave +25.8 ps of
+setup at SS and +7.1 ps of hold at FF in the functional mode. The power
+estimate of the final layout with its own extraction read 84.27 mW, 84.23 mW
+calibrated. The project's checks on the final layout gave: frozen floorplan
+passed (365 pins, 14 macros, the grid and the 1,498 feed points as in
+release 1.1), spare cells passed (43 clusters, 1,333 cells, 86 flip-flops,
+0.95% of 15,652 um2), and the scan shift through all 16 chains, reset X and
+the SLVT share (8.78%) passed on the final netlist.
+
+3. Not done
+===========
+
+The sign-off's whole run of this layout is the record run of the release 1.2
+record (``make signoff-record``); its figures go to ``runs/signoff.csv``.
+Flavour recovery after routing (review finding P5) was not tried.
