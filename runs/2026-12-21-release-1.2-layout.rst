@@ -54,7 +54,7 @@ own timing is given below, with the functional constraints.
    ============ ============ =========== =========== ===========
    Clock tree   +7.5 ps      +18.6 ps    +13.3 ps    none
    Route        +18.5 ps     +23.7 ps    +8.3 ps     0 markers
-   ECO round    no change, hold over its 8 ps floor
+   ECO round    +18.5 ps     +23.7 ps    +8.3 ps     no change
    ============ ============ =========== =========== ===========
 
 The first layout with the RTL's ICGx1 on the macros left a 311.5 ps edge at
