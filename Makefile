@@ -124,6 +124,16 @@ $(REPORTS_DIR)/place.png: $(STAMPS)/place_picture.sha
 	    $(OPENROAD) flow/picture.tcl > $(LOGS)/place_picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/place_picture.log; exit 1; }
 
+# make final-picture: the final layout, and a 720-pixel copy for runs/
+# (runs/layout-1.2.png is that copy of the release 1.2 record run's build)
+.PHONY: final-picture
+final-picture:
+	@test -f $(FINAL_DIR)/$(DESIGN).def || { echo "no final layout in $(FINAL_DIR)"; exit 1; }
+	LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=$(REPORTS_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/final_picture.log; exit 1; }
+	convert $(REPORTS_DIR)/final.png -resize 720x720 $(REPORTS_DIR)/final_720.png
+
 # ============================================================================
 # Clock tree, routing, GDS and views
 # ============================================================================
