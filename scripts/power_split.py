@@ -37,6 +37,7 @@ def clock_drivers(def_path):
     """Instances whose output pin Y or GCLK is on a net marked USE CLOCK."""
     opener = gzip.open if def_path.endswith(".gz") else open
     drivers = set()
+    pin_net = {}
     clock_nets = 0
     in_nets = False
     statement = []
@@ -57,15 +58,37 @@ def clock_drivers(def_path):
                 joined = " ".join(statement)
                 if "+ USE CLOCK" in joined:
                     clock_nets += 1
+                    net = statement[0].split()[1]
                     for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", joined.split("+")[0]):
-                        if pin in CLOCK_OUTPUTS and inst != "PIN":
-                            drivers.add(inst.replace("\\", ""))
+                        if inst == "PIN":
+                            continue
+                        inst = inst.replace("\\", "")
+                        pin_net[(inst, pin)] = net
+                        if pin in CLOCK_OUTPUTS:
+                            drivers.add(inst)
                 statement = []
     if not in_nets:
         fail(f"{def_path} has no NETS section")
     if clock_nets == 0:
         fail(f"{def_path} has no net marked USE CLOCK")
-    return drivers, clock_nets
+    return drivers, pin_net, clock_nets
+
+
+def gated_registers(registers, pin_net, cells):
+    """Registers whose clock pin a clock gate drives, through buffers or not."""
+    driver_of = {net: inst for (inst, pin), net in pin_net.items() if pin in CLOCK_OUTPUTS}
+    gated = 0
+    for inst in registers:
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            driver = driver_of.get(net)
+            if driver is None:
+                break
+            if CLOCK_GATE.match(cells.get(driver, "")):
+                gated += 1
+                break
+            net = pin_net.get((driver, "A"))
+    return gated
 
 
 def read_table(path):
@@ -105,8 +128,10 @@ def main():
     parser.add_argument("--calibration", type=float, help="factor from this estimate to the sign-off's figure")
     args = parser.parse_args()
 
-    drivers, clock_nets = clock_drivers(args.def_path)
+    drivers, pin_net, clock_nets = clock_drivers(args.def_path)
     rows = read_table(args.table)
+    cell_of = {row[0]: row[1] for row in rows}
+    registers = [row[0] for row in rows if REGISTER.match(row[1])]
     groups = {group: 0.0 for group in GROUPS}
     units = {}
     counts = {"memories": 0, "clock gates": 0, "clock buffers": 0, "registers": 0}
@@ -142,7 +167,8 @@ def main():
     allowance = args.macros * args.allowance_mw
     print(f"POWER SPLIT {args.label}".rstrip())
     print(f"  {len(rows)} instances, {clock_nets} clock nets, {counts['clock gates']} clock gates, "
-          f"{counts['clock buffers']} clock buffers, {counts['registers']} registers")
+          f"{counts['clock buffers']} clock buffers, {counts['registers']} registers, "
+          f"{gated_registers(registers, pin_net, cell_of)} of them behind a clock gate")
     print(f"  {'group':<16} {'mW':>9} {'share':>7}")
     for group in GROUPS:
         print(f"  {group:<16} {groups[group] * 1e3:9.2f} {100 * groups[group] * 1e3 / cells:6.1f}%")
