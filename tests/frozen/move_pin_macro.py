@@ -19,7 +19,7 @@ def main():
 
     with open(args.def_path) as handle:
         text = handle.read()
-    pin = re.compile(r"(^\s*-\s+" + re.escape(args.pin) + r"\s+\+\s+NET[^;]*?\+\s+PLACED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))",
+    pin = re.compile(r"(^\s*-\s+" + re.escape(args.pin) + r"\s+\+\s+NET[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))",
                      re.M | re.S)
     text, pins = pin.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + args.step}{m.group(3)}", text, count=1)
     macro = re.compile(r"(^\s*-\s+" + re.escape(args.macro) + r"\s+\S+\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*-?\d+\s+)(-?\d+)",
