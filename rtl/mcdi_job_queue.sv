@@ -56,7 +56,8 @@ module mcdi_job_queue
   // The free entry is written at every offered first beat and kept by push,
   // which keeps the acceptance decision off the entry enables
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic entry_clk;
+    logic      entry_clk;
+    job_info_t held_info;
 
     mcdi_clock_gate u_entry_gate (
       .clk         (clk),
@@ -66,8 +67,10 @@ module mcdi_job_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= push_info;
+      held_info <= push_info;
     end
+
+    assign entries[entry] = held_info;
   end
 
   always_ff @(posedge clk) begin

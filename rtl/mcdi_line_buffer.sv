@@ -25,8 +25,8 @@ module mcdi_line_buffer (
 );
 
   // Luma of columns cc - 1 to cc + 16, chroma of the eight pairs
-  logic [9:0]  luma   [4][18];
-  logic [19:0] chroma [4][8];
+  logic [17:0][9:0] luma   [4];
+  logic [7:0][19:0] chroma [4];
   logic [2:0]  luma_offset;
   logic [1:0]  pair_offset;
 
@@ -44,8 +44,10 @@ module mcdi_line_buffer (
   // covers a different run of columns for each first column, so the word
   // select stays on the columns behind the gate.
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    logic luma_clk;
-    logic chroma_clk;
+    logic             luma_clk;
+    logic             chroma_clk;
+    logic [17:0][9:0] held_luma;
+    logic [7:0][19:0] held_chroma;
 
     mcdi_clock_gate u_luma_gate (
       .clk         (clk),
@@ -64,7 +66,7 @@ module mcdi_line_buffer (
     always_ff @(posedge luma_clk) begin
       for (int t = 0; t < 18; t++) begin
         if (write_word[2:1] == 2'((int'(luma_offset) + t) / 6)) begin
-          luma[slot][t] <= write_data[10 * ((int'(luma_offset) + t) % 6) +: 10];
+          held_luma[t] <= write_data[10 * ((int'(luma_offset) + t) % 6) +: 10];
         end
       end
     end
@@ -72,10 +74,13 @@ module mcdi_line_buffer (
     always_ff @(posedge chroma_clk) begin
       for (int m = 0; m < 8; m++) begin
         if (write_word[2:1] == 2'((int'(pair_offset) + m) / 3)) begin
-          chroma[slot][m] <= write_data[20 * ((int'(pair_offset) + m) % 3) +: 20];
+          held_chroma[m] <= write_data[20 * ((int'(pair_offset) + m) % 3) +: 20];
         end
       end
     end
+
+    assign luma[slot]   = held_luma;
+    assign chroma[slot] = held_chroma;
   end
 
   // Beat window of every slot, then the slots of lines A and B

@@ -166,9 +166,11 @@ module mcdi_window_writer
   // the store stays clear of the acceptance and discard decision; a beat
   // that is not taken is stored again when it is
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic slot_outside;
-    logic slot_enable;
-    logic slot_clk;
+    logic        slot_outside;
+    logic        slot_enable;
+    logic        slot_clk;
+    logic [59:0] held_luma;
+    logic [59:0] held_chroma;
 
     // Group 0 of a left-edge tile lies wholly outside the field
     assign slot_outside = left_window & slot_t'(fill_position - 1'b1) == slot_t'(slot);
@@ -181,10 +183,15 @@ module mcdi_window_writer
       .gated_clk   (slot_clk)
     );
 
+    // Each slot is a register of its own scope, so that no tool takes the
+    // slots, on sixteen gated clocks, for one memory
     always_ff @(posedge slot_clk) begin
-      luma_store[slot]   <= slot_outside ? outside_luma : slot_luma;
-      chroma_store[slot] <= slot_outside ? outside_chroma : slot_chroma;
+      held_luma   <= slot_outside ? outside_luma : slot_luma;
+      held_chroma <= slot_outside ? outside_chroma : slot_chroma;
     end
+
+    assign luma_store[slot]   = held_luma;
+    assign chroma_store[slot] = held_chroma;
   end
 
   // ==========================================================================
