@@ -132,7 +132,7 @@ final-picture:
 	LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=$(REPORTS_DIR)/final.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/final_picture.log; exit 1; }
-	convert $(REPORTS_DIR)/final.png -resize 720x720 $(REPORTS_DIR)/final_720.png
+	convert $(REPORTS_DIR)/final.png -resize 720x720 -colors 64 $(REPORTS_DIR)/final_720.png
 
 # ============================================================================
 # Clock tree, routing, GDS and views

@@ -74,7 +74,18 @@ release 1.1), spare cells passed (43 clusters, 1,333 cells, 86 flip-flops,
 0.95% of 15,652 um2), and the scan shift through all 16 chains, reset X and
 the SLVT share (8.78%) passed on the final netlist.
 
-3. Not done
+3. Function of the new RTL
+==========================
+
+``make clear-mutants`` on a clean tree of ``a2d29e8`` (which holds both gate
+changes) caught 9 of the 10 hand-made mutants of the cadence clear and
+listed ``clear_every_block`` as equivalent; the null list failed, as it must.
+The sign-off's function checks in the CI rehearsal of ``e242ec8`` (same RTL,
+bench and configuration) passed design, bench 16 of 16, coverage and
+mutants (2 of 2 items, 2,490 s); the mutant proof reached about 38 GB of
+memory there, against about 20 GB on the release 1.1 RTL.
+
+4. Not done
 ===========
 
 The sign-off's whole run of this layout is the record run of the release 1.2
