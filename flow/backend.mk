@@ -20,9 +20,10 @@ SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     ?= build/signoff/full
 # Two checks at a time: the RTL comparison (21.5 GB) and the mutant proofs
 # (about 20 GB) do not both fit beside a third. The release run peaked at
-# about 50 GB of memory and swap together, so 56 GB are required.
+# about 50 GB of memory and swap together; the release 1.2 record run, with
+# mutant proofs of about 38 GB, reached 85 GB, so 96 GB are required.
 SIGNOFF_FLAGS   ?= -j 2
-SIGNOFF_MEMORY  := 56
+SIGNOFF_MEMORY  := 96
 require_memory   = python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make $@"
 POWER_SOURCES   := signoff/$(DESIGN).sources.toml
 PYTHON_EXE      ?= python3
