@@ -85,9 +85,71 @@ bench and configuration) passed design, bench 16 of 16, coverage and
 mutants (2 of 2 items, 2,490 s); the mutant proof reached about 38 GB of
 memory there, against about 20 GB on the release 1.1 RTL.
 
-4. Not done
+4. Record run
+=============
+
+``make signoff-record`` ran from a clean clone of ``ec21e73`` with an empty
+build folder, two checks at a time, from 19:50. Its layout is that of
+section 2 (the same instance count and SLVT count). The checks that had
+ended when this record was written are listed below.
+
+.. table:: Record run at ec21e73
+
+   ============ ========== ===================================================
+   Check        Verdict    Figure or note
+   ============ ========== ===================================================
+   design       pass       14 of 14
+   bench        pass       16 of 16
+   coverage     pass       3 of 3
+   size         pass       2 of 2
+   structure    pass       7 of 7
+   crossings    pass       3 of 3
+   equiv        pass       6 of 6
+   rtl          error      reading the RTL: a memory cell ``$mem_v2`` with no
+                           Liberty; see section 5
+   placement    pass       4 of 4
+   macros       pass       11 of 11
+   grid         pass       7 of 7
+   routing      pass       6 of 6
+   lvs          pass       7 of 7
+   parasitics   pass       3 of 3
+   corners      pass       11 of 11
+   slack        pass       36 of 36
+   electrical   pass       13 of 13
+   power        pass       83.82 mW on the workload at TT
+   ir           pass       1.65% on VDD, 1.70% on VSS
+   ============ ========== ===================================================
+
+The sign-off's power table of this run splits as follows
+(``scripts/power_split.py``): memories 16.84 mW, clock network 6.00 mW,
+registers 12.94 mW, combinational 11.13 mW, leakage 1.91 mW, allowance
+35.00 mW. The estimate of the same layout's clock tree stage, 83.76 mW
+calibrated, was 0.06 mW low, and that of its final database with its own
+extraction 0.41 mW high. 17,398 of the 21,625 flip-flops, the 86 spares
+among them, are behind a clock gate, against 12,936 of 21,539 in release
+1.1. With two checks at a time the run reached 85 GB of memory and swap
+together, when a mutant proof took about 38 GB.
+
+5. RTL comparison after the fix
+===============================
+
+The RTL comparison of the record run stopped in reading the RTL, because
+the sixteen beat slots, the line ring and the queue entries, each now on a
+gated clock of its own, were still elements of one array, which the
+comparison's reader took for a memory with writes on several clocks and
+could not map. Commit ``eab3e19`` makes each slot a register of its own
+generate scope, driven onto the array by a continuous assignment. All 12
+bench runs pass. That commit's layout, built from synthesis on the same
+scripts, gave +20.4 ps of setup at SS and +13.1 ps of hold at FF in the
+flow, the final netlist was proved equal to the RTL by the project's
+equivalence job, and the scan shift, reset X and SLVT share (8.42%) passed.
+The sign-off's RTL comparison alone (``--only rtl``) then passed, 7 of 7
+items in 3,956 s, with 35 of 65,787 compare points, all in the blend's
+pixel and chroma registers, resting on random runs.
+
+6. Not done
 ===========
 
-The sign-off's whole run of this layout is the record run of the release 1.2
-record (``make signoff-record``); its figures go to ``runs/signoff.csv``.
-Flavour recovery after routing (review finding P5) was not tried.
+The release run, one ``make signoff`` from a clean checkout with an empty
+build folder, has not been run. Flavour recovery after routing (review
+finding P5) was not tried.
