@@ -147,9 +147,16 @@ The sign-off's RTL comparison alone (``--only rtl``) then passed, 7 of 7
 items in 3,956 s, with 35 of 65,787 compare points, all in the blend's
 pixel and chroma registers, resting on random runs.
 
+The layout of ``eab3e19`` is not that of the record run. Its route stage
+gave 875,460 um of wire against 844,131 um, and its final database's power
+estimate read 85.55 mW calibrated, against 84.23 mW for the record run's
+layout, with 1,021 clock buffers against 896. The record run's figures are
+therefore not written to ``runs/signoff.csv``, whose record check allows 2%.
+
 6. Not done
 ===========
 
 The release run, one ``make signoff`` from a clean checkout with an empty
-build folder, has not been run. Flavour recovery after routing (review
+build folder, has not been run, nor a record of the figures of the
+release commit's layout. Flavour recovery after routing (review
 finding P5) was not tried.
