@@ -118,7 +118,16 @@ ended when this record was written are listed below.
    electrical   pass       13 of 13
    power        pass       83.82 mW on the workload at TT
    ir           pass       1.65% on VDD, 1.70% on VSS
+   exceptions   pass       3 of 3
+   constrained  pass       19 of 19
+   clocks       pass       16 of 16
+   sdc          pass       21 of 21
+   gatesim      pass       24 of 24
    ============ ========== ===================================================
+
+DRC, mutants, goals and the record check had not ended at 23:45, when this
+record was written, nearly four hours into the run; the run was left to end
+on its own, outside this record.
 
 The sign-off's power table of this run splits as follows
 (``scripts/power_split.py``): memories 16.84 mW, clock network 6.00 mW,
@@ -153,7 +162,17 @@ estimate read 85.55 mW calibrated, against 84.23 mW for the record run's
 layout, with 1,021 clock buffers against 896. The record run's figures are
 therefore not written to ``runs/signoff.csv``, whose record check allows 2%.
 
-6. Not done
+6. Continuous integration
+=========================
+
+``.ci/run`` in a clean clone of ``824da65`` with an empty home folder and an
+empty build folder ended with exit status 0 after 47 minutes; its sign-off of
+the function passed lock (not applicable there), design, bench 16 of 16,
+coverage and mutants (2 of 2 items, 2,099 s, survivor 14 as before). An
+earlier rehearsal at ``e242ec8`` stopped in ``check-fail``, where the
+frozen-floorplan demonstration found no pin to move (fixed at ``d74c8f7``).
+
+7. Not done
 ===========
 
 The release run, one ``make signoff`` from a clean checkout with an empty
