@@ -95,7 +95,7 @@ check gave ``cells_added`` 219, ``cells_removed`` 0, ``cells_resized`` 4,
 ``cells_moved`` 0 and ``nets_rerouted`` 480, with ports, pins, pin order,
 outline and placement unchanged. On the same layout the project's own
 checks passed: equivalence of the ECO netlist with the patched RTL
-(eqcheck, ``EQUIVALENT``), the scan shift through all 16 chains (14 core
+(equivalence check, ``EQUIVALENT``), the scan shift through all 16 chains (14 core
 chains of 1,424 flip-flops, chain 10 of 1,423), reset X on ten control
 outputs, and the SLVT share (7,495 of 98,588 standard cells, 7.60%).
 
