@@ -174,13 +174,19 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py flow/settings.tcl
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --settings flow/settings.tcl --out $@
 
-# Outside CI: the whole sign-off run takes one and a half to two hours and
-# most of the memory, and the own checks and the equivalence proof of the
-# final netlist follow it
-signoff: $(FINAL_GDS) views $(POWER_SOURCES)
+# Outside CI: the whole sign-off run takes about four hours and most of the
+# memory, and the own checks and the equivalence proof of the final netlist
+# follow it. The release run holds the release bars (--release: nothing may
+# be open) and compares its figures with runs/signoff.csv; the record run
+# is the same run with --record in place of the comparison, so that it
+# rehearses the release run in full and renews runs/signoff.csv.
+SIGNOFF_MODE_signoff        := --release
+SIGNOFF_MODE_signoff-record := --release --record
+
+signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
 	@$(require_memory)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_MODE_$@) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
 	    --floorplan-def $(FLOORPLAN:.odb=.def) --settings flow/settings.tcl \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
@@ -195,13 +201,8 @@ signoff: $(FINAL_GDS) views $(POWER_SOURCES)
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory final-checks-fail || status=1; \
+	echo "make $@: sign-off and own checks ended with status $$status"; \
 	exit $$status
-
-# The record check compares a run with runs/signoff.csv; this run renews the
-# file instead, to be committed after a change that moves the figures
-signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
-	@$(require_memory)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record $(SIGNOFF_FLAGS)
 
 # The memory check must stop a run on a machine without swap
 memory-check-fail:
