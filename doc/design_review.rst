@@ -125,3 +125,37 @@ P1 to P5 and the test or run that covers each are listed in the table below.
         pins off their wires; cells leak about                      after routing; sizing before routing           final layout
         0.3 mW at TT
    ==== ============================================== ============ ============================================== ==============================
+
+5. Review of the release 1.2 sign-off
+=====================================
+
+The sign-off of release 1.2 was reviewed against the layout that the main
+line builds, the targets that record and release it, and the scan and run
+figures. The findings Q1 to Q5 and the test or run that covers each are
+listed in the table below.
+
+.. table:: Review findings of the release 1.2 sign-off
+
+   ==== ============================================== ============ ============================================== ==============================
+   ID   Failing case                                   Severity     Fix                                            Covered by
+   ==== ============================================== ============ ============================================== ==============================
+   Q1   The register-scope fix, meant to move no       degrades     Netlists, trees and routes of both commits     Run record
+        logic, gave 125 more clock buffers (+14%)                   compared: every gate keeps its flip-flops,     ``2026-12-22-clock-tree-growth``
+        and 3.7% more wire; a split or displaced                    the gated groups are tighter, and the growth
+        gate group would cost power and skew                        is the ungated tree's and the router's on a
+                                                                    new placement; no change
+   Q2   The record run lacked the own checks of the    degrades     ``make signoff-record`` runs the same own      Record run of release 1.2, run
+        release run, so it did not rehearse it                      checks as ``make signoff`` and differs only    record
+                                                                    in ``--record`` in place of the comparison     ``2026-12-22-release-1.2-record``
+   Q3   The release target did not hold the release    blocks a     ``make signoff`` runs the sign-off with        Release run of release 1.2
+        bars, so an open item could pass as signed     target       ``--release``; the sign-off refuses it beside
+        off                                                         ``--record``, so the record run has no
+                                                                    release bars
+   Q4   Every clock gate's test enable is              degrades     Stated in the specification, section 5, with   ``scripts/enable_cones.py`` on
+        ``test_mode``, 1 in capture, so the enable                  the gates, flip-flops and cone depths, and     the synthesized netlist (run
+        cones of 113 gates are untestable by scan                   what a test enable on ``scan_en`` would        record
+                                                                    change; no RTL change in this release          ``2026-12-22-release-1.2-record``)
+   Q5   A whole sign-off takes hours and most of the   degrades     Each check's elapsed time and peak memory      ``scripts/memory_sampler.py``
+        memory, and its need was an estimate                        recorded in the record run; the README         during the record run
+                                                                    states the measured need
+   ==== ============================================== ============ ============================================== ==============================

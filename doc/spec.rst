@@ -404,6 +404,30 @@ blender's band slots and the per-channel cadence contexts, and from release
 1.2 the macros, their read data and the storage of section 10.3. In the ``shift``
 mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
 
+Every clock gate takes ``test_mode`` on its test enable, and ``test_mode`` is
+1 in capture as in shift, so in capture every gate is open and the
+functional enable in front of it takes no part: a fault of the enable logic
+reaches no flip-flop through the gate, and is untestable by scan. In the
+synthesized netlist of release 1.2 (``scripts/enable_cones.py``, run record
+``2026-12-22-release-1.2-record``) this concerns 113 gates with 17,398 of the
+21,539 flip-flops and the 14 macros behind them. Their enable cones are 1 to
+13 cells deep back to flip-flops and ports (median 5; 9 to 13 for the
+memory gates) and hold 637 combinational cells, of which 116 drive nothing
+but gate enables; the faults of those cells and of the gates' enable pins
+are the ones that no capture observes, while the other 521 cells are
+observed only through their other loads.
+
+The usual choice is the test enable on ``scan_en``: the gates are then held
+open only while the chains shift, and in capture each gate follows its
+functional enable, so that a capture through the gate tests its enable
+cone. It would add 113 gate pins to ``scan_en``, which already reaches every
+scan flip-flop, and ``scan_en`` would become a timed path into each gate:
+its setup against the gate's clock, which arrives up to about 190 ps before
+the registers' (clock tree report of the release 1.2 layout), and its hold
+after the last shift edge. Capture into a gated group then needs a pattern
+that sets the group's enable, so the deeper cones need more patterns.
+Release 1.2 keeps ``test_mode`` on the test enable; no RTL change is made.
+
 6. Floorplan and power
 ======================
 

@@ -179,9 +179,10 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py flow/settings.tcl
 # follow it. The release run holds the release bars (--release: nothing may
 # be open) and compares its figures with runs/signoff.csv; the record run
 # is the same run with --record in place of the comparison, so that it
-# rehearses the release run in full and renews runs/signoff.csv.
+# rehearses the release run and renews runs/signoff.csv. The sign-off
+# refuses --record beside --release, so the record run has no release bars.
 SIGNOFF_MODE_signoff        := --release
-SIGNOFF_MODE_signoff-record := --release --record
+SIGNOFF_MODE_signoff-record := --record
 
 signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
 	@$(require_memory)
