@@ -79,7 +79,11 @@ buffers (61 of them ``BUFx2`` to ``BUFx6f``, 40 ``BUFx12f``) that the
 and 22 more leaf buffers for the same 4,076 sinks, whose box is 3.5% larger.
 The gated trees lost 11 buffers, and each gate's group is more compact
 than before (mean box 70.0 against 81.4 um) with its gate as close to it.
-The deeper tree has 24 to 28 ps less latency.
+The deeper tree has 24 to 28 ps less latency, and costs power: the clock
+network of the sign-off's power table, tree buffers and gates, was 6.00 mW
+on the ``ec21e73`` layout and 7.04 mW in the record run of the main line's
+layout (run record ``2026-12-22-release-1.2-record``), on the same
+workload.
 
 4. Placement and routing
 ========================

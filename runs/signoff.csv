@@ -1,19 +1,19 @@
 name,figure,value
 mcdi,bench_cycles,23017
 mcdi,bench_cycles_per_block,256
-mcdi,cell_area_um2,16092.6
+mcdi,cell_area_um2,15817
 mcdi,core_area_um2,40787.8
 mcdi,die_area_um2,42551.4
-mcdi,excepted_endpoints,6826
+mcdi,excepted_endpoints,6864
 mcdi,exceptions,9
-mcdi,hold_slack_ns,0.004747
+mcdi,hold_slack_ns,0.012451
 mcdi,max_delays_ns,12.727
 mcdi,period_ns,0.909
-mcdi,power_mw,116.867
-mcdi,setup_slack_ns,0.028754
-mcdi,synth_cells,85791
-mcdi,timed_endpoints,88368
-mcdi,wire_length_um,866015
+mcdi,power_mw,85.1261
+mcdi,setup_slack_ns,0.030115
+mcdi,synth_cells,81484
+mcdi,timed_endpoints,88564
+mcdi,wire_length_um,876086
 mcdi-eco,bench_cycles,23017
 mcdi-eco,bench_cycles_per_block,256
 mcdi-eco,cell_area_um2,16120.3
