@@ -148,8 +148,8 @@ listed in the table below.
         release run, so it did not rehearse it                      checks as ``make signoff`` and differs only    record
                                                                     in ``--record`` in place of the comparison     ``2026-12-22-release-1.2-record``
    Q3   The release target did not hold the release    blocks a     ``make signoff`` runs the sign-off with        Release run of release 1.2
-        bars, so an open item could pass as signed     target       ``--release``; the sign-off refuses it beside
-        off                                                         ``--record``, so the record run has no
+        bars, so an open item could pass as signed     target       ``--release``; the sign-off refuses it beside  (run record
+        off                                                         ``--record``, so the record run has no         ``2026-12-22-release-1.2``)
                                                                     release bars
    Q4   Every clock gate's test enable is              degrades     Stated in the specification, section 5, with   ``scripts/enable_cones.py`` on
         ``test_mode``, 1 in capture, so the enable                  the gates, flip-flops and cone depths, and     the synthesized netlist (run

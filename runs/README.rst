@@ -35,6 +35,7 @@ The DRC column gives router markers, or the sign-off's DRC check where it ran.
    2026-12-21-release-1.2-layout   784679e     final    +18.5     0         +8.3      0        0      22,864
    2026-12-22-clock-tree-growth    eab3e19     cts      +7.6      0         +13.5     0        \-     22,868
    2026-12-22-release-1.2-record   e98389b     sign-off +30.1     0         +12.5     0        0      23,029
+   2026-12-22-release-1.2          8504e9f     sign-off +30.1     0         +12.5     0        0      23,029
    =============================== =========== ======== ========= ========= ========= ======== ====== ==========
 
 The power steps of release 1.2 were each judged on the workload power at TT
