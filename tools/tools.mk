@@ -6,6 +6,8 @@
 # Layout and pictures
 # ------------------------------------------------------------------------------
 PNR      := laypnr -no_init -no_splash -exit
+# Router commands of the ECO's incremental route, sourced by eco/
+export ROUTE_HOOKS := tools/route_hooks.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 
 # ------------------------------------------------------------------------------
