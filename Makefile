@@ -11,6 +11,7 @@ THREADS      ?= 6
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 include flow/checks.mk
+include eco/metal.mk
 
 SDC_FUNC     ?= constraints/mcdi_func.sdc
 SDC_SHIFT    ?= constraints/mcdi_shift.sdc
