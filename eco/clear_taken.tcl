@@ -534,8 +534,17 @@ puts "nets: [llength $new_nets] new, [llength $cut_nets] cut, [llength $tapped_n
 
 # The routing layers are set for these nets alone, since a layer range for
 # the whole design would route every net with wire above it again
+# Every other net is held dont_touch meanwhile, so that the router can not
+# move a neighbour's wire to make way
 set routed [concat $new_nets $cut_nets $tapped_nets]
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $routed} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
 puts "route of the change: [eco_route_nets [lmap net $routed { $net getName }] M2-M4]"
+foreach net $held { $net setDoNotTouch 0 }
 set wiring_faults [eco_wiring_faults]
 if {$wiring_faults} { error "eco: $wiring_faults wiring faults after the route" }
 

@@ -24,7 +24,10 @@ set change_signals {
 }
 
 # Gates: name, spare kind, group, output net, input pins. An input is a
-# signal above or the output of another gate or flip-flop.
+# signal above or the output of another gate or flip-flop. The two buffers on
+# the held event pad the crossing into the register domain for hold: without
+# them the fast corner left 4.2 ps of hold slack against the 28 ps of the
+# crossing's uncertainty, on the extraction of the first layout.
 set change_gates {
     take_first_n   NAND2x1 hold  {A push_clear      B first_qn}
     take_pulse     NOR2x1  hold  {A push_n          B take_first_n}
@@ -35,7 +38,9 @@ set change_gates {
     enable_next_n  AO22x1  state {A1 enable_write   A2 write_bit_n   B1 enable_write_n  B2 enable_qn}
     enable_d       NOR2x1  state {A axil_reset      B enable_next_n}
     status_keep    AOI22x1 state {A1 status_write   A2 write_bit     B1 status_qn  B2 status_qn}
-    status_next_n  NOR2x1  state {A status_keep     B taken_held}
+    held_delay     BUFx2   state {A taken_held}
+    held_late      BUFx2   state {A held_delay}
+    status_next_n  NOR2x1  state {A status_keep     B held_late}
     status_d       NOR2x1  state {A axil_reset      B status_next_n}
     irq_term       NOR2x1  state {A status_next_n   B enable_next_n}
 
