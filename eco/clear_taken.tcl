@@ -278,6 +278,11 @@ proc group_anchors {group} {
 
 proc anchor_distance {anchor x y} {
     lassign $anchor type what
+    if {$type eq "between"} {
+        lassign [cluster_xy [dict get $::group_cluster [lindex $what 0]]] x0 y0
+        lassign [cluster_xy [dict get $::group_cluster [lindex $what 1]]] x1 y1
+        return [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+    }
     if {$type eq "pin"} {
         lassign [iterm_xy [find_iterm $what]] px py
         return [expr {abs($px - $x) + abs($py - $y)}]
@@ -293,6 +298,7 @@ set taken {}
 set group_cluster [dict create]
 foreach group [dict keys $group_needs] {
     set anchors [group_anchors $group]
+    if {[dict exists $change_relays $group]} { set anchors [list [list between [dict get $change_relays $group]]] }
     set best ""
     dict for {cluster items} $clusters {
         set free [dict create]

@@ -44,7 +44,7 @@ set change_gates {
     status_d       NOR2x1  state {A axil_reset      B status_next_n}
     irq_term       NOR2x1  state {A status_next_n   B enable_next_n}
 
-    irq_armed      AO22x1  irq   {A1 irq_term       A2 port_reset_n  B1 irq_term      B2 port_reset_n}
+    irq_armed      AO22x1  irq   {A1 irq_relay      A2 port_reset_n  B1 irq_relay     B2 port_reset_n}
     irq_d          AO22x1  irq   {A1 irq_armed      A2 irq_armed     B1 irq_released  B2 irq_released}
 
     status_q       INVx2   read  {A status_qn}
@@ -52,6 +52,15 @@ set change_gates {
     read_bit       AO22x1  read  {A1 read_status    A2 status_q      B1 read_enable  B2 enable_q}
     read_any_n     NOR2x1  read  {A read_value      B read_bit}
     read_any       INVx2   read  {A read_any_n}
+
+    irq_relay      BUFx2   relay {A irq_term}
+}
+
+# Groups of repeaters, placed halfway between two groups. The irq register
+# lies about 130 um of wire from the interrupt's state; driven by one NOR2 the
+# wire reached 353 ps of slew at SS against the limit of 320 ps.
+set change_relays {
+    relay {state irq}
 }
 
 # Flip-flops: name, group, clock domain, D input, scan chain. The first core

@@ -59,7 +59,7 @@ METAL_SIGNOFF   := signoff/$(DESIGN)_metal.toml
 METAL_SIGNOFF_OUT   ?= build/signoff/metal
 METAL_SIGNOFF_FLAGS ?= -j 2
 
-.PHONY: metal-base metal-base-digest metal-edit metal-layout metal-views metal-signoff metal-signoff-record metal-checks
+.PHONY: metal-base metal-base-digest metal-edit metal-layout metal-views metal-signoff metal-signoff-record metal-own-checks
 
 metal_run = mkdir -p $(@D) $(METAL_REPORTS) $(METAL_LOGS) && \
     THREADS=$(BACKEND_THREADS) RESULTS_DIR=$(@D) REPORTS_DIR=$(METAL_REPORTS) ECO_DIR=eco $(2) $(PNR) $(1) \
@@ -120,3 +120,54 @@ $(METAL_VIEWS): $(METAL_FINAL_DB)
 	rm -rf $(@D)
 	$(MAKE) --no-print-directory views BUILD=$(METAL_BUILD) TECH_DIR=$(TECH_DIR) -o $(METAL_FINAL_DB)
 	touch $@
+
+# ============================================================================
+# Sign-off of release 1.3 and the own checks on its layout
+# ============================================================================
+# make metal-signoff-record rebuilds release 1.2, applies the change and runs
+# the sign-off with --record, which renews the mcdi-metal rows of
+# runs/signoff.csv; make metal-signoff is the same run with the release
+# bars, compared with those rows.
+
+METAL_DONT_TOUCH := $(METAL_BUILD)/edit/dont_touch.txt
+METAL_NETLIST    := $(METAL_FINAL_DIR)/$(DESIGN).v
+METAL_SIGNOFF_MODE_metal-signoff        := --release
+METAL_SIGNOFF_MODE_metal-signoff-record := --record
+METAL_SIGNOFF_INPUTS := metal-synth $(METAL_FINAL_GDS) $(METAL_VIEWS) $(POWER_SOURCES)
+
+metal-signoff metal-signoff-record: $(METAL_SIGNOFF_INPUTS)
+	@$(require_memory)
+	@status=0; \
+	signoff run $(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) $(METAL_SIGNOFF_MODE_$@) $(METAL_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	echo "make $@: sign-off and own checks ended with status $$status"; \
+	exit $$status
+
+# Floorplan, straps and GDS, the released floorplan, the feed points, the
+# equivalence of the ECO netlist with the patched copy, scan shift, reset X
+# and SLVT share, spares, chains and mask order, the views, and each
+# check's bad input
+metal-own-checks:
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(METAL_FINAL_DEF) \
+	    --floorplan-def $(FLOORPLAN:.odb=.def) --settings flow/settings.tcl \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
+	python3 scripts/check_straps.py --def $(METAL_FINAL_DEF) \
+	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_gds.py --gds $(METAL_FINAL_GDS) --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_frozen.py --def $(METAL_FINAL_DEF) --sources $(POWER_SOURCES) \
+	    --compare $(RELEASED_FLOORPLAN) || status=1; \
+	python3 scripts/power_sources.py --def $(METAL_FINAL_DEF) --settings flow/settings.tcl \
+	    --out $(METAL_BUILD)/$(notdir $(POWER_SOURCES)) && cmp $(METAL_BUILD)/$(notdir $(POWER_SOURCES)) $(POWER_SOURCES) \
+	    && echo "feed points of release 1.3 equal $(POWER_SOURCES)" || status=1; \
+	$(MAKE) --no-print-directory equiv $(METAL_SYNTH_VARS) EQUIV_NETLIST=$(METAL_NETLIST) \
+	    EQUIV_DIR=$(METAL_BUILD)/equiv_final || status=1; \
+	$(MAKE) --no-print-directory final-checks FINAL_NETLIST=$(METAL_NETLIST) \
+	    FINAL_CHAINS=$(METAL_CHAINS) CHECKS_DIR=$(METAL_BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory views-check BUILD=$(METAL_BUILD) TECH_DIR=$(TECH_DIR) VIEWS_DIR=$(METAL_BUILD)/views \
+	    FINAL_DIR=$(METAL_FINAL_DIR) || status=1; \
+	$(MAKE) --no-print-directory final-checks-fail FINAL_NETLIST=$(METAL_NETLIST) \
+	    FINAL_CHAINS=$(METAL_CHAINS) CHECKS_DIR=$(METAL_BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory metal-checks-fail || status=1; \
+	exit $$status
