@@ -3,13 +3,20 @@
 # strip_outputs.py -- turn named top outputs of a netlist into wires
 # ==============================================================================
 """Copy a flat gate netlist, leaving the named output ports out of the port
-list and declaring them as plain wires, so that their drivers stay. Cells
-whose instance name has a given prefix (the spare cells, inputs tied and
-outputs open) are left out of the copy and counted."""
+list and declaring them as plain wires, so that their drivers stay. Spare
+cells (instance name with a given prefix) that are unused, every pin on a
+spare net or open, are left out of the copy; spare cells in use are kept.
+Both are counted."""
 
 import argparse
 import re
 import sys
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+STATEMENT = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+ASSIGN = re.compile(r"^\s*assign\s+(.*?);", re.M | re.S)
+IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?")
 
 
 def strip(text, top, names):
@@ -31,19 +38,59 @@ def strip(text, top, names):
     return text
 
 
-def drop_instances(text, prefix):
-    statement = re.compile(r"^\s*\w+\s+\\?" + re.escape(prefix) + r"\S*\s*\(.*?\);[ \t]*\n", re.M | re.S)
-    text, count = statement.subn("", text)
-    if count == 0:
-        sys.exit(f"strip_outputs: no instance named {prefix}* in the netlist")
-    return text, count
+def net_name(expression):
+    return re.sub(r"\s+", "", expression).lstrip("\\")
+
+
+def drop_unused_spares(text, prefix):
+    """Leave out the spare instances whose every pin is on a spare net or open."""
+    dropped = []
+    used = 0
+    kept_nets = {}
+    for statement in STATEMENT.finditer(text):
+        master, instance = statement.group(1), statement.group(2).lstrip("\\")
+        if master in KEYWORDS:
+            continue
+        nets = [net_name(match.group(2)) for match in CONNECTION.finditer(statement.group(3))]
+        if instance.startswith(prefix) and all(not net or net.startswith(prefix) for net in nets):
+            dropped.append((statement.span(), instance, nets))
+            continue
+        used += instance.startswith(prefix)
+        for net in nets:
+            kept_nets.setdefault(net, instance)
+    if not dropped:
+        sys.exit(f"strip_outputs: no unused instance named {prefix}* in the netlist")
+
+    # A kept cell or an assignment on a net of a dropped spare would lose that net's tie
+    for assignment in ASSIGN.finditer(text):
+        for name in IDENTIFIER.findall(assignment.group(1)):
+            kept_nets.setdefault(net_name(name), "an assign statement")
+    shared = {}
+    for _, instance, nets in dropped:
+        for net in nets:
+            if net in kept_nets:
+                shared.setdefault(net, set()).add(instance)
+    if shared:
+        for net in sorted(shared)[:20]:
+            print(f"strip_outputs: ERROR: net {net} is on {len(shared[net])} unused spares, which are left out, "
+                  f"and on {kept_nets[net]}, which is kept")
+        sys.exit(f"strip_outputs: {len(shared)} nets of unused spare cells reach kept cells; "
+                 "leaving the spares out would leave them undriven")
+
+    pieces = []
+    position = 0
+    for (start, end), _, _ in dropped:
+        pieces.append(text[position:start])
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces), len(dropped), used
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
-    parser.add_argument("--drop-prefix", help="leave out the instances with this name prefix")
+    parser.add_argument("--drop-prefix", help="leave out the unused instances with this name prefix")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -51,8 +98,8 @@ def main():
         text = source.read()
     text = strip(text, args.top, args.port)
     if args.drop_prefix:
-        text, count = drop_instances(text, args.drop_prefix)
-        print(f"strip_outputs: {count} instances named {args.drop_prefix}* left out")
+        text, dropped, used = drop_unused_spares(text, args.drop_prefix)
+        print(f"strip_outputs: {dropped} unused instances named {args.drop_prefix}* left out, {used} in use kept")
     with open(args.output, "w") as target:
         target.write(text)
 

@@ -58,7 +58,7 @@ EQUIV_NETLIST ?= build/mcdi/place/mcdi.v
 EQUIV_DIR     ?= build/mcdi/equiv
 EQUIV_BUDGET  ?= 3600
 EQUIV_THREADS ?= 6
-# Spare cells, inputs tied and outputs open, are left out of the netlist
+# Unused spare cells, inputs tied and outputs open, are left out of the netlist
 EQUIV_SPARES  ?= spare_
 EQUIV_LIBS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
