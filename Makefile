@@ -11,7 +11,6 @@ THREADS      ?= 6
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 include flow/checks.mk
-include eco/metal.mk
 
 SDC_FUNC     ?= constraints/mcdi_func.sdc
 SDC_SHIFT    ?= constraints/mcdi_shift.sdc
@@ -142,6 +141,10 @@ final-picture:
 include flow/backend.mk
 include flow/final_checks.mk
 include flow/views_check.mk
+
+# Release 1.3, the metal-only ECO on release 1.2's layout
+include eco/metal.mk
+include eco/metal_checks.mk
 
 # ============================================================================
 # Project checks

@@ -533,20 +533,34 @@ def check_scan(results, design, settings, macros):
         domains[index] = sorted(str(root) for root in roots)[0] if roots else "none"
 
     # Every flip-flop is on a chain but the reset synchronizers and the
-    # spare cells, which must be on none
+    # unused spare cells, which must be on none. A spare with a pin on a net
+    # outside the spare nets is used by a metal change, and a used spare
+    # flip-flop must be on a chain like any other.
     # A settings file without a spare prefix has no spare cells
     spare_prefix = settings.get("spare_prefix")
     on_chain = {instance for flops in chains.values() for instance in flops}
-    spares = 0
+    used_spares = unused_spares = used_on_chain = unused_on_chain = 0
     for component in design.components.values():
         if not is_flop(component.master):
             continue
         synchronizer = component.master.startswith("DFFASRHQN")
         spare = spare_prefix is not None and component.name.startswith(spare_prefix)
-        spares += spare
-        if (synchronizer or spare) and component.name in on_chain:
-            faults.append("%s %s is on a chain" % ("spare" if spare else "reset synchronizer", component.name))
-        if not synchronizer and not spare and component.name not in on_chain:
+        if spare:
+            pins = [pin for pin in netlist.master(component.name).directions if (component.name, pin) in netlist.net_of]
+            used = any(not netlist.net_of[(component.name, pin)].replace("\\", "").startswith(spare_prefix)
+                       for pin in pins)
+            used_spares += used
+            unused_spares += not used
+            used_on_chain += used and component.name in on_chain
+            unused_on_chain += not used and component.name in on_chain
+            if used and component.name not in on_chain:
+                faults.append("used spare flip-flop %s is on no chain" % component.name)
+            if not used and component.name in on_chain:
+                faults.append("unused spare %s is on a chain" % component.name)
+            continue
+        if synchronizer and component.name in on_chain:
+            faults.append("reset synchronizer %s is on a chain" % component.name)
+        if not synchronizer and component.name not in on_chain:
             faults.append("flip-flop %s (%s) is on no chain" % (component.name, component.master))
 
     lengths = defaultdict(list)
@@ -560,7 +574,9 @@ def check_scan(results, design, settings, macros):
 
     summary = "; ".join("%s: %d chains of %s" % (domain, len(values), sorted(set(values)))
                         for domain, values in sorted(lengths.items()))
-    summary = "%s; %d spare flip-flops (%s*) on no chain" % (summary or "no chains", spares, spare_prefix or "none")
+    summary = ("%s; spare flip-flops (%s*): %d used, %d of them on chains; %d unused, %d of them on chains"
+               % (summary or "no chains", spare_prefix or "none", used_spares, used_on_chain,
+                  unused_spares, unused_on_chain))
     results.report("scan", faults, summary)
 
 

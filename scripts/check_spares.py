@@ -5,11 +5,15 @@
 
 """Check the spare cells of a DEF and list them with their locations.
 
-Every instance named with the spare prefix must be placed, have each input
-on its cluster's tie-low net and each output open, and share no net with
-the rest of the design, which keeps it off the scan chains and the clock
-tree. Each cluster must hold the cells that the flow settings give, and
-the spare area must lie between 0.5% and 1.5% of the standard-cell area."""
+Every instance named with the spare prefix must be placed, and each cluster
+must hold the cells that the flow settings give, whether used or not; the
+spare area must lie between 0.5% and 1.5% of the standard-cell area. A
+spare with every pin on a spare net (name with the spare prefix) or open is
+unused and must be intact: each input on its own cluster's tie-low net,
+each output open, and no net shared with the rest of the design. A spare
+with a pin on any other net is used by a metal change; each of its inputs
+must be connected. With a list of the instances marked dont_touch in the
+database, every unused spare must be on it and no used spare."""
 
 import argparse
 import os
@@ -36,12 +40,33 @@ def cluster_recipe(settings_path):
     return {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}
 
 
+def short(master):
+    return master.split("_ASAP7")[0]
+
+
+def print_tables(spares, used, clusters, left, recipe, tie, cluster_of):
+    kinds = list(recipe) + [tie]
+    by_kind = Counter(spares[name].master for name in used)
+    print("     used by kind: " + (", ".join(f"{by_kind[kind]} {short(kind)}" for kind in kinds if by_kind[kind])
+                                    or "none"))
+    if used:
+        print("     used spare                      cell        cluster")
+        for name in sorted(used):
+            print(f"     {name:<31} {short(spares[name].master):<11} {cluster_of(name)}")
+    print("     left in each cluster for the next change")
+    print("     cluster " + " ".join(f"{short(kind):>8}" for kind in kinds))
+    for cluster in sorted(clusters):
+        print(f"     {cluster:<7} " + " ".join(f"{left[cluster][kind]:>8}" for kind in kinds))
+    print("     all     " + " ".join(f"{sum(left[cluster][kind] for cluster in clusters):>8}" for kind in kinds))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--list", help="write the spare instances and their locations here")
+    parser.add_argument("--dont-touch", help="instances marked dont_touch in the database, one a line")
     args = parser.parse_args()
 
     try:
@@ -61,26 +86,43 @@ def main():
         print(f"FAIL spares       no instance named {prefix}* in {args.def_path}")
         return 1
 
-    # Nets of the spare pins: each holds spare pins alone, one tie-low output
+    # Nets of the spare pins
     pins_on_net = defaultdict(list)
     for net, connections in design.nets.items():
         for instance, pin in connections:
             pins_on_net[net].append((instance.replace("\\", ""), pin))
     connected = defaultdict(dict)
     for net, pins in pins_on_net.items():
-        touched = [pin for pin in pins if pin[0] in spares]
-        if not touched:
+        for instance, pin in pins:
+            if instance in spares:
+                connected[instance][pin] = net
+
+    # Used: a pin on a net outside the spare nets
+    used = {name for name in spares
+            if any(not net.replace("\\", "").startswith(prefix) for net in connected[name].values())}
+
+    def cluster_of(name):
+        return name[len(prefix):].split("_", 1)[0]
+
+    # Nets of unused spares: spare pins alone, driven by their cluster's tie-low cell
+    for net, pins in pins_on_net.items():
+        unused_pins = [pin for pin in pins if pin[0] in spares and pin[0] not in used]
+        if not unused_pins:
             continue
         others = [pin for pin in pins if pin[0] not in spares]
         if others:
-            faults.append(f"net {net} joins spare cells to {others[0][0]} {others[0][1]}")
-        drivers = [pin for pin in touched if spares[pin[0]].master == tie]
+            faults.append(f"net {net} joins unused spare cells to {others[0][0]} {others[0][1]}")
+        drivers = [pin for pin in pins if pin[0] in spares and spares[pin[0]].master == tie]
         if len(drivers) != 1:
             faults.append(f"net {net} has {len(drivers)} tie-low drivers")
-        for instance, pin in touched:
-            connected[instance][pin] = net
+            continue
+        foreign = sorted({instance for instance, _ in unused_pins
+                          if cluster_of(instance) != cluster_of(drivers[0][0])})
+        if foreign:
+            faults.append(f"net {net} of {drivers[0][0]} ties {foreign[0]} of another cluster")
 
     clusters = defaultdict(Counter)
+    left = defaultdict(Counter)
     spare_area = 0.0
     for name, component in spares.items():
         macro = macros.get(component.master)
@@ -90,16 +132,43 @@ def main():
         spare_area += macro.width * macro.height
         if component.status not in ("PLACED", "FIXED", "FIRM"):
             faults.append(f"{name} is {component.status or 'unplaced'}")
-        cluster = name[len(prefix):].split("_", 1)[0]
+        cluster = cluster_of(name)
         clusters[cluster][component.master] += 1
+        if name not in used:
+            left[cluster][component.master] += 1
         for pin, direction in macro.directions.items():
             if pin in ("VDD", "VSS"):
                 continue
             net = connected[name].get(pin)
+            if name in used:
+                if direction == "INPUT" and net is None:
+                    faults.append(f"used spare {name} {pin} is open")
+                continue
             if direction == "INPUT" and net is None:
                 faults.append(f"{name} {pin} is not tied")
             if direction == "OUTPUT" and component.master != tie and net is not None:
                 faults.append(f"{name} {pin} drives net {net}")
+
+    # Marks of the database
+    marked = None
+    if args.dont_touch:
+        try:
+            with open(args.dont_touch) as handle:
+                marked = {line.strip().replace("\\", "") for line in handle
+                          if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            print(f"FAIL spares       {error}")
+            return 1
+        if not marked:
+            faults.append(f"{args.dont_touch} names no instance")
+        unmarked = sorted(name for name in spares if name not in used and name not in marked)
+        still = sorted(name for name in used if name in marked)
+        for name in unmarked[:10]:
+            faults.append(f"unused spare {name} is not marked dont_touch")
+        for name in still[:10]:
+            faults.append(f"used spare {name} is still marked dont_touch")
+        if len(unmarked) > 10 or len(still) > 10:
+            faults.append(f"{len(unmarked)} unused spares unmarked, {len(still)} used spares marked in all")
 
     expected = Counter(recipe)
     expected[tie] += 1
@@ -118,23 +187,30 @@ def main():
         faults.append(f"spare area {spare_area:.1f} um2 is {share:.2f}% of the standard-cell area")
 
     flops = sum(1 for component in spares.values() if component.master.startswith("SDF"))
+    used_flops = sum(1 for name in used if spares[name].master.startswith("SDF"))
     summary = (f"{len(clusters)} clusters, {len(spares)} cells ({flops} scan flip-flops), "
-               f"{spare_area:.1f} um2, {share:.2f}% of {cell_area:.0f} um2 of standard cells")
+               f"{spare_area:.1f} um2, {share:.2f}% of {cell_area:.0f} um2 of standard cells; "
+               f"{len(used)} used ({used_flops} flip-flops), {len(spares) - len(used)} unused")
+    if marked is not None:
+        summary += f"; {len(marked)} instances marked dont_touch"
     if args.list:
         with open(args.list, "w") as handle:
             handle.write(f"# Spare cells of {os.path.basename(args.def_path)}, written by scripts/check_spares.py\n")
-            handle.write("# instance  cell  x_um  y_um  orientation (lower left corner)\n")
+            handle.write("# instance  cell  x_um  y_um  orientation (lower left corner)"
+                         f"{'  used (spares in use only)' if used else ''}\n")
             for name in sorted(spares):
                 component = spares[name]
                 handle.write(f"{name} {component.master} {component.x / design.units:.3f} "
-                             f"{component.y / design.units:.3f} {component.orient}\n")
+                             f"{component.y / design.units:.3f} {component.orient}"
+                             f"{' used' if name in used else ''}\n")
     if faults:
         print(f"FAIL spares       {summary}")
         for fault in faults[:20]:
             print(f"     {fault}")
-        return 1
-    print(f"pass spares       {summary}")
-    return 0
+    else:
+        print(f"pass spares       {summary}")
+    print_tables(spares, used, clusters, left, recipe, tie, cluster_of)
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":

@@ -406,6 +406,31 @@ def scan_port_width(path):
     raise ModelError(f"{path} has no input scan_in[N:0]")
 
 
+def spare_flops(path, prefix):
+    """Spare flip-flops of the netlist, each with whether a pin is on a net outside the spare nets."""
+    with open(path) as handle:
+        text = handle.read()
+    statement = re.compile(r"^\s*((?:SDF|DFF)\w*)\s+\\?(" + re.escape(prefix) + r"\S*)\s*\((.*?)\);", re.M | re.S)
+    flops = {}
+    for match in statement.finditer(text):
+        nets = [re.sub(r"\s+", "", net).lstrip("\\") for net in re.findall(r"\.\w+\(([^()]*)\)", match.group(3))]
+        flops[match.group(2)] = any(net and not net.startswith(prefix) for net in nets)
+    return flops
+
+
+def check_spare_flops(flops, chains, prefix):
+    """Used spare flip-flops must be on a chain, unused ones on none."""
+    on_chain = {name for chain in chains for name in chain}
+    used = sorted(name for name, in_use in flops.items() if in_use)
+    off = [name for name in used if name not in on_chain]
+    on = sorted(name for name, in_use in flops.items() if not in_use and name in on_chain)
+    print(f"scan_shift: spare flip-flops ({prefix}*): {len(used)} used, {len(used) - len(off)} of them on chains; "
+          f"{len(flops) - len(used)} unused, {len(on)} of them on chains")
+    problems = [f"used spare flip-flop {name} is on no chain" for name in off]
+    problems += [f"unused spare flip-flop {name} is on a chain" for name in on]
+    return problems
+
+
 def read_chains(path, chain_count):
     chains = {}
     with open(path) as handle:
@@ -526,6 +551,7 @@ def main():
     parser.add_argument("--margin", type=int, default=8, help="shift edges beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME")
@@ -543,6 +569,11 @@ def main():
         absent = [name for chain in chains for name in chain if name not in instances]
         if absent:
             raise ModelError(f"{len(absent)} chain flops not in the netlist, first {absent[0]}")
+        spare_problems = check_spare_flops(spare_flops(args.netlist, args.spare_prefix), chains, args.spare_prefix)
+        if spare_problems:
+            for problem in spare_problems[:20]:
+                print(f"scan_shift: {problem}")
+            raise ModelError(f"{len(spare_problems)} spare flip-flops against the chain file, no shift run")
         sram_modules = [os.path.splitext(os.path.basename(path))[0] for path in args.sram_models]
         models = os.path.join(args.out, "cells.v")
         cells = write_models([args.netlist], models, flow_home, set(sram_modules))
