@@ -245,3 +245,10 @@ check finds no shape on a removed layer.
 ==================
 
 The README's status section lists every open item of the release run.
+
+The sign-off's DRC check judges only the windows that the kit's deck
+samples. In release 1.2's release run it judged 89 of the die's 441 windows,
+about a fifth of the die, and found no violation there (run record
+``2026-12-22-release-1.2``). The rest of the block is not judged by its own
+sign-off and is left to the chip's own DRC, which must cover the whole block
+once it is placed in the chip.

@@ -27,8 +27,9 @@ and failed are listed below.
    ======= ================================================================================
    pass    lock, design, bench (16 items), coverage, mutants, gatesim (24 items), size,
            equiv (6 items), placement, macros, grid, routing (0 violations), power, lvs (7
-           items), drc (3 items), corners, parasitics, slack (36 items), clocks (16 items),
-           sdc, constrained, exceptions, goals
+           items), drc (3 items, on sampled windows whose count this record does not
+           give), corners, parasitics, slack (36 items), clocks (16 items), sdc,
+           constrained, exceptions, goals
    fail    structure: 13 unread inputs and 4 constant outputs not listed
    fail    crossings: 3,892 unlisted crossings, core_rst_n reaching 3,300 core flip-flops
    fail    rtl: the RTL reader was killed (signal 9)

@@ -10,7 +10,10 @@ Every run that decided something has a record in this folder. The table
 below lists them with their main figures. Setup slack is at the slow corner
 and hold at the fast one (the placement rows: slow), with the functional
 constraints; sign-off rows give the sign-off's own figures, others the flow's.
-The DRC column gives router markers, or the sign-off's DRC check where it ran.
+The DRC column gives router markers, or the violations that the sign-off's
+DRC check found where it ran. That check judges only the windows that its
+deck samples, 89 of the die's 441 in every run whose record gives the count,
+and leaves the rest of the die to the chip's own DRC.
 
 .. table:: Runs
 
