@@ -86,11 +86,33 @@ def drop_unused_spares(text, prefix):
     return "".join(pieces), len(dropped), used
 
 
+def rename_instances(text, path):
+    """Give instances the names of a file of 'instance new-name' lines. Only
+    the names change: cells and connections stay as they are."""
+    count = 0
+    with open(path) as names:
+        for line in names:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2:
+                sys.exit(f"strip_outputs: {path}: line '{line.strip()}' is not 'instance new-name'")
+            old, new = words
+            declaration = re.compile(r"^(\s*\w+\s+)\\?" + re.escape(old) + r"(\s*\()", re.M)
+            text, found = declaration.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), text, count=1)
+            if not found:
+                sys.exit(f"strip_outputs: {path}: no instance {old} in the netlist")
+            count += 1
+    print(f"strip_outputs: {count} instances renamed from {path}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
     parser.add_argument("--drop-prefix", help="leave out the unused instances with this name prefix")
+    parser.add_argument("--rename", help="file of 'instance new-name' lines, names that guide the equivalence search")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -100,6 +122,8 @@ def main():
     if args.drop_prefix:
         text, dropped, used = drop_unused_spares(text, args.drop_prefix)
         print(f"strip_outputs: {dropped} unused instances named {args.drop_prefix}* left out, {used} in use kept")
+    if args.rename:
+        text = rename_instances(text, args.rename)
     with open(args.output, "w") as target:
         target.write(text)
 

@@ -60,6 +60,10 @@ EQUIV_BUDGET  ?= 3600
 EQUIV_THREADS ?= 6
 # Unused spare cells, inputs tied and outputs open, are left out of the netlist
 EQUIV_SPARES  ?= spare_
+# Names of the RTL's registers for flip-flops that keep other names (the used
+# spares of a metal-only change): without them the search for their partners
+# took over 30 minutes, with them the proof took about one
+EQUIV_NAMES   ?=
 EQUIV_LIBS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -72,6 +76,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/strip_outputs.py --top $(RTL_TOP) --port scan_out --drop-prefix $(EQUIV_SPARES) \
+	    $(if $(EQUIV_NAMES),--rename $(EQUIV_NAMES)) \
 	    $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	golden_x=free; \
