@@ -681,6 +681,13 @@ dict for {name inst} $gate_spare {
 }
 close $out
 
+set out [open $results/register_names.txt w]
+puts $out "# used spare flip-flop, the patched RTL's register in synthesis"
+dict for {name register} $change_registers {
+    puts $out "[[dict get $gate_spare $name] getName] $register"
+}
+close $out
+
 set out [open $reports/eco_edit_summary.rpt w]
 puts $out "ECO on the released layout: taken-clear interrupt"
 puts $out [format "%-34s %s" "spares used" [llength $used_spares]]

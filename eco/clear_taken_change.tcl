@@ -73,6 +73,15 @@ set change_flops {
     enable  state axil_clk enable_d  only
 }
 
+# The patched RTL's registers that the flip-flops implement, as synthesis
+# names them; the equivalence job's input gives the spares these names
+set change_registers {
+    first   {u_event_clear_taken.first$_SDFF_PP0_}
+    second  {u_event_clear_taken.second$_SDFF_PP0_}
+    status  {u_regs.irq_status[3]$_SDFF_PP0_}
+    enable  {u_regs.irq_enable[3]$_SDFF_PP0_}
+}
+
 # Released pins that move to a gate's output: the irq register's input, and
 # the read value of bit 3 into the read data register
 set change_cuts {

@@ -161,7 +161,7 @@ metal-own-checks:
 	    --out $(METAL_BUILD)/$(notdir $(POWER_SOURCES)) && cmp $(METAL_BUILD)/$(notdir $(POWER_SOURCES)) $(POWER_SOURCES) \
 	    && echo "feed points of release 1.3 equal $(POWER_SOURCES)" || status=1; \
 	$(MAKE) --no-print-directory equiv $(METAL_SYNTH_VARS) EQUIV_NETLIST=$(METAL_NETLIST) \
-	    EQUIV_DIR=$(METAL_BUILD)/equiv_final || status=1; \
+	    EQUIV_NAMES=$(METAL_BUILD)/edit/register_names.txt EQUIV_DIR=$(METAL_BUILD)/equiv_final || status=1; \
 	$(MAKE) --no-print-directory final-checks FINAL_NETLIST=$(METAL_NETLIST) \
 	    FINAL_CHAINS=$(METAL_CHAINS) CHECKS_DIR=$(METAL_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
