@@ -226,7 +226,7 @@ clear-mutants:
 early: $(PLACE)
 	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
 
-ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
+ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci metal-signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

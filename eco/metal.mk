@@ -13,7 +13,7 @@ METAL_STAMPS    := $(METAL_BUILD)/eco_stamps
 METAL_TREES  := rtl tb tests/cases model design.json
 METAL_COPIED  = $(shell git ls-files $(METAL_TREES))
 
-.PHONY: metal-copy metal-synth metal-bench
+.PHONY: metal-copy metal-synth metal-bench metal-signoff-ci
 
 # ============================================================================
 # Patched copy and its synthesis
@@ -37,6 +37,10 @@ METAL_SYNTH_VARS := DESIGN_JSON=$(METAL_DESIGN) SYNTH_DIR=$(METAL_SYNTH_DIR) SYN
 
 metal-synth: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory synth $(METAL_SYNTH_VARS)
+
+# The sign-off's function checks of the patched copy, in CI
+metal-signoff-ci: $(METAL_DESIGN)
+	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,coverage --out build/signoff/metal-ci
 
 # The patched bench on the patched RTL, each run as the sign-off gives it
 metal-bench: $(METAL_DESIGN)
