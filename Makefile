@@ -145,6 +145,7 @@ include flow/views_check.mk
 # Release 1.3, the metal-only ECO on release 1.2's layout
 include eco/metal.mk
 include eco/metal_checks.mk
+include eco/metal_tests.mk
 
 # ============================================================================
 # Project checks

@@ -17,11 +17,15 @@ everything that can be seen at the ports, in enough detail to verify the block
 against it. The algorithm that computes the pixels is defined in the
 specification, section 3.
 
-This is the interface of release 1.1. Release 1.1 adds one register,
-CAD_CLEAR, with the request bit CH_STATUS[5] and its interrupt, sampling and
-meeting cases (sections 6.2 to 6.5 and 7). Everything else is as in
-release 1.0, and a block of release 1.0 reads CAD_CLEAR and CH_STATUS[5] as
-zero and ignores writes to CAD_CLEAR.
+This is the interface of release 1.3. Release 1.3 adds one interrupt cause,
+CLEAR_TAKEN, as bit 3 of IRQ_STATUS and IRQ_ENABLE (sections 3.4, 6.2, 6.4,
+6.6 and 7). Release 1.2 changed no part of the interface, and a block of
+release 1.1 or 1.2 reads IRQ_STATUS[3] and IRQ_ENABLE[3] as zero and ignores
+writes to them. Release 1.1 added one register, CAD_CLEAR, with the request
+bit CH_STATUS[5] and its interrupt, sampling and meeting cases (sections 6.2
+to 6.5 and 7). Everything else is as in release 1.0, and a block of
+release 1.0 reads CAD_CLEAR and CH_STATUS[5] as zero and ignores writes to
+CAD_CLEAR.
 
 2. Ports
 ========
@@ -141,6 +145,43 @@ interrupt status. The core keeps running with the configuration that it
 sampled at the last field start (section 6.3), and samples the registers
 again at the next field start. Core events that occur while the register
 domain is in reset are lost.
+
+3.4 Interrupt bit CLEAR_TAKEN (release 1.3)
+-------------------------------------------
+
+The flip-flops of CLEAR_TAKEN are reset synchronously from their domain's
+internal reset, so they take their reset value at E4 of the domain's reset
+and keep it at every edge until E4 after release. The core holds a take's
+event in two flip-flops (section 6.4), and the register domain holds
+IRQ_STATUS[3] and IRQ_ENABLE[3]. The table below gives their value at each
+edge of the reset timing of section 3.1, each counted in its own domain's
+clock.
+
+.. table:: CLEAR_TAKEN flip-flops at the reset edges
+
+   ======================== ============================================= =============================================
+   Edge                     Event hold (core domain)                      IRQ_STATUS[3], IRQ_ENABLE[3] (register domain)
+   ======================== ============================================= =============================================
+   Assertion, E1 and E2     As in operation: a take is held for two core  As in operation
+                            cycles
+   Assertion, E3            As in operation: a take is held for one core  As in operation; ``irq`` is low from E3
+                            cycle only, since the hold clears at E4
+   Assertion, E4 and after  0                                             0
+   Release, E1 to E3        0                                             0
+   Release, E4              0, running                                    0, running: IRQ_STATUS[3] can be set from
+                                                                          E4 by an event that the core holds
+   Release, E5 and after    0 until the first take, at E6 at the          IRQ_ENABLE[3] and a W1C of IRQ_STATUS[3]
+                            earliest                                      change first at E6, by a write taken at E5
+   ======================== ============================================= =============================================
+
+A take at E1 or E2 of a core reset's assertion is held as in operation. A
+take at E3 is held for one core cycle only, and is captured if E4 of the
+core reset is a rising edge of ``axil_clk``. Whether a take at E1 to E3 of a
+core reset's assertion sets CLEAR_TAKEN is therefore free: software must
+allow either value. A take before E1 sets it. The register domain's reset
+leaves IRQ_STATUS and IRQ_ENABLE at 0 before the first access completes,
+and a take whose event is captured at or after E4 of the register domain's
+assertion, up to its release, is lost.
 
 4. Fabric stream (input)
 ========================
@@ -325,8 +366,8 @@ clock domain and read as their reset values while the core is in reset.
    0x010   CAD_COMB         RW     0x0001FE00  [31:0] decision threshold for the comb sums
    0x014   CAD_LOCK         RW     0x00000204  [3:0] LOCK_N, [11:8] UNLOCK_N
    0x018   CAD_CLEAR        W      0x00000000  [15:0] one bit a channel: 1 requests a cadence clear (section 6.5); reads 0
-   0x020   IRQ_STATUS       W1C    0x00000000  [0] FIELD_DONE, [1] STREAM_ERROR, [2] CADENCE_CHANGE
-   0x024   IRQ_ENABLE       RW     0x00000000  [2:0] enables for the IRQ_STATUS bits
+   0x020   IRQ_STATUS       W1C    0x00000000  [0] FIELD_DONE, [1] STREAM_ERROR, [2] CADENCE_CHANGE, [3] CLEAR_TAKEN (release 1.3)
+   0x024   IRQ_ENABLE       RW     0x00000000  [3:0] enables for the IRQ_STATUS bits ([2:0] up to release 1.2)
    0x030   LAST_FIELD       RO     0x00000000  [3:0] channel, [8] valid (core status)
    0x034   LAST_SAME        RO     0x00000000  Same-parity sum of the last field (core status)
    0x038   LAST_COMB_PREV   RO     0x00000000  Comb sum against the previous field (core status)
@@ -387,12 +428,14 @@ flip-flop in the register domain. The causes are listed below.
    FIELD_DONE      The last beat of the last block of a job with tile_last is accepted
    STREAM_ERROR    A beat fails a marker check (section 4.5)
    CADENCE_CHANGE  LOCK32 or LOCK22 of any channel changes, by a field's update or by a cadence clear
+   CLEAR_TAKEN     A job takes a held CAD_CLEAR request at its sampling beat, for any channel (release 1.3, section 6.6)
    =============== ==================================================================
 
 Each cause is an event in the core domain. The core holds the event for two
 core cycles, so that exactly one rising edge of ``axil_clk`` captures it
 whatever its phase. Events of one cause that fall within those two cycles
-merge into one.
+merge into one. Two takes are at least 876 core cycles apart (specification,
+section 11.2), so CLEAR_TAKEN events never merge.
 
 6.5 Cadence clear (release 1.1)
 -------------------------------
@@ -432,6 +475,31 @@ its bit of CAD_CLEAR, without a core reset.
 - Resets. A reset of the register domain alone leaves held requests in the
   core. A core reset discards them, since it clears the cadence state
   itself.
+
+6.6 Taken-clear interrupt (release 1.3)
+---------------------------------------
+
+Up to release 1.2 software learns that a clear was taken only by polling
+the channel's CH_STATUS[5], and CADENCE_CHANGE rises only when a clear drops
+a lock, so the clear of an unlocked channel gives no event. From release 1.3
+IRQ_STATUS[3] CLEAR_TAKEN is set whenever a job takes a held CAD_CLEAR
+request at its sampling beat (section 6.3), for any channel, whether or not
+the clear then drops a lock. IRQ_ENABLE[3] enables it into ``irq``.
+
+- CLEAR_TAKEN behaves as the other causes. A write of 1 to bit 3 with byte
+  strobe 0 high clears it, and a set in the same cycle wins over that
+  clear. The core holds the event for two core cycles, and exactly one
+  rising edge of ``axil_clk`` captures it.
+- A take always sets CLEAR_TAKEN and drops CH_STATUS[5] at the same
+  sampling beat. A clear that drops a lock sets CADENCE_CHANGE as well, at
+  the cadence detector some time later (section 6.5).
+- A core reset drops every held request, so no take and no event follow
+  from them. The outcome of a take at E1 to E3 of a core reset's assertion
+  is free (section 3.4).
+- A take whose event reaches the register domain while that domain is in
+  reset is lost. The core still takes the request and clears the channel.
+- Reads of IRQ_STATUS and IRQ_ENABLE show bit 3. No port, no other field
+  and no timing of any existing output changes.
 
 7. Requests that meet
 =====================
@@ -473,4 +541,13 @@ or resource.
                                                                                     on the channel's next field
    CAD_CLEAR write seen while the channel's field-start beat waits in the input     Order free: the clear is taken by that job or
    register (section 6.3)                                                           by the channel's next one, exactly one clear
+   Take and a W1C of IRQ_STATUS[3] performed in the same ``axil_clk`` cycle         CLEAR_TAKEN stays set (release 1.3)
+   W1C of IRQ_STATUS[3] at the ``axil_clk`` edge that captures a take's hold, in    CLEAR_TAKEN stays set; the hold ends before
+   the first core cycle of the hold (a take on the edge before an ``axil_clk``      the next ``axil_clk`` edge, so a W1C there
+   edge)                                                                            clears it for good (release 1.3)
+   W1C of IRQ_STATUS[3] at the ``axil_clk`` edge that captures a take's hold, in    As in the first core cycle (release 1.3)
+   the second core cycle of the hold (a take on an ``axil_clk`` edge)
+   Take at E1 to E3 of a core reset's assertion                                     Free: CLEAR_TAKEN set or not (section 3.4)
+   CAD_CLEAR request held across a core reset                                       Dropped: no take, CLEAR_TAKEN not set
+   Take while the register domain is in reset                                       Request taken, CLEAR_TAKEN lost
    ================================================================================ ===============================================

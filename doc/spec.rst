@@ -529,7 +529,9 @@ reads the hand-off views back at a top level (integration notes, sections 7
 and 8).
 
 Release 1.1 adds six runs of the cadence clear and the CAD_CLEAR checks of
-the ``registers`` run (section 9.4).
+the ``registers`` run (section 9.4). Release 1.3 adds three tests of the
+taken-clear interrupt to the runs ``edges``, ``texture`` and ``errors``, and
+bit 3 to the register checks (section 11.6).
 
 9. Release 1.1
 ==============
@@ -788,3 +790,173 @@ cells out of the netlist. The scan shift runs through every chain with
 ``test_mode`` at 1 on every gate, the memory gates included. The project's
 scan check reports the spare flip-flops and fails on any other flip-flop
 that is on no chain.
+
+11. Release 1.3
+===============
+
+11.1 Change
+-----------
+
+Release 1.3 adds the interrupt cause CLEAR_TAKEN, IRQ_STATUS[3] with its
+enable IRQ_ENABLE[3] (interface specification, section 6.6). It is set when
+a job takes a held CAD_CLEAR request at its sampling beat, for any channel,
+so that software also learns of the clear of an unlocked channel, which
+raises no CADENCE_CHANGE. The host of four slices serves 64 channels and
+handles source switches by interrupt, where release 1.1 left it to poll
+each channel's CH_STATUS[5].
+
+The loader raises the event from its push of a field-start beat whose
+channel holds a request, the same term that sends the request with the
+job. A fourth ``mcdi_event_hold`` (``u_event_clear_taken``) holds it for two
+core cycles, as the other causes are held, and the register file gains bit
+3 of its interrupt status, enable, W1C, read-back and ``irq`` terms. No
+port, no other register field and no timing of an existing output changes.
+Releases 1.1 and 1.2 read bit 3 of both registers as zero.
+
+11.2 Take spacing
+-----------------
+
+The hold merges an event that arrives in its first held cycle into the
+running hold. For CLEAR_TAKEN that never happens. A take is made only at a
+job's first beat, and a job's beats all pass the input before the next
+job's first beat. At the smallest FIELD_ROWS (2, also the value used below
+2) a job's first block row alone holds 876 of its 1,120 beats. These are
+24 lines of 14 groups in each of the previous and next fields (672 beats)
+and 17 current lines of 12 groups (204 beats). The input takes at most one
+beat a core cycle, so two takes are at least 876 core cycles apart, and two
+never fall within one two-cycle hold. The hold's merge is therefore never
+exercised by this cause, and no bench run can build two takes within one
+hold.
+
+11.3 Reset of the new flip-flops
+--------------------------------
+
+The change needs four flip-flops: the two stages of the event hold in the
+core domain, next to the loader, and IRQ_STATUS[3] and IRQ_ENABLE[3] in the
+register domain. The spare flip-flops have no reset pin, so each is reset
+synchronously through a gate on its D input from its domain's synchronized
+internal reset, as the released event holds and register flip-flops are,
+in ``test_mode`` as well. The RTL of the change is written that way, so that
+the RTL comparison and the equivalence check judge the gates as they are
+built. Such a flip-flop takes its reset value at the first edge after its
+domain's internal reset asserts, E4 of interface section 3.1, and keeps it
+until E4 after release. The interface specification, section 3.4, gives
+its value at each edge of the reset timing. The register domain's reset
+still leaves IRQ_STATUS and IRQ_ENABLE at 0 before the first access.
+
+A take in the first three core edges of a core reset's assertion (E1 to E3)
+may be held for one core cycle only. The event hold sets its first stage
+at the take and both stages clear at E4, so a take at E3 is captured only
+if E4 is a rising edge of ``axil_clk``. Whether CLEAR_TAKEN is set by a take
+at E1 to E3 is left free, and the bench places its takes outside those
+edges: one core edge before E1, and after release.
+
+11.4 ECO on the spare cells
+---------------------------
+
+Release 1.3 is a metal-only change of the release 1.2 layout, made with the
+spare cells of section 10.4, so that the base layers and M5 to M7 stay as
+released and only the lower metal masks are made again. Every cell keeps
+its place, orientation and size, fill cells included, and no cell is added
+or removed. The four flip-flops and about 15 to 30 gates come from two to
+four clusters near the loader and the register file. Release 1.2 marks
+every spare cell and spare net dont_touch. The ECO clears that mark on the
+spares that it uses and on the tie nets that they leave, and keeps it on
+every unused spare. The used spares keep their names.
+
+Only new nets and cut nets are routed, on M2 to M4. A net that the change
+only taps (a clock leaf, a reset or ``scan_en`` branch, or a signal that a
+new gate reads) keeps all its wires, and its tap is a new branch joined to
+an existing M2 to M4 shape of that net or a V4 under one of its M5 wires.
+Rerouting a clock leaf would lose its M5 shapes, since clock nets run on M4
+to M7.
+
+Each new flip-flop's clock pin joins the nearest leaf net of its domain
+with no clock gate above it, and that leaf's slew, fanout and skew are
+reported before and after. The new clock stubs run on M2 to M4, below the
+flow's clock layers (M4 to M7). A spare flip-flop two rows from its leaf's
+M4 wire needs a vertical segment. M4 alone of the clock layers that the
+ECO may change runs one way, horizontally, and M5, the first vertical clock
+layer, is frozen, so the vertical segment must be on M3. The leaf's slew
+and skew are checked with those wires.
+
+The first new core flip-flop joins the core chain of 1,423 flip-flops and
+the second another core chain, so that the 15 core chains stay within 1,424
+to 1,425. The register domain's chain grows from 176 to 178. The ECO writes
+the new chain list, and a spare flip-flop that is used but on no chain fails
+the project's scan check. Setup, hold, slew and fanout on the changed nets
+are repaired with spare buffers or inverter pairs only.
+
+11.5 ECO goals
+--------------
+
+The sign-off of release 1.3 judges the patched copy's RTL and bench and
+compares the ECO layout with release 1.2's final database, keeping the
+ports, pins, pin order, outline and base layers, and the layers M5, V5, M6,
+V6 and M7. It holds the ECO to the goals below, which are derived from the
+change and are never widened after a run.
+
+.. table:: ECO goals of release 1.3
+
+   ================== ===== ==========================================================================
+   Figure             Goal  Derivation
+   ================== ===== ==========================================================================
+   ``cells_added``    0     Only spare cells are used, and repairs use spare buffers and inverters
+   ``cells_removed``  0     Every spare stays in place, used or unused, and no released cell is cut
+                            out, fill cells included
+   ``cells_moved``    0     No cell is placed again
+   ``cells_resized``  0     A spare is used at its own size, and no released cell is resized
+   ``nets_rerouted``  150   Three times the about 50 nets that the change needs itself: the outputs
+                            of the used spares, the tapped nets, the clock leaves, the scan links
+                            and the tie nets that the spares leave
+   ================== ===== ==========================================================================
+
+11.6 Verification of release 1.3
+--------------------------------
+
+The bench of release 1.3 is the patched copy's, the release 1.2 bench with
+the test patch in ``eco/``. Its register masks of IRQ_STATUS and IRQ_ENABLE
+are 0xF, the reference model sets CLEAR_TAKEN at every take, and the
+expected IRQ_STATUS of the six released clear runs holds bit 3, since their
+takes now set it. Every other released case passes unchanged, and so do
+the stream outputs and the other registers of the clear cases. The model's
+generator writes the cases ``clear_taken`` and ``taken_resets``, which take
+requests on the stream of case ``reset`` (an unlocked channel, with
+MODE_FORCE at interpolate), and ``taken_tiles`` on that of case ``texture``
+(two tiles a field). Each holds only the files that its requests change.
+Three tests run them, in the runs listed below.
+
+.. table:: Tests of release 1.3
+
+   ======================== ============== ===========================================================
+   Run                      Test           Checks
+   ======================== ============== ===========================================================
+   edges,clear_taken        clear_taken    A take at each of the six field starts of an unlocked
+                                           channel: CLEAR_TAKEN without CADENCE_CHANGE; ``irq`` at
+                                           the capturing edge, and not before, with bit 3 enabled;
+                                           ``irq`` low with it disabled until it is enabled; a W1C
+                                           performed at the capturing edge on either phase of the
+                                           hold (the bit stays set) and at the edge after it (the bit
+                                           is cleared for good); bit 3 in the final IRQ_STATUS
+   errors,taken_resets      taken_resets   A request held across a core reset (dropped, no event);
+                                           takes one core edge before E1 of a core reset's assertion
+                                           on both phases (the event is set) and after its release;
+                                           a take whose event is captured at E4 of a register
+                                           reset's assertion (lost, with the request taken), with
+                                           both new register bits set ahead of that reset and 0
+                                           after it
+   texture,taken_tiles      taken_tiles    A request written ahead of a field's second tile: no
+                                           CLEAR_TAKEN from that tile's first beat, which has no
+                                           ``field_start``, and the take at the next field start
+   registers,clear_channels registers      Bit 3 of IRQ_STATUS and IRQ_ENABLE with every byte strobe
+                                           and pattern, and the reset values
+   ======================== ============== ===========================================================
+
+Fourteen hand-made mutants of the change (``eco/clear_taken_mutants.py``,
+``make metal-mutants`` on the patched copy) must each fail a bench run that
+covers it, and the same script with a mutation replaced by no change must
+fail (``make metal-mutants-fail``). One of them, the hold of CLEAR_TAKEN
+without its merge, cannot fail any run, because of the take spacing of
+section 11.2, and is listed as equivalent. The project's own checks run
+again on the ECO layout, the scan shift through every chain of the ECO
+netlist and reset X over the new flip-flops among them.
