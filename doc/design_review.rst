@@ -159,3 +159,50 @@ listed in the table below.
         memory, and its need was an estimate                        recorded in the record run; the README         during the record run
                                                                     states the measured need
    ==== ============================================== ============ ============================================== ==============================
+
+6. Review of the release 1.3 plan
+=================================
+
+The plan of release 1.3, the taken-clear interrupt as a metal-only ECO on
+release 1.2's spare cells, was reviewed against the customer's requirements,
+the released RTL, the testbench and its clear cases, the scan stitch, the
+spare and ECO stages and the sign-off's frozen check. The findings M1 to M7
+and the test or run that covers each are listed in the table below.
+
+.. table:: Review findings of the release 1.3 plan
+
+   ==== ============================================== ============ ============================================== ==============================
+   ID   Failing case                                   Severity     Fix                                            Covered by
+   ==== ============================================== ============ ============================================== ==============================
+   M1   The six released clear cases take a held       blocks a     The test patch carries the masks 0xF,          The mcdi-metal sign-off's
+        request and expect IRQ_STATUS 0x5, and the     target       CLEAR_TAKEN in the reference model and bit 3   bench on the patched copy
+        registers run expects the masks 0x7, so                     in the clear cases' expected IRQ_STATUS; every (``make metal-signoff-ci``,
+        "every released case passes unchanged"                      other case, and the stream outputs and other   16 of 16) and its gatesim on
+        cannot hold                                                 registers of the clear cases, are unchanged    the ECO netlist (record run)
+   M2   Two core flip-flops in the chains nearest the  blocks a     The first new core flip-flop joins the 1,423   ``check_floorplan.py`` (scan)
+        loader give 1,425, 1,425 and 1,423, and the    target       chain (chain 9), the second another core       and the scan shift through
+        register domain has one chain                               chain (chain 5); the register chain grows      every chain of the ECO
+                                                                    from 176 to 178; the ECO writes the chain      netlist, in ``make
+                                                                    list                                           metal-own-checks``
+   M3   Joining a flip-flop to a leaf and routing      blocks a     Taps only on nets of a signal's tree with no   The mcdi-metal sign-off's
+        the leaf again on M2 to M4 removes its M5                   wire on M5 and above; every net outside the    frozen check (layers M5 to
+        shapes, and the frozen check fails                          change held dont_touch during its route; the   M7) and ``mask_layers.py``;
+                                                                    script compares every touched net's shapes on  7 of 17 tapped nets still
+                                                                    M5 and above (none changed)                    have part of their M2 to M4
+                                                                                                                   wire routed again (pending)
+   M4   A take at E3 of a core reset's assertion is    degrades     The specification leaves the outcome of a      Bench run
+        held for one core cycle only, so its capture                take at E1 to E3 free; the bench places its    ``errors,taken_resets``
+        depends on the phase of ``axil_clk``                        takes outside those edges
+   M5   Release 1.2 marks every spare cell and spare   blocks the   The ECO clears dont_touch on the spares it     ``check_spares.py`` with the
+        net dont_touch, so rewiring a spare is         function     uses and the tie nets they leave, and keeps it ECO database's dont_touch
+        refused                                                     on every unused spare                          list; the mcdi-metal frozen
+                                                                                                                   and equiv checks
+   M6   Two takes are at least 876 core cycles         degrades     The specification states the spacing; a W1C at Bench run ``edges,clear_taken``
+        apart, so the merge of the new hold is                      each ``axil_clk`` phase of a hold replaces the and the hand-made mutants
+        never exercised and its mutant survives                     merge case; the merge mutant is argued         (``make metal-mutants``)
+                                                                    equivalent
+   M7   A spare flip-flop two rows from its leaf's M4  blocks a     The new clock stubs run on M2 to M4, below the The ECO's leaf report
+        wire needs M5 (frozen) or M3 (below the        target       flow's clock layers; the leaf's slew, fanout   (``eco_leaves.rpt``) and the
+        flow's clock layers)                                        and skew are reported before and after         sign-off's clocks and slack
+                                                                                                                   on the ECO layout
+   ==== ============================================== ============ ============================================== ==============================

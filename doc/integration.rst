@@ -252,3 +252,65 @@ about a fifth of the die, and found no violation there (run record
 ``2026-12-22-release-1.2``). The rest of the block is not judged by its own
 sign-off and is left to the chip's own DRC, which must cover the whole block
 once it is placed in the chip.
+
+11. Release 1.3
+===============
+
+Release 1.3 adds the interrupt cause CLEAR_TAKEN, bit 3 of IRQ_STATUS
+(0x020) and IRQ_ENABLE (0x024), set when a job takes a held CAD_CLEAR
+request (interface specification, sections 6.4 and 6.6). No port, pin, other
+field or timing of an existing output changes, so the views replace those of
+release 1.2 without a change at the top level. Software that leaves
+IRQ_ENABLE[3] at 0 sees ``irq`` as before.
+
+The change is made on release 1.2's final layout with its spare cells alone.
+No cell is added, removed, moved or resized, fill included, and M5 to M7 and
+their vias are unchanged, so only the masks listed below are made again.
+The list is the mask order of the hand-off, written by
+``scripts/mask_layers.py`` from a layer-by-layer comparison of the two GDS
+files of the ECO's own run (``make metal-own-checks``).
+
+.. table:: Masks that release 1.3 changes
+
+   ======== ===================================================
+   Mask     Content
+   ======== ===================================================
+   M1       pin access of the used spares' pins
+   V1       contacts from M1 to M2
+   M2       wires of the new, cut and tapped nets
+   V2       vias from M2 to M3
+   M3       wires of the new, cut and tapped nets
+   V3       vias from M3 to M4
+   M4       wires of the new, cut and tapped nets
+   ======== ===================================================
+
+The four new flip-flops are spare scan flip-flops on chains. The chain file
+of release 1.3 is ``metal/edit/scan_chains.txt`` of the build, and the chain
+lengths are given below against release 1.2.
+
+.. table:: Scan chains of release 1.3
+
+   ============ ========= ======================== ========================
+   Chains       Clock     Release 1.2 (flip-flops) Release 1.3 (flip-flops)
+   ============ ========= ======================== ========================
+   0            axil_clk  176                      178
+   5            core_clk  1,424                    1,425
+   9            core_clk  1,423                    1,424
+   other 13     core_clk  1,424                    1,424
+   ============ ========= ======================== ========================
+
+The change uses 25 spares in four clusters. The spares left for the next
+change are those of release 1.2 less the ones in the table below, which
+lists what is left in each cluster that the change uses; every other
+cluster is complete, and every unused spare is still marked dont_touch.
+
+.. table:: Spares left in the clusters that release 1.3 uses
+
+   ======= ====== ====== ======= ====== ======= ======= ====== ====== ======
+   Cluster INVx2  BUFx2  NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1 SDFHx1
+   ======= ====== ====== ======= ====== ======= ======= ====== ====== ======
+   c23     6      6      4       4      2       2       0      2      2
+   c25     6      5      4       4      2       2       2      2      2
+   c32     6      4      4       0      1       2       1      2      0
+   c33     3      6      2       1      2       2       0      2      0
+   ======= ====== ====== ======= ====== ======= ======= ====== ====== ======
