@@ -175,3 +175,10 @@ metal-own-checks:
 	    FINAL_CHAINS=$(METAL_CHAINS) CHECKS_DIR=$(METAL_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory metal-checks-fail || status=1; \
 	exit $$status
+
+# Picture of the spares that the change uses on the ECO layout, for
+# runs/layout-1.3-spares.png
+.PHONY: metal-picture
+metal-picture: $(METAL_FINAL_DEF)
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(METAL_FINAL_DEF) --used $(METAL_BUILD)/edit/used_spares.txt \
+	    --lefs $(filter %fakeram7_128x64.lef %fakeram_256x64.lef,$(KIT_LEFS)) --out $(METAL_REPORTS)/spares.png
