@@ -182,3 +182,10 @@ metal-own-checks:
 metal-picture: $(METAL_FINAL_DEF)
 	$(PYTHON_EXE) scripts/spare_picture.py --def $(METAL_FINAL_DEF) --used $(METAL_BUILD)/edit/used_spares.txt \
 	    --lefs $(filter %fakeram7_128x64.lef %fakeram_256x64.lef,$(KIT_LEFS)) --out $(METAL_REPORTS)/spares.png
+
+# Which of the sign-off DRC check's windows hold the change, after a sign-off
+# run of the ECO layout
+.PHONY: metal-drc-windows
+metal-drc-windows:
+	$(PYTHON_EXE) scripts/change_windows.py --base $(FINAL_DEF) --changed $(METAL_FINAL_DEF) \
+	    --drc $(METAL_SIGNOFF_OUT)/drc
