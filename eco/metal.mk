@@ -188,4 +188,4 @@ metal-picture: $(METAL_FINAL_DEF)
 .PHONY: metal-drc-windows
 metal-drc-windows:
 	$(PYTHON_EXE) scripts/change_windows.py --base $(FINAL_DEF) --changed $(METAL_FINAL_DEF) \
-	    --drc $(METAL_SIGNOFF_OUT)/drc
+	    --drc $(METAL_SIGNOFF_OUT)/drc --cells $(METAL_BUILD)/edit/used_spares.txt

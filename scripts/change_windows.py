@@ -68,6 +68,7 @@ def main():
                         help="GDS layers whose shapes give a window's extent: the cut layers V1 to V6, whose "
                              "small shapes lie inside it, while wires cross its edges whole")
     parser.add_argument("--outline-layer", type=int, default=235)
+    parser.add_argument("--cells", help="list of changed cells, a name first on a line, whose places are told too")
     args = parser.parse_args()
 
     windows = {}
@@ -124,6 +125,24 @@ def main():
         print(f"  {window} ({left:.1f}, {bottom:.1f}) to ({right:.1f}, {top:.1f}): {len(inside[window])} nets")
     outside = inside.get(None, set())
     print(f"  outside every judged window: {len(outside)} nets")
+
+    if args.cells:
+        with open(args.cells) as handle:
+            names = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        places = {}
+        component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+        with open(args.changed) as handle:
+            for line in handle:
+                match = component.match(line)
+                if match and match.group(1).replace("\\", "") in names:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(2)) / args.units, int(match.group(3)) / args.units)
+        if len(places) != len(names):
+            sys.exit(f"change_windows: {len(names) - len(places)} listed cells not placed in {args.changed}")
+        judged_cells = [name for name, (x, y) in places.items()
+                        if any(l <= x <= r and b <= y <= t for l, b, r, t in windows.values())]
+        print(f"  changed cells in judged windows: {len(judged_cells)} of {len(names)}")
+        for name in sorted(judged_cells):
+            print(f"    {name}")
     return 0
 
 
