@@ -267,21 +267,24 @@ The change is made on release 1.2's final layout with its spare cells alone.
 No cell is added, removed, moved or resized, fill included, and M5 to M7 and
 their vias are unchanged, so only the masks listed below are made again.
 The list is the mask order of the hand-off, written by
-``scripts/mask_layers.py`` from a layer-by-layer comparison of the two GDS
-files of the ECO's own run (``make metal-own-checks``).
+``scripts/mask_layers.py`` from a layer-by-layer comparison of release
+1.2's and release 1.3's GDS in the record run's own checks (run record
+``2026-12-22-release-1.3-record``), with the count of differing shapes on
+each; V4 and every layer above it, and every layer inside the cells, are
+unchanged.
 
 .. table:: Masks that release 1.3 changes
 
    ======== ===================================================
    Mask     Content
    ======== ===================================================
-   M1       pin access of the used spares' pins
-   V1       contacts from M1 to M2
-   M2       wires of the new, cut and tapped nets
-   V2       vias from M2 to M3
-   M3       wires of the new, cut and tapped nets
-   V3       vias from M3 to M4
-   M4       wires of the new, cut and tapped nets
+   M1       pads of the changed V1 vias (191 shapes)
+   V1       vias from the cells' pins to M2 (191 shapes)
+   M2       wires of the new, cut and tapped nets (216 shapes)
+   V2       vias from M2 to M3 (270 shapes)
+   M3       wires of the new, cut and tapped nets (242 shapes)
+   V3       vias from M3 to M4 (227 shapes)
+   M4       wires of the new, cut and tapped nets (128 shapes)
    ======== ===================================================
 
 The four new flip-flops are spare scan flip-flops on chains. The chain file

@@ -39,6 +39,8 @@ and leaves the rest of the die to the chip's own DRC.
    2026-12-22-clock-tree-growth    eab3e19     cts      +7.6      0         +13.5     0        \-     22,868
    2026-12-22-release-1.2-record   e98389b     sign-off +30.1     0         +12.5     0        0      23,029
    2026-12-22-release-1.2          8504e9f     sign-off +30.1     0         +12.5     0        0      23,029
+   2026-12-22-metal-eco            53f5852     eco      +20.4     0         +13.1     0        0      23,029
+   2026-12-22-release-1.3-record   607202a     sign-off +30.1     0         +12.5     0        0      23,029
    =============================== =========== ======== ========= ========= ========= ======== ====== ==========
 
 The power steps of release 1.2 were each judged on the workload power at TT

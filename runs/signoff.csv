@@ -29,3 +29,18 @@ mcdi-eco,setup_slack_ns,0.017143
 mcdi-eco,synth_cells,85954
 mcdi-eco,timed_endpoints,88448
 mcdi-eco,wire_length_um,872966
+mcdi-metal,bench_cycles,23017
+mcdi-metal,bench_cycles_per_block,256
+mcdi-metal,cell_area_um2,15817
+mcdi-metal,core_area_um2,40787.8
+mcdi-metal,die_area_um2,42551.4
+mcdi-metal,excepted_endpoints,6872
+mcdi-metal,exceptions,9
+mcdi-metal,hold_slack_ns,0.012451
+mcdi-metal,max_delays_ns,12.727
+mcdi-metal,period_ns,0.909
+mcdi-metal,power_mw,85.1324
+mcdi-metal,setup_slack_ns,0.030115
+mcdi-metal,synth_cells,81313
+mcdi-metal,timed_endpoints,88580
+mcdi-metal,wire_length_um,876857
