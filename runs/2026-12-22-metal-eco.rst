@@ -96,6 +96,18 @@ were tried and failed.
 
 The miss stands in ``signoff/pending`` as ``metal_tapped_nets``.
 
+A fourth way was tried by hand on the same layout after the record run had
+started, and is not in the flow. The change's own nets were routed first;
+each tapped net then got a branch net from its new loads to a pin on the
+end of its released M2 to M4 segment nearest them, routed with every other
+net held dont_touch. The router still bent the tapped nets' wire where a
+pin lay on it, so the branches were joined in the DEF to each tapped net's
+wire as written in release 1.2's DEF, splitting a released segment where a
+branch met it mid-way (4 splits). The joined DEF, read back, gave 0 wiring
+faults and 0 violations in the router's check, and all 17 tapped nets kept
+every released shape. The final database would have to be read from that
+DEF and the record run made again, which this session had no time for.
+
 4. Equivalence
 ==============
 
