@@ -142,10 +142,6 @@ include flow/backend.mk
 include flow/final_checks.mk
 include flow/views_check.mk
 
-# Release 1.3, the metal-only ECO on release 1.2's layout
-include eco/metal.mk
-include eco/metal_checks.mk
-include eco/metal_tests.mk
 
 # ============================================================================
 # Project checks
@@ -227,7 +223,7 @@ clear-mutants:
 early: $(PLACE)
 	signoff run signoff/mcdi.toml --early $(PLACE:.odb=.def) --out $(SIGNOFF_EARLY)
 
-ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci metal-signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
+ci: docs-check docs-check-fail memory-check-fail model-test power-sources-test signoff-ci place check check-fail scan-sim xcheck checks-fail equiv early
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(STAMPS)

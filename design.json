@@ -83,9 +83,9 @@
       "+test=registers,clear_channels",
       "+test=cadence32,clear_lock32",
       "+test=cadence22,clear_lock22",
-      "+test=edges",
-      "+test=texture",
-      "+test=errors",
+      "+test=edges,clear_taken",
+      "+test=texture,taken_tiles",
+      "+test=errors,taken_resets",
       "+test=irq,clear_edges",
       "+test=config,clear_idle"
     ],

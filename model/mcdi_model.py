@@ -586,6 +586,8 @@ class Slice:
         self.field_done = False
         self.cadence_change = False
         self.cadence_events = 0
+        self.clear_taken = False
+        self.clear_takes = 0
         self.restart = True
         self.trace = []
 
@@ -608,6 +610,8 @@ class Slice:
             state.synced = True
             clear = state.clear_held
             state.clear_held = False
+            self.clear_taken |= clear
+            self.clear_takes += int(clear)
         elif not state.synced:
             self.discarded_jobs += 1
             return []
@@ -685,5 +689,6 @@ class Slice:
                    (REG_LAST_COMB_NEXT, self.last_sums[2]),
                    (REG_BLOCK_COUNT, self.block_count & 0xFFFFFFFF),
                    (REG_ERROR_COUNT, 0),
-                   (REG_IRQ_STATUS, int(self.field_done) | (int(self.cadence_change) << 2))]
+                   (REG_IRQ_STATUS, int(self.field_done) | (int(self.cadence_change) << 2)
+                    | (int(self.clear_taken) << 3))]
         return values

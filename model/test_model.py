@@ -439,6 +439,35 @@ def test_clear_keeps_sums_and_other_channels():
     assert model.channels[3].lock32 and model.channels[3].mode == m.MODE_WEAVE_NEXT
 
 
+def irq_status(model):
+    return dict(model.registers())[m.REG_IRQ_STATUS]
+
+
+def test_clear_taken_of_an_unlocked_channel():
+    rng = np.random.default_rng(14)
+    jobs = clear_jobs(rng, 9, 2)
+    model = m.Slice(m.Config(field_rows=2))
+    model.run_job(jobs[0])
+    assert irq_status(model) & 0x8 == 0
+    model.request_clear(1 << 9)
+    assert irq_status(model) & 0x8 == 0
+    model.run_job(jobs[1])
+    assert model.trace[1]["clear"] and not model.trace[1]["dropped"]
+    assert irq_status(model) & 0xC == 0x8 and model.clear_takes == 1
+
+
+def test_clear_taken_beside_a_dropped_lock():
+    config = m.Config(field_rows=2, cad_lock=0x101)
+    model = m.Slice(config)
+    model.channels[0].lock32 = True
+    model.request_clear(1 | 1 << 3)
+    rng = np.random.default_rng(15)
+    model.run_job(clear_jobs(rng, 0, 1)[0])
+    # the request of channel 3, which has no job, is still held
+    assert irq_status(model) & 0xC == 0xC and model.clear_takes == 1
+    assert model.channels[3].status() & 0x20
+
+
 # ============================================================================
 # Streams
 # ============================================================================
@@ -653,6 +682,28 @@ def test_clear_case_files():
             before = [fields[6 * n + 5] for n in range(cfg[10])
                       if fields[6 * n] < job and job_flags[fields[6 * n]] & 0xF == channel]
             assert before and before[-1] & 0xC
+        registers = read_hex(os.path.join(folder, "regs.hex"))
+        assert dict(zip(registers[0::2], registers[1::2]))[m.REG_IRQ_STATUS] & 0xC == 0xC
+
+
+def test_clear_taken_case_files():
+    for name, base_name, takes in (("clear_taken", "reset", [0, 1, 2, 3, 4, 5]), ("taken_resets", "reset", [0, 2, 5]),
+                                   ("taken_tiles", "texture", [6])):
+        base = os.path.join(CASES, base_name)
+        folder = os.path.join(CASES, name)
+        with open(os.path.join(folder, "README")) as handle:
+            assert handle.read().rstrip().endswith(f"those of case {base_name}.")
+        assert not os.path.exists(os.path.join(folder, "in.hex"))
+        cfg = read_hex(os.path.join(folder, "cfg.hex"))
+        assert cfg[:11] == read_hex(os.path.join(base, "cfg.hex"))[:11]
+        assert cfg[11] == len(takes) and cfg[12] == 0 and cfg[13:] == [0] * 3
+        clears = read_hex(os.path.join(folder, "clears.hex"))
+        assert clears[0::5] == takes and not any(clears[4::5])
+        assert all(status == 0x10 for status in clears[3::5])
+        registers = read_hex(os.path.join(folder, "regs.hex"))
+        assert dict(zip(registers[0::2], registers[1::2]))[m.REG_IRQ_STATUS] == 0x9
+        fields = read_hex(os.path.join(folder, "fields.hex"))
+        assert fields != read_hex(os.path.join(base, "fields.hex"))
 
 
 def test_clear_other_outcome_files():

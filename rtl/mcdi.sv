@@ -250,6 +250,8 @@ module mcdi
   logic               stream_error_held;
   logic               field_done_held;
   logic               cadence_change_held;
+  logic               ev_clear_taken;
+  logic               clear_taken_held;
 
   // ==========================================================================
   // Resets
@@ -327,6 +329,7 @@ module mcdi
     .phase_n_lines       (phase_n_lines),
     .synced              (synced),
     .cad_clear_held      (cad_clear_held),
+    .ev_clear_taken      (ev_clear_taken),
     .ev_stream_error     (ev_stream_error),
     .wr_luma_valid       (wr_luma_valid),
     .wr_luma_next        (wr_luma_next),
@@ -659,6 +662,13 @@ module mcdi
     .event_held  (cadence_change_held)
   );
 
+  mcdi_event_hold u_event_clear_taken (
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .event_pulse (ev_clear_taken),
+    .event_held  (clear_taken_held)
+  );
+
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -706,6 +716,7 @@ module mcdi
     .channel_lock22      (channel_lock22),
     .synced              (synced),
     .cad_clear_held      (cad_clear_held),
+    .clear_taken_held    (clear_taken_held),
     .channel_count32     (channel_count32),
     .channel_count22     (channel_count22),
     .block_count         (block_count),

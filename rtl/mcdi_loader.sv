@@ -48,6 +48,7 @@ module mcdi_loader
   output logic [4:0]       phase_n_lines,
   output logic [15:0]      synced,
   output logic [15:0]      cad_clear_held,
+  output logic             ev_clear_taken,
   output logic             ev_stream_error,
 
   // Window writes
@@ -321,6 +322,7 @@ module mcdi_loader
   logic [15:0] cad_clear_take;
 
   assign cad_clear_take = (push && field_start) ? 16'd1 << in_dest : 16'd0;
+  assign ev_clear_taken = push & field_start & cad_clear_held[in_dest];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -43,6 +43,7 @@ module mcdi_regs (
   input  logic             field_done_held,
   input  logic             stream_error_held,
   input  logic             cadence_change_held,
+  input  logic             clear_taken_held,
 
   // Core status
   input  logic [3:0]       last_channel,
@@ -94,11 +95,11 @@ module mcdi_regs (
   logic [9:0]  read_address;
   logic [31:0] read_value;
   logic [31:0] channel_word;
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_status_next;
-  logic [2:0]  irq_enable;
-  logic [2:0]  irq_enable_next;
-  logic [2:0]  irq_set;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_status_next;
+  logic [3:0]  irq_enable;
+  logic [3:0]  irq_enable_next;
+  logic [3:0]  irq_set;
 
   // Write channel
   assign address_held_next = (address_held | (s_axil_awvalid & s_axil_awready)) & ~(s_axil_bvalid & s_axil_bready);
@@ -186,17 +187,17 @@ module mcdi_regs (
   assign cad_clear_write = (write_enable && write_address == ADDR_CAD_CLEAR)
                            ? write_data[15:0] & write_mask[15:0] : 16'd0;
 
-  assign irq_set = {cadence_change_held, stream_error_held, field_done_held};
+  assign irq_set = {clear_taken_held, cadence_change_held, stream_error_held, field_done_held};
 
   always_comb begin
     irq_status_next = irq_status | irq_set;
     irq_enable_next = irq_enable;
     if (write_enable && write_strobe[0]) begin
       if (write_address == ADDR_IRQ_STATUS) begin
-        irq_status_next = (irq_status & ~write_data[2:0]) | irq_set;
+        irq_status_next = (irq_status & ~write_data[3:0]) | irq_set;
       end
       if (write_address == ADDR_IRQ_ENABLE) begin
-        irq_enable_next = write_data[2:0];
+        irq_enable_next = write_data[3:0];
       end
     end
   end
@@ -237,8 +238,8 @@ module mcdi_regs (
       ADDR_CAD_STILL:      read_value = cfg_cad_still;
       ADDR_CAD_COMB:       read_value = cfg_cad_comb;
       ADDR_CAD_LOCK:       read_value = {20'd0, cfg_unlock_n, 4'd0, cfg_lock_n};
-      ADDR_IRQ_STATUS:     read_value = {29'd0, irq_status};
-      ADDR_IRQ_ENABLE:     read_value = {29'd0, irq_enable};
+      ADDR_IRQ_STATUS:     read_value = {28'd0, irq_status};
+      ADDR_IRQ_ENABLE:     read_value = {28'd0, irq_enable};
       ADDR_LAST_FIELD:     read_value = {23'd0, last_valid, 4'd0, last_channel};
       ADDR_LAST_SAME:      read_value = last_same;
       ADDR_LAST_COMB_PREV: read_value = last_comb_prev;

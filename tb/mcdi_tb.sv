@@ -49,6 +49,7 @@ module mcdi_tb;
   localparam int IRQ_FIELD_DONE     = 0;
   localparam int IRQ_STREAM_ERROR   = 1;
   localparam int IRQ_CADENCE_CHANGE = 2;
+  localparam int IRQ_CLEAR_TAKEN    = 3;
 
   // Injected marker errors
   localparam int ERROR_BUFFER      = 0;
@@ -266,8 +267,8 @@ module mcdi_tb;
       ADDR_CAD_STILL:  return 32'hFFFF_FFFF;
       ADDR_CAD_COMB:   return 32'hFFFF_FFFF;
       ADDR_CAD_LOCK:   return 32'h0000_0F0F;
-      ADDR_IRQ_ENABLE: return 32'h0000_0007;
-      ADDR_IRQ_STATUS: return 32'h0000_0007;
+      ADDR_IRQ_ENABLE: return 32'h0000_000F;
+      ADDR_IRQ_STATUS: return 32'h0000_000F;
       default:         return 32'h0000_0000;
     endcase
   endfunction
@@ -1622,7 +1623,7 @@ module mcdi_tb;
       end
     end
     if (irq !== 1'b0) fail("irq high with IRQ_STATUS zero");
-    reg_write(ADDR_IRQ_ENABLE, 32'h7);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
     repeat (4) @(posedge axil_clk);
     if (irq !== 1'b0) fail("irq high with IRQ_STATUS zero and every enable set");
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
@@ -1758,7 +1759,8 @@ module mcdi_tb;
     logic [31:0] status;
     logic [31:0] again;
     reg_read(ADDR_IRQ_STATUS, status);
-    if (status[31:3] != 0) fail($sformatf("IRQ_STATUS reserved bits set (0x%08h)", status));
+    if (status[31:4] != 0) fail($sformatf("IRQ_STATUS reserved bits set (0x%08h)", status));
+    if (status[IRQ_CLEAR_TAKEN]) fail("CLEAR_TAKEN set in a run with no cadence clear");
     repeat (2) @(posedge axil_clk);
     if ((status[2:0] & enable) != 3'b000 && irq !== 1'b1)
       fail($sformatf("irq low with IRQ_STATUS 0x%01h and IRQ_ENABLE 0x%01h", status[2:0], enable));
@@ -2036,19 +2038,23 @@ module mcdi_tb;
       if (value[c] && strb[c / 8]) clear_held_expect[c] = 1'b1;
   endtask
 
-  // CAD_CLEAR write placed so that its W2 is core edge w2
-  task automatic clear_write_at(input logic [31:0] value, input longint w2);
+  // Write placed so that its W2 is core edge w2
+  task automatic reg_write_at(input logic [11:0] addr, input logic [31:0] value, input longint w2);
     longint      taken;
     bit          completed;
     logic [31:0] unused;
     taken = w2 - write_delay;
     do @(negedge core_clk); while (core_cycle < taken - 2);
     if (core_cycle != taken - 2 || axil_clk !== 1'b1)
-      fail($sformatf("bench: CAD_CLEAR write for W2 at core edge %0d planned too late", w2));
-    axil_request(1'b0, 12'h000, unused, 1'b1, ADDR_CAD_CLEAR, value, 4'hF, 0, 0, 0, 0, 0, 1'b0, completed);
+      fail($sformatf("bench: write of 0x%03h for W2 at core edge %0d planned too late", addr, w2));
+    axil_request(1'b0, 12'h000, unused, 1'b1, addr, value, 4'hF, 0, 0, 0, 0, 0, 1'b0, completed);
     if (!completed || write_taken_core != taken || write_launch_core != w2)
-      fail($sformatf("bench: CAD_CLEAR write taken at core edge %0d with W2 at %0d, planned %0d and %0d",
-                     write_taken_core, write_launch_core, taken, w2));
+      fail($sformatf("bench: write of 0x%03h taken at core edge %0d with W2 at %0d, planned %0d and %0d",
+                     addr, write_taken_core, write_launch_core, taken, w2));
+  endtask
+
+  task automatic clear_write_at(input logic [31:0] value, input longint w2);
+    reg_write_at(ADDR_CAD_CLEAR, value, w2);
   endtask
 
   // Held-bit mismatches are counted apart, so that the run goes on to check
@@ -2443,6 +2449,364 @@ module mcdi_tb;
   endtask
 
   // ==========================================================================
+  // Taken clear interrupt
+  // ==========================================================================
+
+  // Registers, field ends and clears of a case that shares the stream of
+  // the case loaded before it
+  task automatic load_variant(input string name);
+    string       dir;
+    logic [31:0] cfg [16];
+    dir = {case_root, "/", name};
+    need_file({dir, "/cfg.hex"});
+    need_file({dir, "/regs.hex"});
+    need_file({dir, "/fields.hex"});
+    for (int i = 0; i < 16; i++) cfg[i] = '1;
+    $readmemh({dir, "/cfg.hex"}, cfg);
+    for (int i = 0; i < 11; i++)
+      if (cfg[i] != case_cfg[i]) fail($sformatf("%s: cfg.hex word %0d differs from case %s", dir, i, case_name));
+    if (cfg[11] == 32'd0 || cfg[11] > CLEARS_MAX || cfg[13] != 32'd0 || cfg[14] != 32'd0 || cfg[15] != 32'd0)
+      fail($sformatf("%s: cfg.hex words 11 and 13 to 15 do not fit the bench", dir));
+    for (int i = 0; i < 2 * CHECKS_MAX; i++) reg_checks[i] = '1;
+    for (int i = 0; i < FIELD_WORDS * FIELDS_MAX; i++) field_ends[i] = '1;
+    $readmemh({dir, "/regs.hex"}, reg_checks);
+    $readmemh({dir, "/fields.hex"}, field_ends);
+    if ((field_count < FIELDS_MAX && field_ends[FIELD_WORDS * field_count] != 32'hFFFF_FFFF) ||
+        field_ends[FIELD_WORDS * field_count - 1] == 32'hFFFF_FFFF ||
+        reg_checks[2 * check_count - 1] == 32'hFFFF_FFFF)
+      fail($sformatf("%s: fields.hex or regs.hex does not fit case %s", dir, case_name));
+    clear_count = int'(cfg[11]);
+    cadence_events_expect = int'(cfg[12]);
+    load_clears(dir);
+    $display("case %s with the requests of %s: %0d clears", case_name, name, clear_count);
+  endtask
+
+  function automatic bit taken_due(input int r);
+    return expect_index >= int'(job_first_out[clear_job(r)]) && source_index == int'(job_first_in[clear_job(r)]);
+  endfunction
+
+  // Request of a stopped channel taken at a planned sampling beat. The core
+  // holds the event for the two core edges after the beat, so an even beat
+  // is captured at the next core edge and an odd one at the edge after. A
+  // W1C of CLEAR_TAKEN is performed at the capturing edge (w1c 0), at the
+  // axil_clk edge after it (w1c 2), or not at all (w1c -1).
+  task automatic taken_at(input int r, input int parity, input int w1c, input logic [3:0] enable);
+    int          job;
+    int          channel;
+    longint      sample;
+    longint      capture;
+    logic [31:0] status;
+    job = clear_job(r);
+    channel = clear_channel(r);
+    repeat (100) @(posedge core_clk);
+    if (s_axis_tready !== 1'b1 || expect_index != int'(job_first_out[job]) || m_axis_tvalid !== 1'b0)
+      fail($sformatf("bench: stream not stopped ahead of the sampling beat of job %0d", job));
+    reg_write(ADDR_IRQ_ENABLE, {28'd0, enable});
+    clear_write(32'(1) << channel);
+    held_expect(channel, 1'b1, "request ahead of its take");
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_CLEAR_TAKEN] !== 1'b0 || status[IRQ_CADENCE_CHANGE] !== 1'b0)
+      fail($sformatf("IRQ_STATUS 0x%01h ahead of the take of job %0d", status[3:0], job));
+
+    @(negedge core_clk);
+    sample = core_cycle + 12;
+    if (sample % 2 != longint'(parity)) sample++;
+    capture = sample % 2 == 0 ? sample + 1 : sample + 2;
+    held_release[r] = sample - 1;
+    fork
+      if (w1c >= 0) reg_write_at(ADDR_IRQ_STATUS, 32'h0000_0008, capture + w1c);
+      begin
+        while (core_cycle < capture - 2) @(negedge core_clk);
+        if (irq !== 1'b0) fail($sformatf("irq high ahead of core edge %0d, which captures CLEAR_TAKEN", capture));
+        while (core_cycle < capture) @(negedge core_clk);
+        if (irq !== enable[IRQ_CLEAR_TAKEN])
+          fail($sformatf("irq %0d after core edge %0d, which captures CLEAR_TAKEN, with IRQ_ENABLE 0x%01h",
+                         irq, capture, enable));
+        while (core_cycle < capture + 2) @(negedge core_clk);
+        if (irq !== (enable[IRQ_CLEAR_TAKEN] && w1c != 2))
+          fail($sformatf("irq %0d one axil_clk cycle after CLEAR_TAKEN was captured, W1C at %0d", irq, capture + w1c));
+      end
+    join
+    if (job_accept_cycle[job] != sample - 1)
+      fail($sformatf("bench: first beat of job %0d taken at s_axis at core edge %0d, planned %0d",
+                     job, job_accept_cycle[job], sample - 1));
+
+    clear_held_expect[channel] = 1'b0;
+    clear_take_job[channel] = -1;
+    held_expect(channel, 1'b0, "request taken at the sampling beat");
+    reg_read(ADDR_IRQ_STATUS, status);
+    $display("clear %0d: sampling beat of job %0d at core edge %0d, CLEAR_TAKEN captured at %0d, %s, IRQ_ENABLE 0x%01h, IRQ_STATUS 0x%01h",
+             r, job, sample, capture, w1c < 0 ? "no W1C" : $sformatf("W1C at %0d", capture + w1c), enable, status[3:0]);
+    if (status[IRQ_CLEAR_TAKEN] !== (w1c != 2))
+      fail($sformatf("CLEAR_TAKEN reads %0d after a take with W1C at %0d", status[IRQ_CLEAR_TAKEN], capture + w1c));
+    if (status[IRQ_CADENCE_CHANGE] !== 1'b0) fail("CADENCE_CHANGE set by the clear of an unlocked channel");
+    if (irq !== (status[IRQ_CLEAR_TAKEN] & enable[IRQ_CLEAR_TAKEN]))
+      fail($sformatf("irq %0d with IRQ_STATUS 0x%01h and IRQ_ENABLE 0x%01h", irq, status[3:0], enable));
+  endtask
+
+  task automatic taken_clear_bit();
+    logic [31:0] status;
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_0008);
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_CLEAR_TAKEN] !== 1'b0) fail("CLEAR_TAKEN not cleared by its W1C");
+    if (irq !== 1'b0) fail("irq high after CLEAR_TAKEN was cleared");
+  endtask
+
+  task automatic taken_stream_begin();
+    held_count = clear_count;
+    for (int r = 0; r < clear_count; r++) begin
+      held_beat[r] = int'(job_first_in[clear_job(r)]);
+      held_release[r] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    stream_begin(0);
+    field_next = 0;
+  endtask
+
+  task automatic taken_stream_end();
+    stream_finish();
+    while (field_next < field_count) begin
+      check_field_end(field_next);
+      field_next++;
+    end
+    check_case_registers();
+    print_figures(1'b0);
+    $display("run %s: %0d clears taken, %0d field ends, %0d output beats compared", test_name, clear_count,
+             field_count, out_taken);
+    if (held_errors > 0) fail($sformatf("%0d CH_STATUS[5] mismatches, listed above", held_errors));
+  endtask
+
+  // A take at each field start of an unlocked channel: captured on either
+  // axil_clk phase with a W1C at the capturing edge or the next, masked,
+  // and left set for the final registers
+  task automatic run_taken();
+    int r_next;
+    load_case("reset");
+    load_variant("clear_taken");
+    if (clear_count != 6) fail("case clear_taken does not hold six takes");
+    power_on();
+    configure_case();
+    held_errors = 0;
+    taken_stream_begin();
+    r_next = 0;
+    while (expect_index < expect_end) begin
+      if (field_ended(field_next)) begin
+        check_field_end(field_next);
+        field_next++;
+      end else if (r_next < clear_count && taken_due(r_next)) begin
+        taken_at(r_next, r_next % 2, r_next < 2 ? 0 : r_next < 4 ? 2 : -1, r_next == 4 ? 4'h0 : 4'h8);
+        if (r_next == 4) begin
+          reg_write(ADDR_IRQ_ENABLE, 32'h0000_0008);
+          if (irq !== 1'b1) fail("irq low once CLEAR_TAKEN, set while masked, was enabled");
+        end
+        if (r_next + 1 < clear_count) taken_clear_bit();
+        r_next++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    if (r_next != clear_count) fail("bench: not every take was placed");
+    taken_stream_end();
+  endtask
+
+  // A request held across a core reset, takes one core edge before E1 of a
+  // core reset's assertion on both phases and after its release, and a take
+  // whose event is captured at E4 of a register reset's assertion. The
+  // first take's bit stays set into that reset.
+  task automatic run_taken_resets();
+    int          r_next;
+    longint      sample;
+    longint      release_cycle;
+    logic [31:0] status;
+    load_case("reset");
+    load_variant("taken_resets");
+    if (clear_count != 3 || clear_job(0) != 0) fail("case taken_resets does not hold three takes from job 0");
+    power_on();
+    configure_case();
+    held_errors = 0;
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0008);
+
+    // Request held across a core reset
+    clear_write(32'h0000_0001);
+    held_expect(0, 1'b1, "request ahead of a core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (12) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    clear_held_expect[0] = 1'b0;
+    while (core_cycle < release_cycle + 8) @(posedge core_clk);
+    held_expect(0, 1'b0, "request held across a core reset");
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[3:0] !== 4'h0 || irq !== 1'b0)
+      fail($sformatf("IRQ_STATUS 0x%01h, irq %0d after a core reset that dropped a request", status[3:0], irq));
+
+    // Take at the core edge before E1, with the next beat held back
+    for (int trial = 0; trial < 2; trial++) begin
+      held_count = 2;
+      held_beat[0] = 0;
+      held_beat[1] = 1;
+      held_release[0] = 64'h7FFF_FFFF_FFFF_FFFF;
+      held_release[1] = 64'h7FFF_FFFF_FFFF_FFFF;
+      stream_begin(0);
+      repeat (20) @(posedge core_clk);
+      clear_write(32'h0000_0001);
+      @(negedge core_clk);
+      sample = core_cycle + 12;
+      if (sample % 2 != longint'(trial)) sample++;
+      held_release[0] = sample - 1;
+      while (core_cycle < sample) @(negedge core_clk);
+      core_rst_n = 1'b0;
+      if (job_accept_cycle[0] != sample - 1)
+        fail($sformatf("bench: first beat of job 0 taken at s_axis at core edge %0d, planned %0d",
+                       job_accept_cycle[0], sample - 1));
+      repeat (12) @(posedge core_clk);
+      source_on = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      clear_held_expect[0] = 1'b0;
+      clear_take_job[0] = -1;
+      while (core_cycle < release_cycle + 8) @(posedge core_clk);
+      reg_read(ADDR_IRQ_STATUS, status);
+      $display("take at core edge %0d, E1 of a core reset's assertion at %0d: IRQ_STATUS 0x%01h, irq %0d",
+               sample, sample + 1, status[3:0], irq);
+      if (status[3:0] !== 4'h8 || irq !== 1'b1)
+        fail($sformatf("IRQ_STATUS 0x%01h, irq %0d after a take at the core edge before E1 of a core reset",
+                       status[3:0], irq));
+      held_expect(0, 1'b0, "request taken ahead of a core reset");
+      taken_clear_bit();
+    end
+
+    // The stream from its start, with its takes
+    taken_stream_begin();
+    r_next = 0;
+    while (expect_index < expect_end) begin
+      if (field_ended(field_next)) begin
+        check_field_end(field_next);
+        field_next++;
+      end else if (r_next < clear_count && taken_due(r_next)) begin
+        if (r_next != 1) begin
+          taken_at(r_next, r_next / 2, -1, 4'h8);
+        end else begin
+          taken_register_reset(r_next);
+        end
+        r_next++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    if (r_next != clear_count) fail("bench: not every take was placed");
+    taken_stream_end();
+  endtask
+
+  // A request written ahead of a field's second tile, whose first beat
+  // must not set CLEAR_TAKEN, and taken by the next field start
+  task automatic run_taken_tiles();
+    int          r_next;
+    int          tile_job;
+    bit          written;
+    logic [31:0] status;
+    load_case("texture");
+    load_variant("taken_tiles");
+    if (clear_count != 1 || clear_job(0) < 2 || job_flags[clear_job(0) - 1][4] || job_flags[clear_job(0) - 1][3:0] != 4'(clear_channel(0)))
+      fail("case taken_tiles does not hold one take after a tile of its channel without field_start");
+    power_on();
+    configure_case();
+    held_errors = 0;
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0008);
+    tile_job = clear_job(0) - 1;
+    held_count = 2;
+    held_beat[0] = int'(job_first_in[clear_job(0)]);
+    held_beat[1] = int'(job_first_in[tile_job]);
+    held_release[0] = 64'h7FFF_FFFF_FFFF_FFFF;
+    held_release[1] = 64'h7FFF_FFFF_FFFF_FFFF;
+    stream_begin(0);
+    field_next = 0;
+    r_next = 0;
+    written = 1'b0;
+    while (expect_index < expect_end) begin
+      if (field_ended(field_next)) begin
+        check_field_end(field_next);
+        field_next++;
+      end else if (!written && expect_index >= int'(job_first_out[tile_job]) && source_index == int'(job_first_in[tile_job])) begin
+        repeat (100) @(posedge core_clk);
+        clear_write(32'(1) << clear_channel(0));
+        held_release[1] = 0;
+        while (job_accept_cycle[tile_job] < 0) @(posedge core_clk);
+        repeat (8) @(posedge axil_clk);
+        reg_read(ADDR_IRQ_STATUS, status);
+        $display("request written ahead of job %0d, tile 1 of its field, taken at s_axis at core edge %0d: IRQ_STATUS 0x%01h",
+                 tile_job, job_accept_cycle[tile_job], status[3:0]);
+        if (status[IRQ_CLEAR_TAKEN] !== 1'b0 || irq !== 1'b0)
+          fail("CLEAR_TAKEN set by the first beat of a job without field_start");
+        held_expect(clear_channel(0), 1'b1, "request held across a job without field_start");
+        written = 1'b1;
+      end else if (r_next < clear_count && taken_due(r_next)) begin
+        taken_at(r_next, 0, -1, 4'h8);
+        r_next++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    if (r_next != clear_count || !written) fail("bench: not every take was placed");
+    taken_stream_end();
+  endtask
+
+  // Register reset asserted so that the take's event is captured at E4,
+  // where the register logic enters reset: lost. The job samples the
+  // configuration before E4 and the core takes the request.
+  task automatic taken_register_reset(input int r);
+    int          job;
+    int          channel;
+    longint      sample;
+    longint      release_edge;
+    logic [31:0] status;
+    job = clear_job(r);
+    channel = clear_channel(r);
+    repeat (100) @(posedge core_clk);
+    if (s_axis_tready !== 1'b1 || expect_index != int'(job_first_out[job]) || m_axis_tvalid !== 1'b0)
+      fail($sformatf("bench: stream not stopped ahead of the sampling beat of job %0d", job));
+    clear_write(32'(1) << channel);
+    held_expect(channel, 1'b1, "request ahead of a register reset");
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_CLEAR_TAKEN] !== 1'b1) fail("bench: CLEAR_TAKEN not set ahead of the register reset");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_0008, "ahead of a register reset");
+    axil_sync();
+    axil_rst_n = 1'b0;
+    axil_monitor_on = 1'b0;
+    // E1 is the axil_clk edge two core edges on, E4 eight
+    sample = core_cycle + 7;
+    held_release[r] = sample - 1;
+    while (core_cycle < sample) @(negedge core_clk);
+    source_hold_field = 1'b1;
+    if (job_accept_cycle[job] != sample - 1)
+      fail($sformatf("bench: first beat of job %0d taken at s_axis at core edge %0d, planned %0d",
+                     job, job_accept_cycle[job], sample - 1));
+    $display("clear %0d: sampling beat of job %0d at core edge %0d, register reset asserted with E1 at %0d and E4 at %0d",
+             r, job, sample, sample - 5, sample + 1);
+    clear_held_expect[channel] = 1'b0;
+    clear_take_job[channel] = -1;
+    repeat (16) @(posedge axil_clk);
+    axil_sync();
+    axil_rst_n = 1'b1;
+    release_edge = axil_cycle;
+    while (axil_cycle < release_edge + 5) @(posedge axil_clk);
+    axil_monitor_restart();
+    if (irq !== 1'b0) fail("irq high after a register reset");
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status !== 32'h0)
+      fail($sformatf("IRQ_STATUS 0x%08h after a take captured at E4 of a register reset", status));
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, "reset value after a register reset");
+    if (register_errors > 0) fail($sformatf("%0d register mismatches after a register reset, listed above", register_errors));
+    held_expect(channel, 1'b0, "request taken as the register reset asserted");
+    configure_case();
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0008);
+    @(negedge core_clk);
+    source_hold_field = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Restart between the tests of a run
   // ==========================================================================
 
@@ -2627,6 +2991,9 @@ module mcdi_tb;
         "errors":       run_errors();
         "irq":          run_irq();
         "config":       run_config();
+        "clear_taken":  run_taken();
+        "taken_resets": run_taken_resets();
+        "taken_tiles":  run_taken_tiles();
         "clear": begin
           run_clear(test_name == "clear_lock32" ? "clear32" : test_name == "clear_lock22" ? "clear22" :
                     test_name == "clear_idle" ? "clear_edges" : test_name,
