@@ -106,8 +106,11 @@ The table below gives the cycle at which each handshake signal changes.
    ===================== ================================ =====================
 
 A transfer that completes at E1, E2 or E3 after assertion is accepted normally
-and then lost by the reset. No transfer completes from E4 until the port's
-ready or valid rises again after release. The outputs change only at clock
+and then lost by the reset. A write among them, and a write whose response is
+still pending at E1, is performed exactly once (a CAD_CLEAR request is held as
+usual). Its response is lost unless its handshake completes at E3 or earlier.
+No transfer completes from E4 until the port's ready or valid rises again
+after release. The outputs change only at clock
 edges, so a running neighbour never sees an asynchronous change.
 
 After release, ``s_axis_tready`` and the AXI4-Lite ready signals rise at E4
@@ -441,8 +444,8 @@ section 11.2), so CLEAR_TAKEN events never merge.
 -------------------------------
 
 A channel that is switched to another source keeps the other fifteen
-running. Its cadence state (the 3:2 and 2:2 histories, the counters, both
-locks and the mode chosen for its next field) is cleared by a write of 1 to
+running. Its cadence state (the 3:2 and 2:2 histories, the field count, the
+counters, both locks and the mode chosen for its next field) is cleared by a write of 1 to
 its bit of CAD_CLEAR, without a core reset.
 
 - Request. The write is performed in one ``axil_clk`` cycle, and the core
@@ -463,10 +466,10 @@ its bit of CAD_CLEAR, without a core reset.
   which is after the update of the channel's previous field (specification,
   section 3.8). The field is then processed like the channel's first field
   after a core reset: its jobs use interpolation unless MODE_FORCE says
-  otherwise, the histories are empty, and counters and locks start at zero.
-  CH_STATUS[3:0] and [15:8] read zero from that point. The field sums and
-  SYNCED (CH_STATUS[4]) are not cleared, so the channel keeps running, and
-  its tiles 1 to 29 are processed as before.
+  otherwise, the histories and the field count are empty, and counters and
+  locks start at zero. CH_STATUS[3:0] and [15:8] read zero from that point.
+  The field sums and SYNCED (CH_STATUS[4]) are not cleared, so the channel
+  keeps running, and its tiles 1 to 29 are processed as before.
 - A field of channel ``c`` that is in progress when the write arrives
   completes as before, with its own update at its end, and is counted in the
   histories that the clear then empties.
@@ -518,7 +521,8 @@ or resource.
    Core status read while the core is in reset                                      Reset value
    Two core events of one cause within 2 cycles                                     One event
    Core reset during an output block                                                Block dropped, next block marked restart
-   Register reset during a transfer                                                 Transfer lost, no response
+   Register reset during a transfer                                                 Transfer lost, no response after E3; a write is
+                                                                                    performed exactly once (section 3.1)
    Motion-compensated read and any other window read or loader write on one memory  The motion-compensated read is served first
    CAD_CLEAR write seen at W1 and W2, sampling beat of the channel at W1            Not taken by that job; held at W2 and taken by
                                                                                     the channel's next field start: one clear

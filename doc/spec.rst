@@ -171,15 +171,19 @@ are cleared:
   ``decisive = |CP - CN| > CAD_COMB``;
 - the 3:2 history ``hs`` gains ``still`` as its newest bit, and the partner
   history ``hp`` gains ``prev``;
-- the field is consistent with 3:2 when exactly one of the newest five ``hs``
-  bits is set and the newest equals the one five fields older;
+- the field count ``nf``, the number of fields recorded since the channel's
+  reset or cadence clear, gains one up to 5;
+- the field is consistent with 3:2 when ``nf`` was 5 before this field, exactly
+  one of the newest five ``hs`` bits is set and the newest equals the one five
+  fields older;
 - the field is consistent with 2:2 when it and the field before are decisive
   and ``prev`` differs from the field before's;
 - each cadence has a counter and a lock. Unlocked, a consistent field adds one
   and an inconsistent one clears the counter, and the lock sets when the
-  counter reaches LOCK_N. Locked, an inconsistent field adds one and a
-  consistent one clears the counter, and the lock clears when the counter
-  reaches UNLOCK_N. The counter is cleared whenever the lock changes.
+  counter reaches or exceeds LOCK_N. Locked, an inconsistent field adds one and
+  a consistent one clears the counter, and the lock clears when the counter
+  reaches or exceeds UNLOCK_N. The counter is cleared whenever the lock
+  changes.
 - the mode for the channel's next field is weave with the partner that the
   3:2 history gives for the same phase (``hp`` of four fields before: previous
   if set) when 3:2 is locked, else weave with the field opposite to this
@@ -187,7 +191,13 @@ are cleared:
 
 The update of a field is complete before the next job starts its first
 sub-block refinement, and a job uses the mode of its channel at that moment.
-The fields of a channel's first job after reset see empty histories.
+The fields of a channel's first job after reset see empty histories. The 3:2
+test and the 3:2 mode select read the ``hs`` and ``hp`` bits of the five
+fields before the one being updated, so the field count holds the 3:2 test
+off until all five hold fields that the channel has received. The earliest
+3:2 lock is therefore at the update of the sixth field after a reset or a
+clear, with LOCK_N at 1. The 2:2 test needs no count, because the field
+before is not decisive while the history is empty.
 
 From release 1.1 a channel's state can also be emptied by a cadence clear
 (interface specification, section 6.5). The request is taken with the
@@ -196,9 +206,10 @@ configuration at the first beat of the channel's next job with
 because the loader primes that job during the last two block rows of the
 channel's previous field, up to 1,792 cycles before that field's update.
 The job that carries it uses interpolation unless MODE_FORCE says otherwise,
-and its first block empties the histories, ``decisive``, both counters, both
-locks and the mode when the detector reads that block, which is after the
-previous field's update because the detector takes blocks in job order. The
+and its first block empties the histories, the field count, ``decisive``,
+both counters, both locks and the mode when the detector reads that block,
+which is after the previous field's update because the detector takes blocks
+in job order. The
 later tiles of the field read the emptied mode: their first refinement comes
 after the last block of tile 0 has been searched, and so after its first
 block has passed the detector (section 4.3). The field sums are empty at
