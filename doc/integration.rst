@@ -209,6 +209,13 @@ interpolation of the model's load tables. The chip must apply the same 5%
 cell and net derates, because the model's clock-to-output arcs do not carry
 them, and must repeat the false paths of the ``scan_out`` ports.
 
+The SRAMs have a single typical view, which the block's timing uses at every
+corner with a 10% derate (specification, section 7). Under the functional
+constraints every port meets a flip-flop before any path that reaches a
+macro, so no port arc of the models passes through one. The block's own
+setup and hold on the paths through the macros, which the models take as
+met, are estimates at the slow and the fast corner.
+
 The SPEF is one extraction that serves all three corners: the kit's
 extraction rules have a single corner, so the slow corner carries no
 additional wire resistance and the fast corner no lower one.

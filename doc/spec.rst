@@ -511,6 +511,16 @@ at the boundary. AXI4-Lite ports leave 948 ps. LVT is the base flavour and
 SLVT is kept below 25% of cells. The SRAM inputs need 50 ps of hold at every
 corner. The macros have a single typical view and take a 10% derate.
 
+The timing of every path that touches a macro rests on that view, so the
+block's setup and hold slacks are estimates. These paths run from the
+window port arbitration to the address, chip enable, write enable and write
+data pins of the 14 SRAMs, and from each macro's read data to the register
+in its wrapper (section 4.2). The arbitration serves the motion-compensated reads
+(section 4.5), the blender's reads of the cadence rows and of the current
+lines for its ring, the engine's search and refinement reads, and the
+loader's writes. The macros' power is what the same view gives, with an
+allowance of 2.5 mW for each macro, so the block's power is an estimate too.
+
 8. Verification
 ===============
 
