@@ -128,9 +128,10 @@ The block's grid ends on M7: M1 and M2 rails, M5 straps at 2.7 um, M6 and M7
 straps at about 24% of their tracks, and the SRAMs joined at their M4 pins
 by M5 straps every 2.16 um. The chip's bumps land on the M7 straps, a 16 um
 pad on a 50 um grid for each rail. Each pad must meet every M7 strap of its
-rail under it along the whole 16 um overlap, with V7 cuts at least every
-1 um of it, since the block's IR figure takes a feed point every 1 um of
-each overlap.
+rail under it along the whole 16 um overlap. The reduced stack has no V7
+(section 9), so the chip's redistribution or bump layer lands directly on
+the M7 strap, with a contact at least every 1 um of the overlap, since the
+block's IR figure takes a feed point every 1 um of each overlap.
 
 The block's IR sign-off holds only for this registration of the block to the
 chip's bump grid, measured from the die's lower-left corner:
