@@ -110,11 +110,9 @@ and then lost by the reset. No transfer completes from E4 until the port's
 ready or valid rises again after release. The outputs change only at clock
 edges, so a running neighbour never sees an asynchronous change.
 
-After release, ``s_axis_tready`` and the AXI4-Lite ready signals rise at E4
-when the logic can accept. A transfer that is presented in the first cycle
-after release is held by its valid and completes at the first rising edge at
-which its ready is high: E5 for AXI4-Lite, and E5 or later for the fabric
-stream.
+After release, ``s_axis_tready`` and the AXI4-Lite ready signals rise at E4.
+A transfer that is presented in the first cycle after release is held by its
+valid and completes at E5 on both ports.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive the
 internal resets directly.
@@ -215,7 +213,8 @@ channel and must be constant within a tile job.
    7      \-             Reserved, ignored
    ====== ============= ===========================================================
 
-Bits 1 to 3 are read only on a beat with ``tile_start``. ``field_start``
+Bits 1 to 3 are read on the first beat of every job, also when that beat
+lacks ``tile_start`` (a stream error, section 4.5). ``field_start``
 identifies the left field edge and ``tile_last`` the right field edge.
 
 4.3 Tile jobs and beat order
@@ -273,19 +272,33 @@ the next beat overwrites are still in use. Phase ``q`` of block row ``k`` is
 accepted once block ``(k-1, q-1)`` of the same job has finished reading the
 windows. The priming phase ``q`` of a job is accepted once block
 ``(R-1, q-1)`` of the previous job has finished, or at once when there is no
-previous job. The source may insert idle cycles anywhere. The fabric must
-keep the beat order, because the block places every beat by its position in
-the job.
+previous job.
+
+The loader also takes no beat that it keeps while its write buffer is full,
+so ``s_axis_tready`` falls then as well (section 6.3). The buffer holds 16
+beats in at most 8 segments. It fills when the window writes fall behind the
+stream, because window reads are served before the loader's writes
+(specification, section 4.2) and the edge lines are written to several rows.
+This holds in every phase, also in the priming of a job with no previous job,
+because "at once" above concerns the phase gate and not the rate.
+
+The source may insert idle cycles anywhere. The fabric must keep the beat
+order, because the block places every beat by its position in the job.
 
 4.5 Stream errors
 -----------------
 
-The block checks the markers of every beat against its position: the
+The block checks the markers of each beat against its position: the
 ``buffer`` field, ``line_start`` (set on the first beat of each segment only),
 ``tile_start`` (set on the first beat of a job only), ``s_axis_tlast`` (set on
-the last beat of each phase only) and a constant ``s_axis_tdest`` within a job.
-A mismatch sets STREAM_ERROR (section 6) and counts in ERROR_COUNT. The beat is
-still used at its position, so a job with errors is processed to its end.
+the last beat of each phase only) and ``s_axis_tdest``, which must equal that
+of the job's first beat. A beat with one or more mismatches sets STREAM_ERROR
+(section 6) and counts once in ERROR_COUNT. The beat is still used at its
+position, so a job with errors is processed to its end.
+
+The beats that are discarded after a core reset before the first field start
+(section 3.2) are not checked. The beats of a discarded job of an
+unsynchronized channel are checked.
 
 5. Encoder stream (output)
 ==========================
@@ -409,10 +422,17 @@ is one (section 6.5).
 The sampling beat is the core edge at which the loader takes the job's first
 beat from the block's input register. When the loader is free, that is the
 core edge after the beat's handshake at ``s_axis``. The loader is free when
-no earlier beat waits in the input register and the phase that the beat
-starts may be accepted (section 4.4). Otherwise the beat waits in the input
-register, and the loader takes it at a later edge that the ports do not
-show.
+no earlier beat waits in the input register, the phase that the beat starts
+may be accepted and the write buffer is not full (section 4.4). Otherwise the
+beat waits in the input register, and the loader takes it at a later edge
+that the ports do not show. The input register holds up to two beats, so one
+more handshake can follow a beat that waits for the loader before
+``s_axis_tready`` falls. The loader therefore takes every beat before the
+handshake of the second beat after it.
+
+A configuration register changes at W2 of its write, the ``axil_clk`` edge
+that ends the write's cycle (section 6.5). A sampling beat at W2 or earlier
+uses the value from before the write.
 
 6.4 Interrupt
 -------------
