@@ -351,8 +351,9 @@ tile job: block row by block row, four blocks from left to right in each.
 
 Registers are 32 bits wide at word addresses. Address bits 1 and 0 are
 ignored. Reads of unlisted addresses return 0 and writes to them are ignored.
-Every response is OKAY. Write strobes select the bytes written to RW
-registers, and the bytes of a W1C register in which ones clear bits.
+Bits outside the listed fields read 0 and ignore writes. Every response is
+OKAY. Write strobes select the bytes written to RW registers, and the bytes
+of a W1C register in which ones clear bits.
 
 The slave takes a write address and write data independently, each with its
 own ready, and performs the write when it holds both. ``s_axil_bvalid`` rises
@@ -396,14 +397,20 @@ weave with the previous field and 3 weave with the next field. WEIGHT_SHIFT is
 the shift of the field difference in the blend weight (specification,
 section 3.7). FIELD_ROWS is used as 2 when below 2 and as 34 when above 34,
 and may change only while no tile job is in progress. LOCK_N and UNLOCK_N are
-used as 1 when written as 0.
+used as 1 when written as 0. The reset value of CAD_STILL and CAD_COMB, 2 for
+each of the 65,280 samples that a 1080i field sums, is not tuned for any
+content, and software sets both for its field size and sources.
 
 CH_STATUS holds, for each channel, the mode that the cadence detector has
 chosen for its next field in [1:0] (0 interpolate, 2 weave previous, 3 weave
 next; MODE_FORCE is not reflected here), LOCK32 in [2], LOCK22
 in [3], SYNCED in [4], CLEAR_PENDING in [5] (a CAD_CLEAR request that the
 core holds and no job has taken yet, section 6.5), the 3:2 counter in [11:8]
-and the 2:2 counter in [15:12].
+and the 2:2 counter in [15:12]. SYNCED is set at the sampling beat
+(section 6.3) of the channel's first job with ``field_start`` after a core
+reset.
+
+BLOCK_COUNT counts a block at the handshake of its last beat.
 
 CAD_CLEAR is write-only. Write strobes 0 and 1 select the bytes of [15:0]
 that are written; a bit written as 0, or in a byte whose strobe is low,
@@ -456,6 +463,13 @@ core cycles, so that exactly one rising edge of ``axil_clk`` captures it
 whatever its phase. Events of one cause that fall within those two cycles
 merge into one. Two takes are at least 876 core cycles apart (specification,
 section 11.2), so CLEAR_TAKEN events never merge.
+
+IRQ_STATUS captures FIELD_DONE at the second or third core edge after the
+handshake of the field's last beat. By then LAST_FIELD, LAST_SAME,
+LAST_COMB_PREV, LAST_COMB_NEXT and CH_STATUS hold that field's update.
+IRQ_STATUS captures STREAM_ERROR at the second or third core edge after the
+loader takes the faulty beat (section 6.3), and ERROR_COUNT counts the beat
+at the first core edge after that take.
 
 6.5 Cadence clear (release 1.1)
 -------------------------------
