@@ -113,11 +113,9 @@ No transfer completes from E4 until the port's ready or valid rises again
 after release. The outputs change only at clock
 edges, so a running neighbour never sees an asynchronous change.
 
-After release, ``s_axis_tready`` and the AXI4-Lite ready signals rise at E4
-when the logic can accept. A transfer that is presented in the first cycle
-after release is held by its valid and completes at the first rising edge at
-which its ready is high: E5 for AXI4-Lite, and E5 or later for the fabric
-stream.
+After release, ``s_axis_tready`` and the AXI4-Lite ready signals rise at E4.
+A transfer that is presented in the first cycle after release is held by its
+valid and completes at E5 on both ports.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive the
 internal resets directly.
@@ -218,7 +216,8 @@ channel and must be constant within a tile job.
    7      \-             Reserved, ignored
    ====== ============= ===========================================================
 
-Bits 1 to 3 are read only on a beat with ``tile_start``. ``field_start``
+Bits 1 to 3 are read on the first beat of every job, also when that beat
+lacks ``tile_start`` (a stream error, section 4.5). ``field_start``
 identifies the left field edge and ``tile_last`` the right field edge.
 
 4.3 Tile jobs and beat order
@@ -276,19 +275,33 @@ the next beat overwrites are still in use. Phase ``q`` of block row ``k`` is
 accepted once block ``(k-1, q-1)`` of the same job has finished reading the
 windows. The priming phase ``q`` of a job is accepted once block
 ``(R-1, q-1)`` of the previous job has finished, or at once when there is no
-previous job. The source may insert idle cycles anywhere. The fabric must
-keep the beat order, because the block places every beat by its position in
-the job.
+previous job.
+
+The loader also takes no beat that it keeps while its write buffer is full,
+so ``s_axis_tready`` falls then as well (section 6.3). The buffer holds 16
+beats in at most 8 segments. It fills when the window writes fall behind the
+stream, because window reads are served before the loader's writes
+(specification, section 4.2) and the edge lines are written to several rows.
+This holds in every phase, also in the priming of a job with no previous job,
+because "at once" above concerns the phase gate and not the rate.
+
+The source may insert idle cycles anywhere. The fabric must keep the beat
+order, because the block places every beat by its position in the job.
 
 4.5 Stream errors
 -----------------
 
-The block checks the markers of every beat against its position: the
+The block checks the markers of each beat against its position: the
 ``buffer`` field, ``line_start`` (set on the first beat of each segment only),
 ``tile_start`` (set on the first beat of a job only), ``s_axis_tlast`` (set on
-the last beat of each phase only) and a constant ``s_axis_tdest`` within a job.
-A mismatch sets STREAM_ERROR (section 6) and counts in ERROR_COUNT. The beat is
-still used at its position, so a job with errors is processed to its end.
+the last beat of each phase only) and ``s_axis_tdest``, which must equal that
+of the job's first beat. A beat with one or more mismatches sets STREAM_ERROR
+(section 6) and counts once in ERROR_COUNT. The beat is still used at its
+position, so a job with errors is processed to its end.
+
+The beats that are discarded after a core reset before the first field start
+(section 3.2) are not checked. The beats of a discarded job of an
+unsynchronized channel are checked.
 
 5. Encoder stream (output)
 ==========================
@@ -341,8 +354,9 @@ tile job: block row by block row, four blocks from left to right in each.
 
 Registers are 32 bits wide at word addresses. Address bits 1 and 0 are
 ignored. Reads of unlisted addresses return 0 and writes to them are ignored.
-Every response is OKAY. Write strobes select the bytes written to RW
-registers, and the bytes of a W1C register in which ones clear bits.
+Bits outside the listed fields read 0 and ignore writes. Every response is
+OKAY. Write strobes select the bytes written to RW registers, and the bytes
+of a W1C register in which ones clear bits.
 
 The slave takes a write address and write data independently, each with its
 own ready, and performs the write when it holds both. ``s_axil_bvalid`` rises
@@ -386,14 +400,20 @@ weave with the previous field and 3 weave with the next field. WEIGHT_SHIFT is
 the shift of the field difference in the blend weight (specification,
 section 3.7). FIELD_ROWS is used as 2 when below 2 and as 34 when above 34,
 and may change only while no tile job is in progress. LOCK_N and UNLOCK_N are
-used as 1 when written as 0.
+used as 1 when written as 0. The reset value of CAD_STILL and CAD_COMB, 2 for
+each of the 65,280 samples that a 1080i field sums, is not tuned for any
+content, and software sets both for its field size and sources.
 
 CH_STATUS holds, for each channel, the mode that the cadence detector has
 chosen for its next field in [1:0] (0 interpolate, 2 weave previous, 3 weave
 next; MODE_FORCE is not reflected here), LOCK32 in [2], LOCK22
 in [3], SYNCED in [4], CLEAR_PENDING in [5] (a CAD_CLEAR request that the
 core holds and no job has taken yet, section 6.5), the 3:2 counter in [11:8]
-and the 2:2 counter in [15:12].
+and the 2:2 counter in [15:12]. SYNCED is set at the sampling beat
+(section 6.3) of the channel's first job with ``field_start`` after a core
+reset.
+
+BLOCK_COUNT counts a block at the handshake of its last beat.
 
 CAD_CLEAR is write-only. Write strobes 0 and 1 select the bytes of [15:0]
 that are written; a bit written as 0, or in a byte whose strobe is low,
@@ -412,10 +432,17 @@ is one (section 6.5).
 The sampling beat is the core edge at which the loader takes the job's first
 beat from the block's input register. When the loader is free, that is the
 core edge after the beat's handshake at ``s_axis``. The loader is free when
-no earlier beat waits in the input register and the phase that the beat
-starts may be accepted (section 4.4). Otherwise the beat waits in the input
-register, and the loader takes it at a later edge that the ports do not
-show.
+no earlier beat waits in the input register, the phase that the beat starts
+may be accepted and the write buffer is not full (section 4.4). Otherwise the
+beat waits in the input register, and the loader takes it at a later edge
+that the ports do not show. The input register holds up to two beats, so one
+more handshake can follow a beat that waits for the loader before
+``s_axis_tready`` falls. The loader therefore takes every beat before the
+handshake of the second beat after it.
+
+A configuration register changes at W2 of its write, the ``axil_clk`` edge
+that ends the write's cycle (section 6.5). A sampling beat at W2 or earlier
+uses the value from before the write.
 
 6.4 Interrupt
 -------------
@@ -439,6 +466,13 @@ core cycles, so that exactly one rising edge of ``axil_clk`` captures it
 whatever its phase. Events of one cause that fall within those two cycles
 merge into one. Two takes are at least 876 core cycles apart (specification,
 section 11.2), so CLEAR_TAKEN events never merge.
+
+IRQ_STATUS captures FIELD_DONE at the second or third core edge after the
+handshake of the field's last beat. By then LAST_FIELD, LAST_SAME,
+LAST_COMB_PREV, LAST_COMB_NEXT and CH_STATUS hold that field's update.
+IRQ_STATUS captures STREAM_ERROR at the second or third core edge after the
+loader takes the faulty beat (section 6.3), and ERROR_COUNT counts the beat
+at the first core edge after that take.
 
 6.5 Cadence clear (release 1.1)
 -------------------------------
