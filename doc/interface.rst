@@ -110,8 +110,8 @@ and then lost by the reset. A write among them, and a write whose response is
 still pending at E1, is performed exactly once (a CAD_CLEAR request is held as
 usual). Its response is lost unless its handshake completes at E3 or earlier.
 No transfer completes from E4 until the port's ready or valid rises again
-after release. The outputs change only at clock
-edges, so a running neighbour never sees an asynchronous change.
+after release. The outputs change only at clock edges, so a running
+neighbour never sees an asynchronous change.
 
 After release, ``s_axis_tready`` and the AXI4-Lite ready signals rise at E4.
 A transfer that is presented in the first cycle after release is held by its
