@@ -20,6 +20,8 @@ module mcdi_tb;
   localparam int MISMATCH_MAX  = 4;
   localparam int CLEARS_MAX    = 8;
   localparam int CLEAR_WORDS   = 5;
+  localparam int BLOCKS_MAX    = 2048;
+  localparam int PRIMING_PHASES = 4;
 
   localparam logic [11:0] ADDR_ID             = 12'h000;
   localparam logic [11:0] ADDR_CTRL           = 12'h004;
@@ -580,12 +582,43 @@ module mcdi_tb;
     s_axis_tlast  = word[140];
   endfunction
 
+  // Throughput test: cycles with a beat presented and not taken, per job,
+  // split into the priming phases (block row 0) and the rest, and the core
+  // edge at which the last beat of each priming phase was taken
+  longint      stall_priming  [JOBS_MAX];
+  longint      stall_rest     [JOBS_MAX];
+  longint      priming_in     [JOBS_MAX][PRIMING_PHASES];
+  int          source_phase   = 0;
+
+  task automatic source_stats_reset();
+    for (int j = 0; j < JOBS_MAX; j++) begin
+      stall_priming[j] = 0;
+      stall_rest[j] = 0;
+      for (int q = 0; q < PRIMING_PHASES; q++) priming_in[j][q] = -1;
+    end
+    source_phase = 0;
+  endtask
+
   initial begin : source
     bit accepted;
+    int job;
     forever begin
       @(posedge core_clk);
       accepted = (s_axis_tvalid == 1'b1) && (s_axis_tready === 1'b1);
+      if (s_axis_tvalid == 1'b1 && !accepted && source_index < source_end) begin
+        job = in_beats[source_index][BIT_TILE_START] ? accepted_jobs : accepted_jobs - 1;
+        if (job >= 0 && job < JOBS_MAX) begin
+          if (in_beats[source_index][BIT_TILE_START] || source_phase < PRIMING_PHASES) stall_priming[job]++;
+          else stall_rest[job]++;
+        end
+      end
       if (accepted) begin
+        job = in_beats[source_index][BIT_TILE_START] ? accepted_jobs : accepted_jobs - 1;
+        if (in_beats[source_index][BIT_TILE_START]) source_phase = 0;
+        if (in_beats[source_index][BIT_TLAST]) begin
+          if (source_phase < PRIMING_PHASES && job >= 0 && job < JOBS_MAX) priming_in[job][source_phase] = core_cycle;
+          source_phase++;
+        end
         if (first_in_cycle < 0) first_in_cycle = core_cycle;
         last_in_cycle = core_cycle;
         progress_cycle = core_cycle;
@@ -636,6 +669,26 @@ module mcdi_tb;
   bit          hold_pending       = 1'b0;
   logic [72:0] hold_beat          = '0;
   longint      job_last_out_cycle [JOBS_MAX];
+
+  // Throughput test: core edge of the first and last beat of every output
+  // block of the case, in output order, and the idle cycles inside it
+  int          block_index        = 0;
+  longint      block_first_cycle  [BLOCKS_MAX];
+  longint      block_last_cycle   [BLOCKS_MAX];
+  longint      block_within_idle  [BLOCKS_MAX];
+  longint      block_within_gap   [BLOCKS_MAX];
+  int          block_within_beat  [BLOCKS_MAX];
+
+  task automatic block_stats_reset();
+    block_index = 0;
+    for (int b = 0; b < BLOCKS_MAX; b++) begin
+      block_first_cycle[b] = -1;
+      block_last_cycle[b] = -1;
+      block_within_idle[b] = 0;
+      block_within_gap[b] = 0;
+      block_within_beat[b] = -1;
+    end
+  endtask
 
   // Blocks of the last block row are 192 beats long
   function automatic int job_block(input int job, input int offset);
@@ -698,6 +751,20 @@ module mcdi_tb;
       if (core_cycle - last_out_cycle - 1 > idle_longest[out_job]) begin
         idle_longest[out_job] = core_cycle - last_out_cycle - 1;
         idle_longest_beat[out_job] = expect_index;
+      end
+    end
+    if (block_index < BLOCKS_MAX) begin
+      if (block_position == 0) block_first_cycle[block_index] = core_cycle;
+      else if (core_cycle - last_out_cycle > 1) begin
+        block_within_idle[block_index] += core_cycle - last_out_cycle - 1;
+        if (core_cycle - last_out_cycle - 1 > block_within_gap[block_index]) begin
+          block_within_gap[block_index] = core_cycle - last_out_cycle - 1;
+          block_within_beat[block_index] = block_position;
+        end
+      end
+      if (got[72]) begin
+        block_last_cycle[block_index] = core_cycle;
+        block_index++;
       end
     end
     if (first_out_cycle < 0) first_out_cycle = core_cycle;
@@ -1238,6 +1305,83 @@ module mcdi_tb;
         fail($sformatf("cycles_per_block %0.2f is over the limit of 256 (%0d beats in %0d cycles)",
                        per_block_cycles, out_taken, last_out_cycle - first_out_cycle + 1));
     end
+  endtask
+
+  // Throughput test: cycles_per_block as print_figures gives it, the idle
+  // cycles before every block (from the last beat of the block before it)
+  // and inside it, and per job the input stalls and the arrival of the
+  // priming phases. Core edges are counted from the case's first output beat.
+  task automatic print_throughput();
+    real    per_block_cycles;
+    int     b;
+    int     first_block;
+    longint gap;
+    longint before_sum;
+    longint within_sum;
+    longint worst_gap;
+    int     worst_block;
+    int     worst_job;
+    longint within_all;
+    longint worst_within;
+    int     worst_within_block;
+    int     worst_within_job;
+    string  phases;
+    if (out_taken == 0 || block_index > BLOCKS_MAX) fail("throughput: no output, or more blocks than the bench records");
+    per_block_cycles = 256.0 * real'(last_out_cycle - first_out_cycle + 1) / real'(out_taken);
+    $display("THROUGHPUT case %s rows %0d jobs %0d blocks %0d beats %0d cycles %0d cycles_per_block %0.3f",
+             case_name, case_cfg[3], job_count, block_index, out_taken, last_out_cycle - first_out_cycle + 1,
+             per_block_cycles);
+    $display("THROUGHPUT first output beat %0d cycles after the first input beat", first_out_cycle - first_in_cycle);
+    b = 0;
+    worst_gap = 0;
+    worst_block = -1;
+    worst_job = -1;
+    within_all = 0;
+    worst_within = 0;
+    worst_within_block = -1;
+    worst_within_job = -1;
+    for (int j = 0; j < job_count; j++) begin
+      before_sum = 0;
+      within_sum = 0;
+      first_block = b;
+      for (int n = 0; n < job_blocks(j); n++) begin
+        gap = b > 0 ? block_first_cycle[b] - block_last_cycle[b - 1] - 1 : 0;
+        if (gap > 0 || block_within_idle[b] > 0)
+          $display("THROUGHPUT idle job %0d block (%0d,%0d): %0d cycles before it, %0d within it (longest %0d before its beat %0d); out at +%0d to +%0d",
+                   j, n / 4, n % 4, gap, block_within_idle[b], block_within_gap[b], block_within_beat[b],
+                   block_first_cycle[b] - first_out_cycle, block_last_cycle[b] - first_out_cycle);
+        before_sum += gap;
+        within_sum += block_within_idle[b];
+        if (gap > worst_gap) begin
+          worst_gap = gap;
+          worst_block = n;
+          worst_job = j;
+        end
+        if (block_within_gap[b] > worst_within) begin
+          worst_within = block_within_gap[b];
+          worst_within_block = n;
+          worst_within_job = j;
+        end
+        b++;
+      end
+      within_all += within_sum;
+      phases = "";
+      for (int q = 0; q < PRIMING_PHASES; q++) begin
+        if (q > 0) phases = {phases, ", "};
+        phases = {phases, $sformatf("%0d", int'(priming_in[j][q] - first_out_cycle))};
+      end
+      $display("THROUGHPUT job %0d: idle %0d cycles before its blocks, %0d within; input stalls %0d cycles in its priming phases, %0d after; priming phases 1 to 4 taken by %s; block (0,0) starts at +%0d, (0,1) ends at +%0d, (0,2) starts at +%0d",
+               j, before_sum, within_sum, stall_priming[j], stall_rest[j], phases,
+               block_first_cycle[first_block] - first_out_cycle, block_last_cycle[first_block + 1] - first_out_cycle,
+               block_first_cycle[first_block + 2] - first_out_cycle);
+    end
+    if (b != block_index) fail($sformatf("throughput: %0d blocks output, the jobs hold %0d", block_index, b));
+    // Blocks given as job, k, j; -1 where no block idles
+    $display("THROUGHPUT worst idle %0d cycles before job %0d block (%0d,%0d), worst gap within a block %0d cycles in job %0d block (%0d,%0d), %0d cycles within blocks in all",
+             worst_gap, worst_job, worst_job < 0 ? -1 : worst_block / 4, worst_job < 0 ? -1 : worst_block % 4,
+             worst_within, worst_within_job, worst_within_job < 0 ? -1 : worst_within_block / 4,
+             worst_within_job < 0 ? -1 : worst_within_block % 4, within_all);
+    $display("FIGURE cycles_per_block %0.3f", per_block_cycles);
   endtask
 
   // ==========================================================================
@@ -2819,6 +2963,8 @@ module mcdi_tb;
       idle_longest[j] = 0;
       idle_longest_beat[j] = 0;
     end
+    block_stats_reset();
+    source_stats_reset();
     irq_masked   = '{0, 0, 0};
     irq_unmasked = '{0, 0, 0};
     cycle_limit  = core_cycle + 300000;
@@ -2947,6 +3093,7 @@ module mcdi_tb;
     string run_name;
     string tests [$];
     string run_kind;
+    string throughput_case;
     run_name = "";
     void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("cases=%s", case_root));
@@ -2994,6 +3141,12 @@ module mcdi_tb;
         "clear_taken":  run_taken();
         "taken_resets": run_taken_resets();
         "taken_tiles":  run_taken_tiles();
+        "throughput": begin
+          if (!$value$plusargs("tput_case=%s", throughput_case))
+            fail("test throughput needs +tput_case=NAME, a case folder under the case root");
+          run_case(throughput_case, 1'b0, 0, 0, 1'b0, 1'b0);
+          print_throughput();
+        end
         "clear": begin
           run_clear(test_name == "clear_lock32" ? "clear32" : test_name == "clear_lock22" ? "clear22" :
                     test_name == "clear_idle" ? "clear_edges" : test_name,

@@ -24,6 +24,9 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     --Mdir "$OUT/obj" -o mcdi_tb $FILES > "$OUT/build.log" 2>&1 \
     || { tail -20 "$OUT/build.log"; exit 1; }
 
+# BUILD_ONLY=1 stops after the build (make throughput runs its own cases)
+[ -z "${BUILD_ONLY:-}" ] || exit 0
+
 STATUS=0
 for RUN in $RUNS; do
     LOG="$OUT/$RUN.log"
