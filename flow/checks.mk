@@ -94,3 +94,59 @@ docs-check-fail:
 	else \
 	    echo "docs-check rejects $(DOCS_BAD):"; grep "^$(DOCS_BAD):" $(DOCS_OUT)/bad.txt; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Output throughput on the throughput cases (tests/cases/tput_*, written by
+# model/gen_throughput.py): the bench built as tb/run_bench.sh builds it, the
+# test throughput on every case at full rate, a table and the verdict
+# against 256 cycles a block, OPEN while signoff/pending holds the own-key
+# row throughput_cases. The bad inputs: the pending list without that
+# row, judged on the same logs, which must fail on the cases over 256 (with
+# no such row in the pending list, a limit of 255, below any figure); and
+# case tput_first2 with one expected output beat changed, which must fail
+# the bench whatever the pending list holds.
+# ------------------------------------------------------------------------------
+THROUGHPUT_OUT   ?= build/throughput
+THROUGHPUT_JOBS  ?= 4
+THROUGHPUT_BENCH := $(THROUGHPUT_OUT)/obj/mcdi_tb
+THROUGHPUT_RUN    = python3 scripts/throughput.py --bench $(THROUGHPUT_BENCH) --cases tests/cases \
+                        --out $(THROUGHPUT_OUT) --jobs $(THROUGHPUT_JOBS)
+
+.PHONY: throughput throughput-bench throughput-fail
+
+# Built again only when the RTL, the models or the bench change
+$(THROUGHPUT_BENCH): $(wildcard rtl/*.sv) $(wildcard tb/models/*.sv) tb/mcdi_tb.sv tb/run_bench.sh
+	OUT=$(THROUGHPUT_OUT) BUILD_ONLY=1 tb/run_bench.sh
+
+throughput-bench: $(THROUGHPUT_BENCH)
+
+throughput: throughput-bench
+	$(THROUGHPUT_RUN) --pending signoff/pending
+
+throughput-fail: throughput-bench
+	@mkdir -p $(THROUGHPUT_OUT)
+	@grep -v '^throughput_cases[[:space:]]' signoff/pending > $(THROUGHPUT_OUT)/pending_without || true
+	@limit=256; grep -q '^throughput_cases[[:space:]]' signoff/pending || limit=255; \
+	if $(THROUGHPUT_RUN) --reuse --limit $$limit --pending $(THROUGHPUT_OUT)/pending_without \
+	        > $(THROUGHPUT_OUT)/fail.txt 2>&1; then \
+	    cat $(THROUGHPUT_OUT)/fail.txt; echo "make throughput passed without the pending row (limit $$limit)"; exit 1; \
+	elif ! grep -q "^THROUGHPUT FAIL: .* holds no row throughput_cases" $(THROUGHPUT_OUT)/fail.txt; then \
+	    cat $(THROUGHPUT_OUT)/fail.txt; echo "make throughput failed, but not on the cases over the limit"; exit 1; \
+	else \
+	    echo "make throughput rejects the cases over $$limit cycles a block without the pending row:"; \
+	    grep -e "is over" -e "^THROUGHPUT FAIL" $(THROUGHPUT_OUT)/fail.txt; \
+	fi
+	@rm -rf $(THROUGHPUT_OUT)/bad && mkdir -p $(THROUGHPUT_OUT)/bad && cp -r tests/cases/tput_first2 $(THROUGHPUT_OUT)/bad/
+	@python3 -c "import sys; p = sys.argv[1]; lines = open(p).read().split(chr(10)); \
+	    lines[1000] = format(int(lines[1000], 16) ^ 1, '020x'); open(p, 'w').write(chr(10).join(lines))" \
+	    $(THROUGHPUT_OUT)/bad/tput_first2/out.hex
+	@if python3 scripts/throughput.py --bench $(THROUGHPUT_BENCH) --cases $(THROUGHPUT_OUT)/bad \
+	        --out $(THROUGHPUT_OUT)/bad/logs --pending signoff/pending > $(THROUGHPUT_OUT)/bad.txt 2>&1; then \
+	    cat $(THROUGHPUT_OUT)/bad.txt; echo "make throughput passed a case with a wrong output beat"; exit 1; \
+	elif ! grep -q "^FAIL tput_first2: the bench run did not pass" $(THROUGHPUT_OUT)/bad.txt \
+	        || ! grep -q "^MISMATCH output beat 999 " $(THROUGHPUT_OUT)/bad/logs/tput_first2.log; then \
+	    cat $(THROUGHPUT_OUT)/bad.txt; echo "make throughput failed, but not on the wrong output beat"; exit 1; \
+	else \
+	    echo "make throughput rejects a case with a wrong output beat, pending row or not:"; \
+	    grep "^MISMATCH" $(THROUGHPUT_OUT)/bad/logs/tput_first2.log; \
+	fi
