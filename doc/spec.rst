@@ -305,8 +305,18 @@ it reaches at most four lines out.
 ------------------
 
 A full block takes one slot of 256 cycles and a block of the last block row
-takes 192, so that the output port never idles. In slot ``n`` the engine loads
-the reference of block ``n + 1`` with its centre candidate (16 rows, 12 in the
+takes 192. The output port still idles in the first three blocks of a job,
+and never later in it. At full rate on the throughput cases and ten other
+seeds of them (run record ``2026-12-23-throughput``) it idled 1 to 11
+cycles before the first missing line of block (0,2), only in jobs whose
+priming phase 4 ended less than 90 cycles before block (0,1) did, and 1 to
+9 cycles before or in blocks (0,0) and (0,1), only when priming phase 3
+ended less than 20 cycles before (0,0) began. A job from idle idles 0 to 4
+cycles at (0,2). The seven cases give 256.000 to 256.098 cycles per block
+(up to 256.571 with other seeds), the workload 256.000.
+
+In slot ``n`` the engine loads the reference of block ``n + 1`` with its
+centre candidate (16 rows, 12 in the
 last block row) and runs the three search steps (24, 20 and 18 rows). It
 refines block ``n`` pair by pair, two sub-blocks at a time on half the
 columns each, their final sums exactly four cycles apart. Each column keeps a
