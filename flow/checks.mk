@@ -150,3 +150,22 @@ throughput-fail: throughput-bench
 	    echo "make throughput rejects a case with a wrong output beat, pending row or not:"; \
 	    grep "^MISMATCH" $(THROUGHPUT_OUT)/bad/logs/tput_first2.log; \
 	fi
+
+# One whole 1080i field of natural video (30 tile jobs of 34 block rows),
+# not committed: the case is written under the build folder (about 46 MB)
+# and the bench is built to hold 2^20 beats
+FIELD_OUT   ?= build/throughput-field
+FIELD_BENCH := $(FIELD_OUT)/obj/mcdi_tb
+FIELD_CASE  := $(FIELD_OUT)/cases/tput_field1080/cfg.hex
+
+.PHONY: throughput-field
+
+$(FIELD_BENCH): $(wildcard rtl/*.sv) $(wildcard tb/models/*.sv) tb/mcdi_tb.sv tb/run_bench.sh
+	OUT=$(FIELD_OUT) BUILD_ONLY=1 VFLAGS="+define+TB_BEATS_LOG2=20" tb/run_bench.sh
+
+$(FIELD_CASE): model/gen_throughput.py model/gen_cases.py model/mcdi_model.py model/content.py
+	python3 model/gen_throughput.py --out $(FIELD_OUT)/cases --only tput_field1080
+
+throughput-field: $(FIELD_BENCH) $(FIELD_CASE)
+	python3 scripts/throughput.py --bench $(FIELD_BENCH) --cases $(FIELD_OUT)/cases --out $(FIELD_OUT) \
+	    --jobs 1 --pending signoff/pending

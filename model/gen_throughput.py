@@ -325,6 +325,15 @@ def write(case, out):
     return files, model, text
 
 
+# Not committed (about 46 MB of case files): one whole 1080i field of
+# natural video, 30 tile jobs of 34 block rows of one channel, for make
+# throughput-field, which writes it under the build folder
+EXTRA = {
+    "tput_field1080": lambda offset=0: interleaved_case("tput_field1080", natural_channel, 34, 30, (0,), 1,
+                                                        148 + offset),
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the throughput cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -333,8 +342,8 @@ def main():
     parser.add_argument("--seed-offset", type=int, default=0,
                         help="added to every seed, for trials outside tests/cases")
     arguments = parser.parse_args()
-    for name, build in CASES.items():
-        if arguments.only and name not in arguments.only:
+    for name, build in list(CASES.items()) + list(EXTRA.items()):
+        if (arguments.only and name not in arguments.only) or (name in EXTRA and not arguments.only):
             continue
         case = build(arguments.seed_offset)
         files, model, text = write(case, arguments.out)

@@ -65,7 +65,8 @@ def parse(case, log):
         match = SUMMARY.match(line)
         if match:
             result["rows"], result["jobs"] = int(match.group(2)), int(match.group(3))
-            result["per_block"] = float(match.group(7))
+            # exact, not the bench's rounded print: 256 cycles / beat count
+            result["per_block"] = 256.0 * int(match.group(6)) / int(match.group(5))
         match = WORST.match(line)
         if match:
             before, within = int(match.group(1)), int(match.group(5))
@@ -118,7 +119,7 @@ def main():
             broken.append(result)
         elif result["per_block"] > args.limit:
             over.append(result)
-        per_block = f"{result['per_block']:.3f}" if result["per_block"] is not None else "-"
+        per_block = f"{result['per_block']:.4f}" if result["per_block"] is not None else "-"
         worst = str(result["worst"]) if result["worst"] is not None else "-"
         print(f"{result['case']:<16} {str(result['rows'] or '-'):>10} {str(result['jobs'] or '-'):>5} "
               f"{per_block:>16} {worst:>10}  {result['where'] or '-':<31} "
@@ -127,7 +128,7 @@ def main():
     for result in broken:
         print(f"FAIL {result['case']}: the bench run did not pass, see {result['log']}")
     for result in over:
-        print(f"{result['case']}: cycles_per_block {result['per_block']:.3f} is over {args.limit:g}")
+        print(f"{result['case']}: cycles_per_block {result['per_block']:.4f} is over {args.limit:g}")
     if broken:
         print("THROUGHPUT FAIL")
         return 1

@@ -10,8 +10,12 @@ module mcdi_tb;
   // Sizes and register map
   // ==========================================================================
 
-  localparam int IN_BEATS_MAX  = 1 << 17;
-  localparam int OUT_BEATS_MAX = 1 << 17;
+  // +define+TB_BEATS_LOG2=20 holds a whole 1080i field (make throughput-field)
+`ifndef TB_BEATS_LOG2
+`define TB_BEATS_LOG2 17
+`endif
+  localparam int IN_BEATS_MAX  = 1 << `TB_BEATS_LOG2;
+  localparam int OUT_BEATS_MAX = 1 << `TB_BEATS_LOG2;
   localparam int JOBS_MAX      = 512;
   localparam int CHECKS_MAX    = 128;
   localparam int FIELDS_MAX    = 64;
@@ -20,7 +24,7 @@ module mcdi_tb;
   localparam int MISMATCH_MAX  = 4;
   localparam int CLEARS_MAX    = 8;
   localparam int CLEAR_WORDS   = 5;
-  localparam int BLOCKS_MAX    = 2048;
+  localparam int BLOCKS_MAX    = OUT_BEATS_MAX / 64;
   localparam int PRIMING_PHASES = 4;
 
   localparam logic [11:0] ADDR_ID             = 12'h000;

@@ -19,7 +19,7 @@ FILES="$RTL/mcdi_pkg.sv $RTL_UNITS $RTL/mcdi.sv $(ls tb/models/*.sv) tb/mcdi_tb.
 
 mkdir -p "$OUT"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    --x-initial unique --x-assign unique -j "$JOBS" --top-module mcdi_tb \
+    --x-initial unique --x-assign unique -j "$JOBS" --top-module mcdi_tb ${VFLAGS:-} \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$OUT/obj" -o mcdi_tb $FILES > "$OUT/build.log" 2>&1 \
     || { tail -20 "$OUT/build.log"; exit 1; }
