@@ -313,7 +313,8 @@ priming phase 4 ended less than 90 cycles before block (0,1) did, and 1 to
 9 cycles before or in blocks (0,0) and (0,1), only when priming phase 3
 ended less than 20 cycles before (0,0) began. A job from idle idles 0 to 4
 cycles at (0,2). The seven cases give 256.000 to 256.098 cycles per block
-(up to 256.571 with other seeds), the workload 256.000.
+(up to 256.571 with other seeds), a whole 1080i field 256.0002 (one idle
+cycle, in its first job) and the workload 256.000.
 
 In slot ``n`` the engine loads the reference of block ``n + 1`` with its
 centre candidate (16 rows, 12 in the

@@ -41,7 +41,9 @@ figures unchanged (``workload`` 256.00, 23,017 cycles).
 
 Every case interpolates in every job (checked by the generator). Each job
 of the 34-row cases is one tile wide, 64 columns, the size of one tile
-job of a 1080i field; a whole field (30 tiles) was not run (section 6).
+job of a 1080i field. A whole 1080i field was run as well (section 4): its
+case, ``tput_field1080``, is written under the build folder by ``make
+throughput-field`` and not committed (44 MB).
 
 The max-read vectors follow from sections 3 and 4.4 and the slot model.
 The search reads of a slot are the same for any vectors: step 4 always
@@ -92,7 +94,10 @@ needs. The natural cases reach the same 192 and 243 in some jobs.
    THROUGHPUT OPEN: 6 of 7 cases over 256, pending throughput_cases in signoff/pending
 
 The same test on the workload case (``+test=throughput
-+tput_case=workload``) gives 256.000 with no idle cycle. Without the
++tput_case=workload``) gives 256.000 with no idle cycle. The table above
+is of ``346efa0``, whose script printed three decimals; from ``46e61e4`` it
+judges cycles against beats exactly and prints four (256.0123, 256.0982,
+256.0057, 256.0025, 256.0536 and 256.0682 for the six cases over 256). Without the
 pending row ``make throughput`` exits 1 with ``THROUGHPUT FAIL: 6 of 7 cases
 over 256``, and ``make throughput-fail`` shows that and the failure of
 case ``tput_first2`` with one expected beat changed.
@@ -118,10 +123,28 @@ case's first output beat):
    THROUGHPUT idle job 10 block (0,2): 0 cycles before it, 6 within it (longest 6 before its
      beat 8); out at +18437 to +18698
 
-4. Where the output idles
+4. A whole 1080i field
+======================
+
+.. code-block:: text
+
+   $ make throughput-field
+   case             FIELD_ROWS  jobs cycles_per_block worst idle  where (before or in the block)  bench
+   tput_field1080           34    30         256.0002          1  in job 0 (0,2)                  PASS
+   THROUGHPUT OPEN: 1 of 1 cases over 256, pending throughput_cases in signoff/pending
+
+One channel's field of natural video, 30 tile jobs of 34 block rows,
+648,000 input and 1,036,800 output beats, every one equal to the model's;
+generation 75 s, bench build 7 min 27 s, simulation 23 s. The output
+idled once, 1 cycle before beat 8 of block (0,2) of the first job. The 29
+later tile jobs did not idle; their priming phases stalled 223 to 229
+cycles, phase 3 ended 8 to 13 cycles before block (0,0) began and phase 4
+101 to 104 cycles before block (0,1) ended.
+
+5. Where the output idles
 =========================
 
-In all cases and trials (section 5) the output idles only in the first
+In all cases, the field and the trials (section 6) the output idles only in the first
 three blocks of a job, (0,0) to (0,2), and never in a later block row, the
 last block row included. At (0,2) the gap falls before the block's first
 missing line: before the block in a bottom field, before its beat 8 in a
@@ -135,7 +158,7 @@ holds the columns of blocks (0,0) and (0,1), phase 4 those of (0,2) and
 (0,3)). ``s_axis_tready`` is low for 78 to 85 cycles of the 876 priming
 beats of a job from idle, and for 205 to 267 cycles of a later job's,
 whose priming also waits for the previous job's last blocks. Over the 504
-later jobs of all runs:
+later jobs of the seven cases and the trials (the field's 29 agree):
 
 - (0,2) idled in 44 of the 146 jobs whose phase 4 ended less than 90
   cycles before block (0,1) ended (60 to 89), and in none of the 358 with
@@ -152,7 +175,7 @@ priming phases, not at the stretched slots of section 4.4. The ports do
 not show how much of a later job's stall is the wait for the previous
 job's releases and how much the window write ports.
 
-5. Other seeds
+6. Other seeds
 ==============
 
 Ten other seeds of the small cases and four of the 34-row ones, written by
@@ -184,13 +207,11 @@ of the first job after blocks (0,0) and (0,1) have been sent (here 40 to
 45 cycles before (0,1) ends). About 90 stalled priming beats from idle was
 reproduced (78 to 85).
 
-6. Not run
+7. Not run
 ==========
 
-- A whole 1080i field, 30 tiles of 34 block rows: about 1.04 M cycles,
-  some 30 to 60 s of simulation at the measured speed, but 1,036,800
-  output beats against the bench's limit of 131,072 and about 46 MB of
-  case files. Each 34-row case is one tile wide.
+- A 1080i field of several channels or other content: the whole field
+  run is one channel of natural video.
 - Backpressure or source gaps: the cases run only at full rate.
 - The gate-level netlist: only the RTL was simulated.
 - Which internal wait (loader gate, write port or search) sets each gap:
