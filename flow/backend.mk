@@ -202,6 +202,7 @@ signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory final-checks-fail || status=1; \
+	$(MAKE) --no-print-directory throughput throughput-fail || status=1; \
 	echo "make $@: sign-off and own checks ended with status $$status"; \
 	exit $$status
 
