@@ -377,6 +377,7 @@ def block_cadence(windows, k, j, parity):
 
 class ChannelState:
     HISTORY = 8
+    FIELDS_RECORDED = 5
 
     def __init__(self):
         self.synced = False
@@ -384,6 +385,7 @@ class ChannelState:
         self.still_history = [0] * self.HISTORY      # index 0 is the newest field
         self.partner_history = [0] * self.HISTORY
         self.decisive_history = [0] * self.HISTORY
+        self.field_count = 0
         self.lock32 = False
         self.lock22 = False
         self.count32 = 0
@@ -397,6 +399,7 @@ class ChannelState:
         self.still_history = [0] * self.HISTORY
         self.partner_history = [0] * self.HISTORY
         self.decisive_history = [0] * self.HISTORY
+        self.field_count = 0
         self.lock32 = False
         self.lock22 = False
         self.count32 = 0
@@ -420,8 +423,12 @@ class ChannelState:
         self.partner_history = [prev] + self.partner_history[:-1]
         self.decisive_history = [decisive] + self.decisive_history[:-1]
 
+        # The 3:2 test reads five fields before this one, so it waits until
+        # the channel has recorded five fields since its reset or clear.
         hs = self.still_history
-        consistent32 = sum(hs[0:5]) == 1 and hs[0] == hs[5]
+        recorded = self.field_count == self.FIELDS_RECORDED
+        self.field_count = min(self.FIELDS_RECORDED, self.field_count + 1)
+        consistent32 = recorded and sum(hs[0:5]) == 1 and hs[0] == hs[5]
         consistent22 = (self.decisive_history[0] and self.decisive_history[1]
                         and self.partner_history[0] != self.partner_history[1])
 

@@ -242,32 +242,55 @@ def field_end(state, config, still, prev, decisive=True):
 
 
 def test_cadence32_lock_and_loss():
-    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x202)
+    # comb sums never decisive, so 2:2 stays out
+    config = m.Config(cad_still=10, cad_comb=100000, cad_lock=0x202)
     state = m.ChannelState()
-    # field 0 moving, field 1 repeated (inconsistent, hs[5] is empty)
+    # five fields to fill the history: 0 moving, 1 repeated, 2 to 4 moving.
+    # Fields 2 to 4 fit the 3:2 test, but hs[5] holds no field yet.
+    for still, prev in ((False, True), (True, True), (False, False), (False, True), (False, False)):
+        field_end(state, config, still, prev)
+        assert not state.lock32 and state.count32 == 0
+    # field 5 moving, field 6 repeats like field 1: the lock sets at the second
     field_end(state, config, False, True)
-    field_end(state, config, True, True)
-    assert not state.lock32 and state.count32 == 0
-    # fields 2 and 3 consistent: the lock sets at the second
-    field_end(state, config, False, False)
     assert state.count32 == 1
-    assert field_end(state, config, False, True)
+    assert field_end(state, config, True, True)
     assert state.lock32 and state.count32 == 0
-    # partner for field 4 comes from hp[4], field -1, empty: weave next
+    # partner for field 7 comes from hp[4], field 2: next
     assert state.mode == m.MODE_WEAVE_NEXT
-    field_end(state, config, False, True)
     field_end(state, config, False, False)
-    # field 6 repeats like field 1: consistent
-    field_end(state, config, True, True)
-    assert state.lock32 and state.count32 == 0
-    # hp[4] is field 2 (next), so field 7 weaves next
-    assert state.mode == m.MODE_WEAVE_NEXT
-    # an early repeat at field 7 is inconsistent, field 8 too: unlock
+    # hp[4] is field 3 (previous), so field 8 weaves previous
+    assert state.mode == m.MODE_WEAVE_PREV
+    for still, prev in ((False, True), (False, False), (False, True), (True, True)):
+        field_end(state, config, still, prev)
+        assert state.lock32 and state.count32 == 0
+    # an early repeat at field 12 is inconsistent, field 13 too: unlock
     field_end(state, config, True, True)
     assert state.lock32 and state.count32 == 1
     assert field_end(state, config, False, True)
     assert not state.lock32 and state.count32 == 0
     assert state.mode == m.MODE_INTERPOLATE
+
+
+def test_cadence32_waits_for_five_fields():
+    # LOCK_N 1 and a repeat in the first field: fields 1 to 4 fit the 3:2
+    # test on their newest five bits, but the field count holds it off
+    config = m.Config(cad_still=10, cad_comb=100000, cad_lock=0x101)
+    state = m.ChannelState()
+    for field in range(5):
+        field_end(state, config, field == 0, True, decisive=False)
+        assert not state.lock32 and state.count32 == 0 and state.mode == m.MODE_INTERPOLATE
+        assert state.field_count == field + 1
+    # field 5 repeats like field 0: the earliest lock
+    assert field_end(state, config, True, True, decisive=False)
+    assert state.lock32 and state.field_count == 5
+    # a clear empties the field count, and the five fields start again
+    assert state.clear_cadence()
+    assert state.field_count == 0
+    for field in range(5):
+        field_end(state, config, field == 0, True, decisive=False)
+        assert not state.lock32
+    assert field_end(state, config, True, True, decisive=False)
+    assert state.lock32
 
 
 def test_cadence22_lock_and_mode():
@@ -334,6 +357,7 @@ def test_clear_empties_the_cadence_state():
     assert state.status() == 0x10
     assert state.sums == [7, 8, 9]
     assert not any(state.still_history + state.partner_history + state.decisive_history)
+    assert state.field_count == 0
     # a second clear of an empty state drops nothing
     assert not state.clear_cadence()
     # the first field after a clear cannot be consistent with 2:2
