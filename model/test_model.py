@@ -745,6 +745,37 @@ def test_clear_other_outcome_files():
     assert out[:job_out[14]] == other_out[:job_out[14]] and out != other_out
 
 
+def generated_case(name):
+    """The case as the generator builds it, checked against its files."""
+    import gen_cases
+    case = gen_cases.CASES[name]()
+    files, model = gen_cases.run_case(case)
+    for file_name, (values, _) in files.items():
+        assert read_hex(os.path.join(CASES, name, file_name)) == values, f"{name}/{file_name}"
+    return gen_cases, case, files, model
+
+
+def test_film_start_cases():
+    built = {}
+    for name, lock_n, across in (("film_start", 1, [19, 29]), ("film_start2", 2, [19]), ("film_start3", 3, [])):
+        gen_cases, case, files, model = built[name] = generated_case(name)
+        assert case.config.lock_n == lock_n and case.jobs[0].channel == 8
+        # woven only within a film frame, no 3:2 lock in the five fields after
+        # the reset or the clear, and the fields that a 3:2 test without the
+        # field count weaves across film frames
+        try:
+            assert gen_cases.check_film_start(case, files, model) == across
+        except SystemExit as error:
+            raise AssertionError(str(error))
+        modes = [entry["mode"] for entry in model.trace]
+        assert modes[0] == m.MODE_INTERPOLATE and modes[-1] != m.MODE_INTERPOLATE
+    # field 16 first after the reset: field 19 woven with field 18, cleared at field 26
+    _, case, _, model = built["film_start"]
+    assert case.first_field == 16 and case.config.cad_lock == 0x201 and case.config.cad_still == 0
+    assert model.trace[3]["mode"] == m.MODE_WEAVE_PREV
+    assert [number for number, entry in enumerate(model.trace) if entry["clear"]] == [10]
+
+
 def main():
     global CASES
     parser = argparse.ArgumentParser(description="Self-checks of the reference model and its case files.")
