@@ -469,6 +469,38 @@ def check_film_start(case, files, model):
 
 
 # ============================================================================
+# Register resets that meet CAD_CLEAR writes
+# ============================================================================
+
+def reset_writes_case():
+    # Video on channel 5, one tile a field, never locked, so that a take
+    # changes no output. Requests taken at fields 1, 3 and 5.
+    rows, tiles, count = 2, 1, 7
+    height, width = 2 * (16 * rows - 4), 64 * tiles
+    rng = np.random.default_rng(42)
+    scene = Scene(height, width, [
+        Layer(world(rng, 130, 3), (1, -1)),
+        Layer(world(rng, 170, 2), (2, 3), region=(12, 16, 30, 30), moving=True),
+    ])
+    fields = {5: video_fields(scene, -1, count)}
+    order = [(5, number, 0) for number in range(count)]
+    config = Config(ctrl=0x20, field_rows=rows, cad_still=256, cad_comb=512, cad_lock=0x204)
+    case = Case("reset_writes", config, fields_per_job(fields, order, tiles), seed=106,
+                requests=[(job, 1 << 5, CLEAR_IDLE) for job in (1, 3, 5)])
+    case.unlocked = True
+    return case
+
+
+def check_unlocked_takes(case, model):
+    """Every request taken by its field start, no lock at any time."""
+    takes = [number for number, entry in enumerate(model.trace) if entry["clear"]]
+    if takes != [before for before, _, _ in case.requests] or model.cadence_events:
+        raise SystemExit(f"{case.name}: a request is not taken by its job, or a lock changes")
+    if any(entry["field_end"]["status"] & 0xC for entry in model.trace):
+        raise SystemExit(f"{case.name}: the channel locks")
+
+
+# ============================================================================
 # Taken clears on the stream of a released case
 # ============================================================================
 
@@ -667,6 +699,7 @@ CASES = {
     "film_start": lambda: film_start_case("film_start", 1, 1000, 16, 19, clear_at=26),
     "film_start2": lambda: film_start_case("film_start2", 2, 1000, 15, 10),
     "film_start3": lambda: film_start_case("film_start3", 3, 0xFFFFFFFF, 16, 11),
+    "reset_writes": reset_writes_case,
 }
 
 # Unlocked channel of case reset: a take at each field start, and takes
@@ -697,7 +730,9 @@ def main():
             across = check_film_start(case, files, model)
         elif hasattr(case, "film_frame"):
             check_cadence(case, files, model)
-        if case.requests:
+        if hasattr(case, "unlocked"):
+            check_unlocked_takes(case, model)
+        elif case.requests:
             check_clear(case, model)
             other = write_other(case, files, arguments.out)
             if other is not None:

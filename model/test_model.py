@@ -776,6 +776,19 @@ def test_film_start_cases():
     assert [number for number, entry in enumerate(model.trace) if entry["clear"]] == [10]
 
 
+def test_reset_writes_case_files():
+    folder = os.path.join(CASES, "reset_writes")
+    cfg = read_hex(os.path.join(folder, "cfg.hex"))
+    clears = read_hex(os.path.join(folder, "clears.hex"))
+    fields = read_hex(os.path.join(folder, "fields.hex"))
+    assert cfg[4] & 3 == 0 and cfg[11] == 3 and cfg[12] == 0
+    assert clears[0::5] == [1, 3, 5] and clears[1::5] == [5] * 3
+    assert clears[3::5] == [0x10] * 3 and not any(clears[4::5])
+    assert not any(status & 0xC for status in fields[5::6])
+    registers = read_hex(os.path.join(folder, "regs.hex"))
+    assert dict(zip(registers[0::2], registers[1::2]))[m.REG_IRQ_STATUS] == 0x9
+
+
 def main():
     global CASES
     parser = argparse.ArgumentParser(description="Self-checks of the reference model and its case files.")
