@@ -87,7 +87,7 @@
       "+test=texture,taken_tiles",
       "+test=errors,taken_resets",
       "+test=irq,clear_edges",
-      "+test=config,clear_idle"
+      "+test=config,clear_idle,film_start"
     ],
     "timescale": "1ns/1ps"
   },

@@ -612,6 +612,15 @@ module mcdi_tb;
   // Encoder stream sink
   // ==========================================================================
 
+  // Field ends read so far. With field_end_late a mismatch there fails the
+  // case at its register check, so that the outputs after it are still
+  // compared. With field_end_hold the sink holds the next job's first
+  // output beat until the field end has been read, so that a field-end
+  // mismatch shows ahead of the outputs that it causes.
+  int          field_next         = 0;
+  bit          field_end_late     = 1'b0;
+  bit          field_end_hold     = 1'b0;
+
   int          expect_index       = 0;
   int          expect_end         = 0;
   int          restart_first      = -1;
@@ -722,6 +731,9 @@ module mcdi_tb;
     int parity;
     sink_rng = xorshift(sink_rng);
     if (expect_index == sink_hold_index) return 1'b0;
+    if (field_end_hold && field_next < field_count && field_job(field_next) + 1 < job_count &&
+        expect_index == int'(job_first_out[field_job(field_next) + 1]))
+      return 1'b0;
     if (sink_pause > 0) begin
       sink_pause--;
       return 1'b0;
@@ -1154,7 +1166,6 @@ module mcdi_tb;
   endtask
 
   // Field ends: status registers after each field's cadence update
-  int field_next = 0;
 
   function automatic int field_job(input int n);
     return int'(field_ends[FIELD_WORDS * n]);
@@ -1214,7 +1225,8 @@ module mcdi_tb;
                   take >= 0 ? clear_status(job_take[take]) : 32'h0, what);
     if (n + 1 < field_count && expect_index >= int'(job_first_out[field_job(n + 1) + 1]) - 192)
       fail($sformatf("bench: the registers of field end %0d were read after the next field's last block started", n));
-    if (register_errors > 0) fail($sformatf("%0d register mismatches at a field end, listed above", register_errors));
+    if (register_errors > 0 && !field_end_late)
+      fail($sformatf("%0d register mismatches at a field end, listed above", register_errors));
   endtask
 
   // Only the first case of a run gives the cycles figure
@@ -1299,11 +1311,13 @@ module mcdi_tb;
     load_case(name);
     if (later) begin
       @(negedge core_clk);
-      axil_monitor_on = 1'b0;
-      first_in_cycle  = -1;
-      first_out_cycle = -1;
-      last_out_cycle  = -1;
-      out_taken       = 0;
+      axil_monitor_on    = 1'b0;
+      first_in_cycle     = -1;
+      first_out_cycle    = -1;
+      last_out_cycle     = -1;
+      out_taken          = 0;
+      held_count         = 0;
+      irq_status_cleared = '0;
     end
     power_on();
     configure_case();
@@ -2872,6 +2886,8 @@ module mcdi_tb;
     check_count = 0;
     field_count = 0;
     field_next  = 0;
+    field_end_late = 1'b0;
+    field_end_hold = 1'b0;
     case_name   = "";
 
     // Source
@@ -2947,6 +2963,7 @@ module mcdi_tb;
     string run_name;
     string tests [$];
     string run_kind;
+    string cases [$];
     run_name = "";
     void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("cases=%s", case_root));
@@ -2975,16 +2992,16 @@ module mcdi_tb;
         "cadence22":    run_kind = "case";
         "edges":        run_kind = "case";
         "texture":      run_kind = "case";
-        "clear_lock32", "clear_lock22", "clear_edges", "clear_channels", "clear_idle", "clear_resets":
-                        run_kind = "clear";
+        "clear_lock32", "clear_lock22", "clear_edges", "clear_channels", "clear_idle", "clear_resets",
+        "film_start":   run_kind = "clear";
         default:        run_kind = test_name;
       endcase
+      cases = {};
       case (run_kind)
-        "case":
-          for (int c = 0; c < (test_name == "texture" ? 2 : 1); c++)
-            run_case(c > 0 ? "tall" : test_name == "backpressure" ? "workload" : test_name, c > 0,
-                     test_name == "backpressure" ? 25 : 0, test_name == "backpressure" ? 30 : 0,
-                     test_name == "workload", test_name == "cadence32" || test_name == "cadence22");
+        "case": begin
+          cases.push_back(test_name == "backpressure" ? "workload" : test_name);
+          if (test_name == "texture") cases.push_back("tall");
+        end
         "reset_core":   run_reset_core();
         "reset_axil":   run_reset_axil();
         "registers":    run_registers();
@@ -2995,13 +3012,22 @@ module mcdi_tb;
         "taken_resets": run_taken_resets();
         "taken_tiles":  run_taken_tiles();
         "clear": begin
+          field_end_late = test_name == "film_start";
+          field_end_hold = test_name == "film_start";
           run_clear(test_name == "clear_lock32" ? "clear32" : test_name == "clear_lock22" ? "clear22" :
                     test_name == "clear_idle" ? "clear_edges" : test_name,
                     test_name == "clear_idle", test_name == "clear_resets");
           if (test_name == "clear_resets") clear_core_resets();
+          if (test_name == "film_start") cases = {"film_start2", "film_start3"};
         end
         default:        fail($sformatf("unknown run '+test=%s'", test_name));
       endcase
+
+      // Whole cases, each after both resets
+      foreach (cases[c])
+        run_case(cases[c], run_kind != "case" || c > 0, test_name == "backpressure" ? 25 : 0,
+                 test_name == "backpressure" ? 30 : 0, test_name == "workload",
+                 test_name == "cadence32" || test_name == "cadence22");
       if (tests.size() > 1) $display("test %s passed", test_name);
     end
     pass();
