@@ -79,7 +79,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=reset_core,clear_resets",
-      "+test=reset_axil",
+      "+test=reset_axil,reset_writes",
       "+test=registers,clear_channels",
       "+test=cadence32,clear_lock32",
       "+test=cadence22,clear_lock22",

@@ -2821,6 +2821,186 @@ module mcdi_tb;
   endtask
 
   // ==========================================================================
+  // Writes that meet a register reset
+  // ==========================================================================
+
+  // Placement of the write, by its AW and W handshake edge
+  localparam int MEET_E2      = 0;
+  localparam int MEET_E1      = 1;
+  localparam int MEET_PENDING = 2;
+  localparam int MEET_CONFIG  = 3;
+
+  int meet_errors = 0;
+
+  // One write placed against a register reset's assertion, counted in
+  // core edges from E1: handshake at E2 (response ready high), at E1
+  // (ready low from E1), or 30 core cycles before E1 (ready low, so the
+  // response is pending at E1). The pin rises 16 axil_clk cycles after E1.
+  // The port must stay quiet and show no response from E4 of the assertion
+  // to E5 of the release. The first beat of clear record r's job is released
+  // so that its sampling beat is the core edge sample_from_e1 after E1, and
+  // the next field start is held from there until the configuration has
+  // been written again.
+  task automatic reset_meets_write(input int kind, input logic [11:0] addr, input logic [31:0] value,
+                                   input int r, input int sample_from_e1);
+    longint e1;
+    longint handshake;
+    longint release_edge;
+    longint sample;
+    axil_monitor_on = 1'b0;
+    @(negedge core_clk);
+    while (axil_clk !== 1'b1) @(negedge core_clk);
+    e1 = core_cycle + 40;
+    handshake = kind == MEET_E1 ? e1 : kind == MEET_PENDING ? e1 - 30 : e1 + 2;
+    release_edge = e1 + 32;
+    sample = e1 + sample_from_e1;
+    if (r >= 0) held_release[r] = sample - 1;
+    forever begin
+      @(posedge core_clk);
+      if (core_cycle == handshake && (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1))
+        fail($sformatf("write of 0x%03h not taken at core edge %0d, E1 at %0d", addr, handshake, e1));
+      if (kind == MEET_PENDING && core_cycle == e1 && s_axil_bvalid !== 1'b1)
+        fail($sformatf("s_axil_bvalid low at E1 of a register reset, with the response to the write at core edge %0d not taken",
+                       handshake));
+      if ((core_cycle - e1) % 2 == 0 && core_cycle >= e1 + 6 && core_cycle <= release_edge + 10) begin
+        if (s_axil_bvalid !== 1'b0)
+          fail($sformatf("s_axil_bvalid high at axil edge E%0d of a register reset that met a write of 0x%03h",
+                         (core_cycle - e1) / 2 + 1, addr));
+        if (core_cycle <= release_edge + 8 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0))
+          fail($sformatf("AXI4-Lite write port ready at axil edge E%0d of a register reset", (core_cycle - e1) / 2 + 1));
+      end
+      if (core_cycle == release_edge + 10) break;
+      @(negedge core_clk);
+      if (core_cycle == e1 - 2) axil_rst_n = 1'b0;
+      if (core_cycle == handshake - 2) begin
+        s_axil_awaddr  = addr;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata   = value;
+        s_axil_wstrb   = 4'hF;
+        s_axil_wvalid  = 1'b1;
+        s_axil_bready  = kind == MEET_E2 || kind == MEET_CONFIG;
+      end
+      if (core_cycle == handshake) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+      end
+      if (r >= 0 && core_cycle == sample) source_hold_field = 1'b1;
+      if (core_cycle == release_edge) axil_rst_n = 1'b1;
+    end
+    @(negedge core_clk);
+    axil_idle();
+    axil_monitor_restart();
+    $display("register reset with E1 at core edge %0d and release after %0d: write of 0x%03h taken at %0d (E%0s)%s",
+             e1, release_edge, addr, handshake, kind == MEET_PENDING ? "1 - 30 core cycles" : kind == MEET_E1 ? "1" : "2",
+             r >= 0 ? $sformatf(", sampling beat of job %0d at %0d", clear_job(r), sample) : "");
+    if (r >= 0 && job_accept_cycle[clear_job(r)] != sample - 1)
+      fail($sformatf("bench: first beat of job %0d taken at s_axis at core edge %0d, planned %0d",
+                     clear_job(r), job_accept_cycle[clear_job(r)], sample - 1));
+  endtask
+
+  // A CAD_CLEAR write taken by its field start around a register reset:
+  // the job takes the one request, CH_STATUS[5] reads 0 once the job has
+  // ended, and the channel's next field start takes nothing, so CLEAR_TAKEN
+  // stays 0 after the reset has emptied IRQ_STATUS. A configuration write
+  // at E2 leaves the reset value.
+  task automatic reset_write_take(input int r, input int kind);
+    int          job;
+    int          channel;
+    int          next;
+    logic [31:0] status;
+    job = r >= 0 ? clear_job(r) : -1;
+    channel = r >= 0 ? clear_channel(r) : 0;
+    next = r >= 0 ? channel_field_start_after(job) : -1;
+    if (r >= 0) begin
+      if (next < 0) fail($sformatf("case reset_writes: no field start of channel %0d after job %0d", channel, job));
+      repeat (100) @(posedge core_clk);
+      if (s_axis_tready !== 1'b1 || expect_index != int'(job_first_out[job]) || m_axis_tvalid !== 1'b0)
+        fail($sformatf("bench: stream not stopped ahead of the sampling beat of job %0d", job));
+      reg_expect(ADDR_CTRL, case_cfg[4], "MODE_FORCE 0 ahead of the register reset");
+      held_expect(channel, 1'b0, "no request ahead of the write");
+    end
+
+    // Sampling beat at W2, E3 for a handshake at E2 and E2 for one at E1
+    reset_meets_write(kind, kind == MEET_CONFIG ? ADDR_CAD_LOCK : ADDR_CAD_CLEAR,
+                      kind == MEET_CONFIG ? 32'h0000_0301 : 32'(1) << channel, r,
+                      kind == MEET_E2 ? 4 : kind == MEET_E1 ? 2 : -20);
+    if (kind == MEET_CONFIG) begin
+      reg_expect(ADDR_CAD_LOCK, reg_reset(ADDR_CAD_LOCK), "after a write taken at E2 of a register reset");
+      return;
+    end
+    clear_take_job[channel] = -1;
+
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "reset value after a register reset that met a write");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, "reset value after a register reset that met a write");
+    if (irq !== 1'b0) fail("irq high after a register reset");
+    configure_case();
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0008);
+
+    while (expect_index < int'(job_first_out[job + 1])) @(posedge core_clk);
+    reg_read(ADDR_CH_STATUS + 12'(4 * channel), status);
+    if (status[5] !== 1'b0) begin
+      meet_errors++;
+      $display("MISMATCH register 0x%03h (CH_STATUS[5] of channel %0d after job %0d, whose field start took the write met by the register reset): expected 0 got 0x%08h",
+               ADDR_CH_STATUS + 12'(4 * channel), channel, job, status);
+    end
+
+    @(negedge core_clk);
+    source_hold_field = 1'b0;
+    while (expect_index <= int'(job_first_out[next])) @(posedge core_clk);
+    repeat (8) @(posedge axil_clk);
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_CLEAR_TAKEN] !== 1'b0 || irq !== 1'b0) begin
+      meet_errors++;
+      $display("MISMATCH register 0x%03h (IRQ_STATUS[3] after the field start of job %0d, the next of channel %0d): expected 0 got 0x%08h, irq %0d",
+               ADDR_IRQ_STATUS, next, channel, status, irq);
+    end
+  endtask
+
+  // Case reset_writes: takes at three field starts, each meeting a register
+  // reset, then a configuration write at E2 of one
+  task automatic run_reset_writes();
+    int r_next;
+    load_case("reset_writes");
+    if (clear_count != 3) fail("case reset_writes does not hold three takes");
+    power_on();
+    configure_case();
+    held_errors = 0;
+    meet_errors = 0;
+    field_end_late = 1'b1;
+    taken_stream_begin();
+    r_next = 0;
+    while (expect_index < expect_end) begin
+      if (field_ended(field_next)) begin
+        check_field_end(field_next);
+        field_next++;
+      end else if (r_next < clear_count && taken_due(r_next)) begin
+        reset_write_take(r_next, r_next == 0 ? MEET_E2 : r_next == 1 ? MEET_E1 : MEET_PENDING);
+        r_next++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    if (r_next != clear_count) fail("bench: not every take was placed");
+    stream_finish();
+    while (field_next < field_count) begin
+      check_field_end(field_next);
+      field_next++;
+    end
+    if (meet_errors > 0) fail($sformatf("%0d CLEAR_PENDING or CLEAR_TAKEN mismatches after register resets, listed above", meet_errors));
+
+    // The takes ahead of the last register reset are lost with IRQ_STATUS
+    irq_status_cleared = 32'h0000_0008;
+    irq_enable_expect  = 8;
+    check_case_registers();
+    reset_write_take(-1, MEET_CONFIG);
+    if (register_errors > 0) fail($sformatf("%0d register mismatches, listed above", register_errors));
+    if (held_errors > 0) fail($sformatf("%0d CH_STATUS[5] mismatches, listed above", held_errors));
+    print_figures(1'b0);
+    $display("run %s: %0d takes around register resets, %0d field ends, %0d output beats compared", test_name,
+             clear_count, field_count, out_taken);
+  endtask
+
+  // ==========================================================================
   // Restart between the tests of a run
   // ==========================================================================
 
@@ -3004,6 +3184,7 @@ module mcdi_tb;
         end
         "reset_core":   run_reset_core();
         "reset_axil":   run_reset_axil();
+        "reset_writes": run_reset_writes();
         "registers":    run_registers();
         "errors":       run_errors();
         "irq":          run_irq();

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 OUT=${OUT:-build/tb}
 JOBS=${JOBS:-3}
 PERIOD_NS=${PERIOD_NS:-0.909}
-RUNS=${*:-"workload backpressure reset_core,clear_resets reset_axil registers,clear_channels cadence32,clear_lock32
+RUNS=${*:-"workload backpressure reset_core,clear_resets reset_axil,reset_writes registers,clear_channels cadence32,clear_lock32
            cadence22,clear_lock22 edges,clear_taken texture,taken_tiles errors,taken_resets irq,clear_edges config,clear_idle,film_start"}
 
 # Package first, top last, models and bench after the RTL
