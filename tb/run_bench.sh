@@ -31,7 +31,7 @@ for RUN in $RUNS; do
     VERDICT=$(grep -E '^BENCH (PASS|FAIL)' "$LOG" | tail -1)
     SECONDS_CPU=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$LOG")
     FIGURES=$(grep '^FIGURE' "$LOG" | sed 's/^FIGURE //' | tr '\n' ' ')
-    printf '%-26s %6s s  %s  %s\n' "$RUN" "${SECONDS_CPU:-?}" "${VERDICT:-no verdict}" "$FIGURES"
+    printf '%-30s %6s s  %s  %s\n' "$RUN" "${SECONDS_CPU:-?}" "${VERDICT:-no verdict}" "$FIGURES"
     case "$VERDICT" in
         "BENCH PASS") ;;
         *) STATUS=1 ;;
