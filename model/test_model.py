@@ -242,32 +242,55 @@ def field_end(state, config, still, prev, decisive=True):
 
 
 def test_cadence32_lock_and_loss():
-    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x202)
+    # comb sums never decisive, so 2:2 stays out
+    config = m.Config(cad_still=10, cad_comb=100000, cad_lock=0x202)
     state = m.ChannelState()
-    # field 0 moving, field 1 repeated (inconsistent, hs[5] is empty)
+    # five fields to fill the history: 0 moving, 1 repeated, 2 to 4 moving.
+    # Fields 2 to 4 fit the 3:2 test, but hs[5] holds no field yet.
+    for still, prev in ((False, True), (True, True), (False, False), (False, True), (False, False)):
+        field_end(state, config, still, prev)
+        assert not state.lock32 and state.count32 == 0
+    # field 5 moving, field 6 repeats like field 1: the lock sets at the second
     field_end(state, config, False, True)
-    field_end(state, config, True, True)
-    assert not state.lock32 and state.count32 == 0
-    # fields 2 and 3 consistent: the lock sets at the second
-    field_end(state, config, False, False)
     assert state.count32 == 1
-    assert field_end(state, config, False, True)
+    assert field_end(state, config, True, True)
     assert state.lock32 and state.count32 == 0
-    # partner for field 4 comes from hp[4], field -1, empty: weave next
+    # partner for field 7 comes from hp[4], field 2: next
     assert state.mode == m.MODE_WEAVE_NEXT
-    field_end(state, config, False, True)
     field_end(state, config, False, False)
-    # field 6 repeats like field 1: consistent
-    field_end(state, config, True, True)
-    assert state.lock32 and state.count32 == 0
-    # hp[4] is field 2 (next), so field 7 weaves next
-    assert state.mode == m.MODE_WEAVE_NEXT
-    # an early repeat at field 7 is inconsistent, field 8 too: unlock
+    # hp[4] is field 3 (previous), so field 8 weaves previous
+    assert state.mode == m.MODE_WEAVE_PREV
+    for still, prev in ((False, True), (False, False), (False, True), (True, True)):
+        field_end(state, config, still, prev)
+        assert state.lock32 and state.count32 == 0
+    # an early repeat at field 12 is inconsistent, field 13 too: unlock
     field_end(state, config, True, True)
     assert state.lock32 and state.count32 == 1
     assert field_end(state, config, False, True)
     assert not state.lock32 and state.count32 == 0
     assert state.mode == m.MODE_INTERPOLATE
+
+
+def test_cadence32_waits_for_five_fields():
+    # LOCK_N 1 and a repeat in the first field: fields 1 to 4 fit the 3:2
+    # test on their newest five bits, but the field count holds it off
+    config = m.Config(cad_still=10, cad_comb=100000, cad_lock=0x101)
+    state = m.ChannelState()
+    for field in range(5):
+        field_end(state, config, field == 0, True, decisive=False)
+        assert not state.lock32 and state.count32 == 0 and state.mode == m.MODE_INTERPOLATE
+        assert state.field_count == field + 1
+    # field 5 repeats like field 0: the earliest lock
+    assert field_end(state, config, True, True, decisive=False)
+    assert state.lock32 and state.field_count == 5
+    # a clear empties the field count, and the five fields start again
+    assert state.clear_cadence()
+    assert state.field_count == 0
+    for field in range(5):
+        field_end(state, config, field == 0, True, decisive=False)
+        assert not state.lock32
+    assert field_end(state, config, True, True, decisive=False)
+    assert state.lock32
 
 
 def test_cadence22_lock_and_mode():
@@ -334,6 +357,7 @@ def test_clear_empties_the_cadence_state():
     assert state.status() == 0x10
     assert state.sums == [7, 8, 9]
     assert not any(state.still_history + state.partner_history + state.decisive_history)
+    assert state.field_count == 0
     # a second clear of an empty state drops nothing
     assert not state.clear_cadence()
     # the first field after a clear cannot be consistent with 2:2
@@ -751,6 +775,50 @@ def test_throughput_case_files():
         assert all(sum(gen_throughput.band_reads(j, other)[:2]) <= 19 for other in range(-7, 8))
     assert "The model's search, refinement and final vectors equal these in all 408 blocks" in \
         open(os.path.join(CASES, "tput_maxread34", "README")).read()
+
+
+def generated_case(name):
+    """The case as the generator builds it, checked against its files."""
+    import gen_cases
+    case = gen_cases.CASES[name]()
+    files, model = gen_cases.run_case(case)
+    for file_name, (values, _) in files.items():
+        assert read_hex(os.path.join(CASES, name, file_name)) == values, f"{name}/{file_name}"
+    return gen_cases, case, files, model
+
+
+def test_film_start_cases():
+    built = {}
+    for name, lock_n, across in (("film_start", 1, [19, 29]), ("film_start2", 2, [19]), ("film_start3", 3, [])):
+        gen_cases, case, files, model = built[name] = generated_case(name)
+        assert case.config.lock_n == lock_n and case.jobs[0].channel == 8
+        # woven only within a film frame, no 3:2 lock in the five fields after
+        # the reset or the clear, and the fields that a 3:2 test without the
+        # field count weaves across film frames
+        try:
+            assert gen_cases.check_film_start(case, files, model) == across
+        except SystemExit as error:
+            raise AssertionError(str(error))
+        modes = [entry["mode"] for entry in model.trace]
+        assert modes[0] == m.MODE_INTERPOLATE and modes[-1] != m.MODE_INTERPOLATE
+    # field 16 first after the reset: field 19 woven with field 18, cleared at field 26
+    _, case, _, model = built["film_start"]
+    assert case.first_field == 16 and case.config.cad_lock == 0x201 and case.config.cad_still == 0
+    assert model.trace[3]["mode"] == m.MODE_WEAVE_PREV
+    assert [number for number, entry in enumerate(model.trace) if entry["clear"]] == [10]
+
+
+def test_reset_writes_case_files():
+    folder = os.path.join(CASES, "reset_writes")
+    cfg = read_hex(os.path.join(folder, "cfg.hex"))
+    clears = read_hex(os.path.join(folder, "clears.hex"))
+    fields = read_hex(os.path.join(folder, "fields.hex"))
+    assert cfg[4] & 3 == 0 and cfg[11] == 3 and cfg[12] == 0
+    assert clears[0::5] == [1, 3, 5] and clears[1::5] == [5] * 3
+    assert clears[3::5] == [0x10] * 3 and not any(clears[4::5])
+    assert not any(status & 0xC for status in fields[5::6])
+    registers = read_hex(os.path.join(folder, "regs.hex"))
+    assert dict(zip(registers[0::2], registers[1::2]))[m.REG_IRQ_STATUS] == 0x9
 
 
 def main():

@@ -9,8 +9,8 @@ cd "$(dirname "$0")/.."
 OUT=${OUT:-build/tb}
 JOBS=${JOBS:-3}
 PERIOD_NS=${PERIOD_NS:-0.909}
-RUNS=${*:-"workload backpressure reset_core,clear_resets reset_axil registers,clear_channels cadence32,clear_lock32
-           cadence22,clear_lock22 edges,clear_taken texture,taken_tiles errors,taken_resets irq,clear_edges config,clear_idle"}
+RUNS=${*:-"workload backpressure reset_core,clear_resets reset_axil,reset_writes registers,clear_channels cadence32,clear_lock32
+           cadence22,clear_lock22 edges,clear_taken texture,taken_tiles errors,taken_resets irq,clear_edges config,clear_idle,film_start"}
 
 # Package first, top last, models and bench after the RTL
 RTL=${RTL:-rtl}
@@ -34,7 +34,7 @@ for RUN in $RUNS; do
     VERDICT=$(grep -E '^BENCH (PASS|FAIL)' "$LOG" | tail -1)
     SECONDS_CPU=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$LOG")
     FIGURES=$(grep '^FIGURE' "$LOG" | sed 's/^FIGURE //' | tr '\n' ' ')
-    printf '%-26s %6s s  %s  %s\n' "$RUN" "${SECONDS_CPU:-?}" "${VERDICT:-no verdict}" "$FIGURES"
+    printf '%-30s %6s s  %s  %s\n' "$RUN" "${SECONDS_CPU:-?}" "${VERDICT:-no verdict}" "$FIGURES"
     case "$VERDICT" in
         "BENCH PASS") ;;
         *) STATUS=1 ;;
