@@ -92,6 +92,7 @@ module mcdi_cadence
   } field_sums_t;
 
   typedef struct packed {
+    logic [2:0] fields;
     logic [4:0] history_still;
     logic [3:0] history_prev;
     logic       decisive;
@@ -116,6 +117,7 @@ module mcdi_cadence
   logic [31:0] comb_prev_total;
   logic [31:0] comb_next_total;
   logic [4:0]  newest_still;
+  logic        history_full;
   logic        consistent32;
   logic        consistent22;
   logic [3:0]  count32_step;
@@ -250,8 +252,12 @@ module mcdi_cadence
   // Channel state update
 
   // One still field among the newest five, repeated five fields later
+  // The test and the 3:2 mode select read history bits of the five fields
+  // before this one, so no field is consistent with 3:2 until five fields
+  // have been recorded since the reset or the clear.
   assign newest_still = {state_old.history_still[3:0], still};
-  assign consistent32 = (newest_still != 5'd0) && ((newest_still & (newest_still - 5'd1)) == 5'd0)
+  assign history_full = state_old.fields == 3'd5;
+  assign consistent32 = history_full && (newest_still != 5'd0) && ((newest_still & (newest_still - 5'd1)) == 5'd0)
                         && (still == state_old.history_still[4]);
   assign consistent22 = decisive & state_old.decisive & (prev != state_old.history_prev[0]);
 
@@ -260,6 +266,7 @@ module mcdi_cadence
   assign count22_step = (consistent22 != state_old.lock22) ? state_old.count22 + 4'd1 : 4'd0;
 
   always_comb begin
+    state_write.fields        = history_full ? 3'd5 : state_old.fields + 3'd1;
     state_write.history_still = {state_old.history_still[3:0], still};
     state_write.history_prev  = {state_old.history_prev[2:0], prev};
     state_write.decisive      = decisive;

@@ -88,6 +88,8 @@ module mcdi_regs (
   logic [3:0]  write_strobe;
   logic [31:0] write_mask;
   logic        write_enable;
+  logic        write_done;
+  logic        write_done_next;
   logic        bvalid_next;
   logic        address_held_next;
   logic        data_held_next;
@@ -102,18 +104,24 @@ module mcdi_regs (
   logic [3:0]  irq_set;
 
   // Write channel
+  // A write is marked performed until its B handshake. bvalid cannot mark it,
+  // because the port reset drops bvalid at E3 while the held address and data
+  // stay set until E4, and the write would be performed a second time.
   assign address_held_next = (address_held | (s_axil_awvalid & s_axil_awready)) & ~(s_axil_bvalid & s_axil_bready);
   assign data_held_next    = (data_held | (s_axil_wvalid & s_axil_wready)) & ~(s_axil_bvalid & s_axil_bready);
-  assign write_enable      = address_held & data_held & ~s_axil_bvalid;
+  assign write_enable      = address_held & data_held & ~write_done;
+  assign write_done_next   = (write_done | write_enable) & ~(s_axil_bvalid & s_axil_bready);
   assign bvalid_next       = (s_axil_bvalid & ~s_axil_bready) | write_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       address_held <= 1'b0;
       data_held    <= 1'b0;
+      write_done   <= 1'b0;
     end else begin
       address_held <= address_held_next;
       data_held    <= data_held_next;
+      write_done   <= write_done_next;
     end
   end
 
