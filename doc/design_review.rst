@@ -206,3 +206,27 @@ and the test or run that covers each are listed in the table below.
         flow's clock layers)                                        and skew are reported before and after         sign-off's clocks and slack
                                                                                                                    on the ECO layout
    ==== ============================================== ============ ============================================== ==============================
+
+7. Defects of release 1.3
+=========================
+
+Two defects of release 1.3 were shown at the ports after its record run.
+Both are mended in the RTL of release 1.4 (specification, section 12), and
+each is listed in the table below with the test that covers it.
+
+.. table:: Defects of release 1.3
+
+   ==== ============================================== ============ ============================================== ==============================
+   ID   Failing case                                   Severity     Fix                                            Covered by
+   ==== ============================================== ============ ============================================== ==============================
+   D1   With LOCK_N below 4, 3:2 film from an empty    blocks the   A field count per channel holds the 3:2 test   Bench run
+        history locks on history bits that read 0      function     off until five fields are recorded since the   ``config,clear_idle,film_start``
+        after a reset or a clear, and a field is                    reset or the clear (specification, section     (cases ``film_start``,
+        woven with a field of another film frame                    3.8)                                           ``film_start2``,
+                                                                                                                   ``film_start3``)
+   D2   A write that meets a register reset's          blocks the   A write is marked performed until its B        Bench run
+        assertion is performed again in the cycle      function     handshake, not by ``s_axil_bvalid``            ``reset_axil,reset_writes``
+        from E3 to E4, so one CAD_CLEAR write gives                 (interface specification, section 3.1)         (case ``reset_writes``)
+        two clears and CLEAR_PENDING reads 1 after
+        the job
+   ==== ============================================== ============ ============================================== ==============================

@@ -563,7 +563,9 @@ and 8).
 Release 1.1 adds six runs of the cadence clear and the CAD_CLEAR checks of
 the ``registers`` run (section 9.4). Release 1.3 adds three tests of the
 taken-clear interrupt to the runs ``edges``, ``texture`` and ``errors``, and
-bit 3 to the register checks (section 11.6).
+bit 3 to the register checks (section 11.6). Release 1.4 adds the tests
+``film_start`` and ``reset_writes`` to the runs ``config`` and ``reset_axil``
+(section 12.3).
 
 9. Release 1.1
 ==============
@@ -985,10 +987,70 @@ Three tests run them, in the runs listed below.
    ======================== ============== ===========================================================
 
 Fourteen hand-made mutants of the change (``eco/clear_taken_mutants.py``,
-``make metal-mutants`` on the patched copy) must each fail a bench run that
+``make metal-mutants`` on the patched copy at commit ``95dbcfb``) must each fail a bench run that
 covers it, and the same script with a mutation replaced by no change must
 fail (``make metal-mutants-fail``). One of them, the hold of CLEAR_TAKEN
 without its merge, cannot fail any run, because of the take spacing of
 section 11.2, and is listed as equivalent. The project's own checks run
 again on the ECO layout, the scan shift through every chain of the ECO
 netlist and reset X over the new flip-flops among them.
+
+12. Release 1.4
+===============
+
+12.1 Change
+-----------
+
+Release 1.4 carries release 1.3's CLEAR_TAKEN interrupt (section 11.1) in
+the main line's own RTL, with two mends:
+
+- the field count of section 3.8, so that no 3:2 lock rests on history bits
+  that no field has written since the channel's reset or cadence clear;
+- a write that meets a register reset's assertion, or whose response is
+  still pending then, is performed exactly once (interface specification,
+  section 3.1). The register file marks a write performed until its B
+  handshake, since the port reset drops ``s_axil_bvalid`` at E3 while the
+  held address and data stay set until E4.
+
+The field count adds three flip-flops to each channel's cadence state and
+the write flag one to the register file. No port, register field or other
+timing changes.
+
+12.2 Layout and sign-off
+------------------------
+
+Release 1.4 is a new layout on the released outline, pins, macros, grid and
+feed points of release 1.1, made by the release 1.2 flow (section 10.5) with
+its spare cells, and not an ECO. Its sign-off is the main configuration's,
+with release 1.2's limits and goals, and the record check compares it with
+release 1.2's figures. The metal-only ECO of section 11.4 is not part of its
+build.
+
+12.3 Verification of release 1.4
+--------------------------------
+
+The reference model keeps the field count, and the cases are written again
+from it. Three cases change: ``cadence32`` and ``clear32`` lock later, and
+the 3:2 channel of ``clear_channels`` as well. Two tests are added to
+existing runs, so the bench keeps twelve runs.
+
+.. table:: Tests of release 1.4
+
+   ============================= ============ ==========================================================
+   Run                           Test         Checks
+   ============================= ============ ==========================================================
+   config,clear_idle,film_start  film_start   Cases ``film_start``, ``film_start2`` and ``film_start3``:
+                                              3:2 film on one channel from an empty history with
+                                              LOCK_N 1, 2 and 3, and after a cadence clear. No 3:2 lock
+                                              in the five fields after the reset or the clear, and no
+                                              field woven with a field of another film frame
+   reset_axil,reset_writes       reset_writes Case ``reset_writes``: CAD_CLEAR writes that meet a
+                                              register reset's assertion at E2, at E1 with the response
+                                              held off and 30 core cycles before E1 with the response
+                                              pending. CH_STATUS[5] reads 0 after the job, the next field
+                                              start takes no second clear and sets no CLEAR_TAKEN, and
+                                              the port gives no response from E4
+   ============================= ============ ==========================================================
+
+Both tests fail on the RTL without the mends, with CH_STATUS and output
+mismatches, and pass with them.
