@@ -176,8 +176,9 @@ are cleared:
 - the field is consistent with 3:2 when ``nf`` was 5 before this field, exactly
   one of the newest five ``hs`` bits is set and the newest equals the one five
   fields older;
-- the field is consistent with 2:2 when it and the field before are decisive
-  and ``prev`` differs from the field before's;
+- the field is consistent with 2:2 when ``nf`` was 5 before this field, none
+  of the newest five ``hs`` bits is set, it and the field before are
+  decisive and ``prev`` differs from the field before's;
 - each cadence has a counter and a lock. Unlocked, a consistent field adds one
   and an inconsistent one clears the counter, and the lock sets when the
   counter reaches or exceeds LOCK_N. Locked, an inconsistent field adds one and
@@ -187,17 +188,25 @@ are cleared:
 - the mode for the channel's next field is weave with the partner that the
   3:2 history gives for the same phase (``hp`` of four fields before: previous
   if set) when 3:2 is locked, else weave with the field opposite to this
-  field's partner when 2:2 is locked, else interpolate.
+  field's partner when 2:2 is locked and this field is decisive, else
+  interpolate.
 
 The update of a field is complete before the next job starts its first
 sub-block refinement, and a job uses the mode of its channel at that moment.
 The fields of a channel's first job after reset see empty histories. The 3:2
 test and the 3:2 mode select read the ``hs`` and ``hp`` bits of the five
 fields before the one being updated, so the field count holds the 3:2 test
-off until all five hold fields that the channel has received. The earliest
-3:2 lock is therefore at the update of the sixth field after a reset or a
-clear, with LOCK_N at 1. The 2:2 test needs no count, because the field
-before is not decisive while the history is empty.
+off until all five hold fields that the channel has received. The 2:2 test
+reads the same ``hs`` bits, so the earliest lock of either cadence is at the
+update of the sixth field after a reset or a clear, with LOCK_N at 1.
+
+In 3:2 film the last field of a three-field frame, the two-field frame and
+the first field of the next three-field frame are decisive with alternating
+``prev``, as in 2:2 film. The middle field of the three-field frame is still
+and not decisive, so the still bit keeps 3:2 film from counting as 2:2,
+while 2:2 film in motion has no still field. A field that is not decisive
+shows no partner, so under a 2:2 lock alone the field after it is
+interpolated.
 
 From release 1.1 a channel's state can also be emptied by a cadence clear
 (interface specification, section 6.5). The request is taken with the

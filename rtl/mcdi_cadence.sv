@@ -259,7 +259,12 @@ module mcdi_cadence
   assign history_full = state_old.fields == 3'd5;
   assign consistent32 = history_full && (newest_still != 5'd0) && ((newest_still & (newest_still - 5'd1)) == 5'd0)
                         && (still == state_old.history_still[4]);
-  assign consistent22 = decisive & state_old.decisive & (prev != state_old.history_prev[0]);
+  // Two decisive fields in a row with opposite partners, and no still field
+  // among the newest five: 3:2 film has a still field in every five, whose
+  // neighbours alternate like 2:2, so the still bits must all hold fields
+  // that the channel has received and none may be set.
+  assign consistent22 = history_full && (newest_still == 5'd0)
+                        && decisive && state_old.decisive && (prev != state_old.history_prev[0]);
 
   // Unlocked counters count consistent fields, locked ones inconsistent fields
   assign count32_step = (consistent32 != state_old.lock32) ? state_old.count32 + 4'd1 : 4'd0;
@@ -297,7 +302,9 @@ module mcdi_cadence
     // this one, which leaves the stored history with this update.
     if (state_write.lock32) begin
       state_write.mode = state_old.history_prev[3] ? MODE_WEAVE_PREV : MODE_WEAVE_NEXT;
-    end else if (state_write.lock22) begin
+    end else if (state_write.lock22 && decisive) begin
+      // A field that is not decisive does not show its partner, so the next
+      // field is interpolated.
       state_write.mode = prev ? MODE_WEAVE_NEXT : MODE_WEAVE_PREV;
     end else begin
       state_write.mode = MODE_INTERPOLATE;
