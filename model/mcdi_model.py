@@ -423,13 +423,16 @@ class ChannelState:
         self.partner_history = [prev] + self.partner_history[:-1]
         self.decisive_history = [decisive] + self.decisive_history[:-1]
 
-        # The 3:2 test reads five fields before this one, so it waits until
+        # Both tests read five fields before this one, so they wait until
         # the channel has recorded five fields since its reset or clear.
+        # A still field among the newest five marks 3:2 film, whose decisive
+        # fields alternate like 2:2 around its two-field frame.
         hs = self.still_history
         recorded = self.field_count == self.FIELDS_RECORDED
         self.field_count = min(self.FIELDS_RECORDED, self.field_count + 1)
         consistent32 = recorded and sum(hs[0:5]) == 1 and hs[0] == hs[5]
-        consistent22 = (self.decisive_history[0] and self.decisive_history[1]
+        consistent22 = (recorded and sum(hs[0:5]) == 0
+                        and self.decisive_history[0] and self.decisive_history[1]
                         and self.partner_history[0] != self.partner_history[1])
 
         before = (self.lock32, self.lock22)
@@ -440,7 +443,7 @@ class ChannelState:
 
         if self.lock32:
             self.mode = MODE_WEAVE_PREV if self.partner_history[4] else MODE_WEAVE_NEXT
-        elif self.lock22:
+        elif self.lock22 and decisive:
             self.mode = MODE_WEAVE_NEXT if self.partner_history[0] else MODE_WEAVE_PREV
         else:
             self.mode = MODE_INTERPOLATE
