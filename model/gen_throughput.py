@@ -13,7 +13,8 @@ cycles_per_block (specification, section 8) and where the output idles:
   (specification, section 4.4), checked on the slot model's counts;
 - tput_natural34: FIELD_ROWS 34, one tile wide, three jobs of natural video
   with small motion;
-- tput_first2: one job of FIELD_ROWS 2 from idle;
+- tput_first2 and tput_first2_odd: one job of FIELD_ROWS 2 from idle, of
+  parity 0 and 1, on the same scene;
 - tput_natural2 and tput_noise2: FIELD_ROWS 2, four interleaved channels,
   16 and 8 jobs;
 - tput_natural3 and tput_noise3: FIELD_ROWS 3, four interleaved channels,
@@ -192,9 +193,10 @@ def noise_channel(rng, rows, tiles, last_field, parity_of_zero):
     return fields
 
 
-def interleaved_case(name, content, rows, tiles, channels, field_count, seed, ctrl=0x20):
+def interleaved_case(name, content, rows, tiles, channels, field_count, seed, ctrl=0x20, parity=0):
     rng = np.random.default_rng(seed)
-    channel_fields = {channel: content(rng, rows, tiles, field_count, channel % 2) for channel in channels}
+    channel_fields = {channel: content(rng, rows, tiles, field_count, (channel + parity) % 2)
+                      for channel in channels}
     order = [(channel, number, tile) for number in range(field_count)
              for tile in range(tiles) for channel in channels]
     blocks = 4 * rows * tiles
@@ -216,6 +218,8 @@ CASES = {
     "tput_maxread34": lambda offset=0: maxread_case(seed=41 + offset),
     "tput_natural34": natural34_case,
     "tput_first2": lambda offset=0: interleaved_case("tput_first2", natural_channel, 2, 1, (0,), 1, 143 + offset),
+    "tput_first2_odd": lambda offset=0: interleaved_case("tput_first2_odd", natural_channel, 2, 1, (0,), 1,
+                                                         143 + offset, parity=1),
     "tput_natural2": lambda offset=0: interleaved_case("tput_natural2", natural_channel, 2, 1, (0, 1, 2, 3), 4,
                                                        144 + offset),
     "tput_noise2": lambda offset=0: interleaved_case("tput_noise2", noise_channel, 2, 1, (0, 1, 2, 3), 2,
