@@ -43,6 +43,7 @@ and leaves the rest of the die to the chip's own DRC.
    2026-12-22-release-1.3-record   607202a     sign-off +30.1     0         +12.5     0        0      23,029
    2026-12-23-throughput           346efa0     function \-        \-        \-        \-       \-     \-
    2026-12-23-defects              b4c54e1     final    +26.8     0         +14.6     0        0      23,056
+   2026-12-23-throughput-parity    dd2662b     function \-        \-        \-        \-       \-     \-
    =============================== =========== ======== ========= ========= ========= ======== ====== ==========
 
 The power steps of release 1.2 were each judged on the workload power at TT
