@@ -326,15 +326,23 @@ it reaches at most four lines out.
 
 A full block takes one slot of 256 cycles and a block of the last block row
 takes 192. The output port still idles in the first three blocks of a job,
-and never later in it. At full rate on the throughput cases and ten other
-seeds of them (run record ``2026-12-23-throughput``) it idled 1 to 11
-cycles before the first missing line of block (0,2), only in jobs whose
-priming phase 4 ended less than 90 cycles before block (0,1) did, and 1 to
-9 cycles before or in blocks (0,0) and (0,1), only when priming phase 3
-ended less than 20 cycles before (0,0) began. A job from idle idles 0 to 4
-cycles at (0,2). The seven cases give 256.000 to 256.098 cycles per block
-(up to 256.571 with other seeds), a whole 1080i field 256.0002 (one idle
-cycle, in its first job) and the workload 256.000.
+and never later in it. The figures below are of run record
+``2026-12-23-throughput-parity``, at full rate, on single jobs and streams
+of FIELD_ROWS 2, 3 and 34 with natural, sinusoidal, noise and mosaic content,
+the last with vectors that differ from sub-block to sub-block. The first
+missing line of block (0,2) waits for priming phase 4. A job from idle takes
+phase 4 only 32 to 40 cycles before block (0,1) ends at parity 1, and 40 to
+45 at parity 0, and where it idled the line left the port 42 to 57 cycles
+after that phase. Such a job, alone or first in a stream, idled up to 22
+cycles before block (0,2) at parity 1 (11 to 22 when alone), and up to 4
+cycles before its beat 8 at parity 0. A later job idled up to 11 cycles at
+(0,2), only when its phase 4 ended less than 90 cycles before (0,1) did, and
+up to 29 cycles before or in blocks (0,0) and (0,1), only when phase 3 ended
+less than 20 cycles before (0,0) began. The runs give 256.000 to 259.143
+cycles per block: up to 259.143 for one 2-row job of parity 1 from idle, up
+to 256.571 for one of parity 0 and up to 256.393 for streams. A whole 1080i
+field gives 256.0002 (run record ``2026-12-23-throughput``) and the workload
+256.000.
 
 In slot ``n`` the engine loads the reference of block ``n + 1`` with its
 centre candidate (16 rows, 12 in the
