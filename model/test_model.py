@@ -296,9 +296,10 @@ def test_cadence32_waits_for_five_fields():
 def test_cadence22_lock_and_mode():
     config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x103)
     state = m.ChannelState()
-    # field 0 cannot be consistent (no decisive field before)
-    field_end(state, config, False, False)
-    assert state.count22 == 0
+    # fields 0 to 4 fill the field count, so none of them counts
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert state.count22 == 0 and not state.lock22
     field_end(state, config, False, True)
     field_end(state, config, False, False)
     assert state.count22 == 2 and not state.lock22
@@ -312,6 +313,75 @@ def test_cadence22_lock_and_mode():
     field_end(state, config, False, True, decisive=False)
     assert not state.lock22 and state.mode == m.MODE_INTERPOLATE
     assert state.status() == 0
+
+
+def test_cadence22_waits_for_five_fields():
+    # LOCK_N 1: field 1 would lock on two decisive fields alone
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x101)
+    state = m.ChannelState()
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert not state.lock22 and state.mode == m.MODE_INTERPOLATE
+    assert field_end(state, config, False, True)
+    assert state.lock22 and state.mode == m.MODE_WEAVE_NEXT
+    # a clear starts the five fields again
+    assert state.clear_cadence()
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert not state.lock22 and state.count22 == 0
+    assert field_end(state, config, False, True)
+
+
+def test_cadence22_not_with_a_still_field():
+    # Undecided fields fill the count, then a still field that is decisive.
+    # It keeps every field out of 2:2 while it is among the newest five.
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x101)
+    state = m.ChannelState()
+    for field in range(5):
+        field_end(state, config, False, True, decisive=False)
+    field_end(state, config, True, True)
+    for field in range(6, 10):
+        field_end(state, config, False, field % 2 == 1)
+        assert not state.lock22 and state.count22 == 0
+    # field 10: the still field is six fields old
+    assert field_end(state, config, False, False)
+    assert state.lock22 and state.mode == m.MODE_WEAVE_PREV
+
+
+def test_cadence22_interpolates_after_an_undecided_field():
+    # UNLOCK_N 3 keeps the lock over an undecided field and the field after
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x301)
+    state = m.ChannelState()
+    for field in range(6):
+        field_end(state, config, False, field % 2 == 1)
+    assert state.lock22 and state.mode == m.MODE_WEAVE_NEXT
+    # the tie gives prev = 1, but the field shows no partner
+    field_end(state, config, False, True, decisive=False)
+    assert state.lock22 and state.count22 == 1 and state.mode == m.MODE_INTERPOLATE
+    # decisive again, inconsistent because the field before is not
+    field_end(state, config, False, False)
+    assert state.lock22 and state.count22 == 2 and state.mode == m.MODE_WEAVE_PREV
+    field_end(state, config, False, True)
+    assert state.lock22 and state.count22 == 0 and state.mode == m.MODE_WEAVE_NEXT
+
+
+def test_film32_from_its_last_field_after_a_reset():
+    # 3:2 film from the last field of a three-field frame, LOCK_N 1 and
+    # UNLOCK_N 2: c3 d1 d2 e1 e2 e3 f1 f2. The fields around the two-field
+    # frame are decisive with alternating partners, and e2 is still with a
+    # tied comb. No field counts as 2:2, and the 3:2 lock at e3 weaves f1
+    # and the field after f2 with their next fields, f2 with f1.
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x201)
+    state = m.ChannelState()
+    fields = ((False, True, True), (False, False, True), (False, True, True), (False, False, True),
+              (True, True, False), (False, True, True), (False, False, True), (False, True, True))
+    modes = []
+    for still, prev, decisive in fields:
+        field_end(state, config, still, prev, decisive)
+        assert not state.lock22 and state.count22 == 0
+        modes.append(state.mode)
+    assert state.lock32
+    assert modes == [m.MODE_INTERPOLATE] * 5 + [m.MODE_WEAVE_NEXT, m.MODE_WEAVE_PREV, m.MODE_WEAVE_NEXT]
 
 
 def test_sums_saturate_and_status_fields():
@@ -342,8 +412,8 @@ def locked_state():
     config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x103)
     state = m.ChannelState()
     state.synced = True
-    for prev in (False, True, False, True):
-        field_end(state, config, False, prev)
+    for field in range(8):
+        field_end(state, config, False, field % 2 == 1)
     assert state.lock22 and state.mode == m.MODE_WEAVE_NEXT
     return state, config
 
@@ -360,10 +430,11 @@ def test_clear_empties_the_cadence_state():
     assert state.field_count == 0
     # a second clear of an empty state drops nothing
     assert not state.clear_cadence()
-    # the first field after a clear cannot be consistent with 2:2
+    # the five fields after a clear cannot be consistent with 2:2
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert state.count22 == 0 and not state.lock22
     field_end(state, config, False, True)
-    assert state.count22 == 0 and not state.lock22
-    field_end(state, config, False, False)
     assert state.count22 == 1
 
 
