@@ -797,8 +797,9 @@ def test_clear_taken_case_files():
         assert all(status == 0x10 for status in clears[3::5])
         registers = read_hex(os.path.join(folder, "regs.hex"))
         assert dict(zip(registers[0::2], registers[1::2]))[m.REG_IRQ_STATUS] == 0x9
+        # texture's four fields leave every counter at 0, so its take shows in no field end
         fields = read_hex(os.path.join(folder, "fields.hex"))
-        assert fields != read_hex(os.path.join(base, "fields.hex"))
+        assert (fields != read_hex(os.path.join(base, "fields.hex"))) == (name != "taken_tiles")
 
 
 def test_clear_other_outcome_files():
@@ -811,9 +812,9 @@ def test_clear_other_outcome_files():
     out = read_hex(os.path.join(folder, "out.hex"))
     other_out = read_hex(os.path.join(folder, "other", "out.hex"))
     assert other_cfg[:12] == cfg[:12] and other_cfg[13:] == [0] * 3
-    # the write in the take window goes to field 7 (job 14) instead of field 8 (job 16)
-    assert clears[:5] == other[:5] and clears[5:8] == [16, 0, 5] and other[5:8] == [14, 0, 5]
-    assert out[:job_out[14]] == other_out[:job_out[14]] and out != other_out
+    # the write in the take window goes to field 13 (job 26) instead of field 14 (job 28)
+    assert clears[:5] == other[:5] and clears[5:8] == [28, 0, 5] and other[5:8] == [26, 0, 5]
+    assert out[:job_out[26]] == other_out[:job_out[26]] and out != other_out
 
 
 def test_throughput_case_files():
@@ -872,10 +873,12 @@ def test_film_start_cases():
             raise AssertionError(str(error))
         modes = [entry["mode"] for entry in model.trace]
         assert modes[0] == m.MODE_INTERPOLATE and modes[-1] != m.MODE_INTERPOLATE
-    # field 16 first after the reset: field 19 woven with field 18, cleared at field 26
+    # field 16 first after the reset: 3:2 lock at field 21 and field 22 woven
+    # with field 21, cleared at field 26
     _, case, _, model = built["film_start"]
     assert case.first_field == 16 and case.config.cad_lock == 0x201 and case.config.cad_still == 0
-    assert model.trace[3]["mode"] == m.MODE_WEAVE_PREV
+    modes = [entry["mode"] for entry in model.trace]
+    assert modes[:6] == [m.MODE_INTERPOLATE] * 6 and modes[6] == m.MODE_WEAVE_PREV
     assert [number for number, entry in enumerate(model.trace) if entry["clear"]] == [10]
 
 
