@@ -882,6 +882,34 @@ def test_film_start_cases():
     assert [number for number, entry in enumerate(model.trace) if entry["clear"]] == [10]
 
 
+def test_film_phase_cases():
+    for name, lock_n in (("film_phase1", 1), ("film_phase2", 2), ("film_phase3", 3)):
+        gen_cases, case, files, model = generated_case(name)
+        config = case.config
+        assert (config.ctrl, config.rows, config.cad_still, config.cad_comb) == (0x20, 2, 0, 1000)
+        assert config.cad_lock == 0x200 | lock_n
+        # every phase from the reset and after a clear
+        for part in range(2):
+            phases = sorted(case.pulldown[channel][sorted(case.starts[channel])[part]] % 5
+                            for channel, _ in gen_cases.PHASE_CHANNELS)
+            assert phases == [0, 1, 2, 3, 4]
+        try:
+            across = gen_cases.check_film_phases(case, files, model)
+        except SystemExit as error:
+            raise AssertionError(str(error))
+        assert all(entry["field_end"]["status"] & 0x8 == 0 for entry in model.trace)
+        if lock_n == 1:
+            # first job field 17: the old rule wove field 22 with field 23
+            assert case.jobs[0].channel == 8 and case.pulldown[8][0] == 17
+            assert across[8, 17] == [22]
+        if lock_n == 3:
+            # video fields 3 to 10, the clear taken by field 11: field 17 with field 18
+            video = gen_cases.VIDEO_CHANNEL
+            assert case.pulldown[video][:9] == list(range(3, 12)) and case.starts[video] == {8: 8}
+            assert all(index not in case.frame_of[video] for index in range(8))
+            assert across[video, 11] == [17]
+
+
 def test_reset_writes_case_files():
     folder = os.path.join(CASES, "reset_writes")
     cfg = read_hex(os.path.join(folder, "cfg.hex"))

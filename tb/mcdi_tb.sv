@@ -12,13 +12,13 @@ module mcdi_tb;
 
   // +define+TB_BEATS_LOG2=20 holds a whole 1080i field (make throughput-field)
 `ifndef TB_BEATS_LOG2
-`define TB_BEATS_LOG2 17
+`define TB_BEATS_LOG2 18
 `endif
   localparam int IN_BEATS_MAX  = 1 << `TB_BEATS_LOG2;
   localparam int OUT_BEATS_MAX = 1 << `TB_BEATS_LOG2;
   localparam int JOBS_MAX      = 512;
   localparam int CHECKS_MAX    = 128;
-  localparam int FIELDS_MAX    = 64;
+  localparam int FIELDS_MAX    = 128;
   localparam int FIELD_WORDS   = 6;
   localparam int INJECT_MAX    = 16;
   localparam int MISMATCH_MAX  = 4;
@@ -3295,6 +3295,7 @@ module mcdi_tb;
     string run_kind;
     string throughput_case;
     string cases [$];
+    string clear_cases [$];
     run_name = "";
     void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("cases=%s", case_root));
@@ -3350,11 +3351,15 @@ module mcdi_tb;
           print_throughput();
         end
         "clear": begin
-          field_end_late = test_name == "film_start";
-          field_end_hold = test_name == "film_start";
-          run_clear(test_name == "clear_lock32" ? "clear32" : test_name == "clear_lock22" ? "clear22" :
-                    test_name == "clear_idle" ? "clear_edges" : test_name,
-                    test_name == "clear_idle", test_name == "clear_resets");
+          clear_cases = {test_name == "clear_lock32" ? "clear32" : test_name == "clear_lock22" ? "clear22" :
+                         test_name == "clear_idle" ? "clear_edges" : test_name};
+          if (test_name == "film_start") clear_cases = {"film_start", "film_phase1", "film_phase2", "film_phase3"};
+          foreach (clear_cases[c]) begin
+            if (c > 0) restart(seed);
+            field_end_late = test_name == "film_start";
+            field_end_hold = test_name == "film_start";
+            run_clear(clear_cases[c], test_name == "clear_idle", test_name == "clear_resets");
+          end
           if (test_name == "clear_resets") clear_core_resets();
           if (test_name == "film_start") cases = {"film_start2", "film_start3"};
         end
