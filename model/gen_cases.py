@@ -504,13 +504,14 @@ class OldRuleState(ChannelState):
 PHASE_CHANNELS = ((8, 2), (9, 3), (10, 4), (11, 0), (12, 1))
 PHASE_CUT = 45
 VIDEO_CHANNEL = 13
+FILM22_CHANNEL = 14
 
 
-def phase_stream(film, video, numbers, video_last=-1):
+def phase_stream(film, video, numbers, video_last=-1, pattern=(3, 2)):
     """Fields -1 on of one channel, one pulldown field number each, parities
     alternating from the first. Video up to field video_last. Returns the
     fields and the film frame of each film field."""
-    frames = pulldown_frames((3, 2), max(numbers) + 1)
+    frames = pulldown_frames(pattern, max(numbers) + 1)
     fields, frame_of = {}, {}
     for index, number in enumerate(numbers, start=-1):
         parity = (numbers[1] + index) % 2
@@ -522,7 +523,7 @@ def phase_stream(film, video, numbers, video_last=-1):
     return fields, frame_of
 
 
-def film_phase_case(name, lock_n, with_video=False, seed=41):
+def film_phase_case(name, lock_n, with_video=False, with_film22=False, seed=41):
     """3:2 film on five channels, each from the core reset at its own phase
     and cut to another phase by a clear. The 3:2 lock comes at field
     4 + LOCK_N of a start, one field later when the start is the middle
@@ -547,36 +548,45 @@ def film_phase_case(name, lock_n, with_video=False, seed=41):
         cut = PHASE_CUT + (phase + 2) % 5
         late = int(cut % 5 == 1)
         numbers = list(range(14 + phase, last + 1)) + list(range(cut, cut + length + late + 1))
-        streams[channel] = numbers, -1, {0: 4 + lock_n, last - 14 - phase: 4 + lock_n + late}
+        streams[channel] = numbers, -1, {0: 4 + lock_n, last - 14 - phase: 4 + lock_n + late}, (3, 2)
 
     # Eight fields of video, then film from field 11 with a clear
     if with_video:
-        streams[VIDEO_CHANNEL] = list(range(2, 13 + length)), 10, {8: 5 + lock_n}
+        streams[VIDEO_CHANNEL] = list(range(2, 13 + length)), 10, {8: 5 + lock_n}, (3, 2)
+
+    # 2:2 film from the second field of a frame, cut to the first field of
+    # another, so that both phases start
+    if with_film22:
+        last = length + 1 - length % 2
+        numbers = list(range(0, last + 1)) + list(range(2 * PHASE_CUT, 2 * PHASE_CUT + length + 1))
+        streams[FILM22_CHANNEL] = numbers, -1, {0: 4 + lock_n, last: 4 + lock_n}, (2,)
 
     fields, frame_of, pulldown = {}, {}, {}
-    for channel, (numbers, video_last, _) in streams.items():
-        fields[channel], frame_of[channel] = phase_stream(film, video, numbers, video_last)
+    for channel, (numbers, video_last, _, pattern) in streams.items():
+        fields[channel], frame_of[channel] = phase_stream(film, video, numbers, video_last, pattern)
         pulldown[channel] = numbers[1:]
-    longest = max(len(numbers) - 2 for numbers, _, _ in streams.values())
+    longest = max(len(numbers) - 2 for numbers, _, _, _ in streams.values())
     order = [(channel, index, 0) for index in range(longest) for channel in streams
              if index < len(streams[channel][0]) - 2]
     jobs = fields_per_job(fields, order, 1)
     requests = [(order.index((channel, start, 0)), 1 << channel, CLEAR_IDLE)
-                for channel, (_, _, starts) in streams.items() for start in starts if start > 0]
+                for channel, (_, _, starts, _) in streams.items() for start in starts if start > 0]
     case = Case(name, start_config(lock_n), jobs, seed=seed, requests=sorted(requests))
     case.film = film
     case.frame_of = frame_of
     case.pulldown = pulldown
-    case.starts = {channel: starts for channel, (_, _, starts) in streams.items()}
+    case.starts = {channel: starts for channel, (_, _, starts, _) in streams.items()}
+    case.film22 = {channel for channel, stream in streams.items() if stream[3] == (2,)}
     case.stream_index = [(channel, index) for channel, index, _ in order]
     return case
 
 
 def check_film_phases(case, files, model):
-    """Every woven field shows its film frame. Each start locks 3:2 at its
-    planned field, weaves the field after, and never locks 2:2. The old 2:2
-    rule must lock 2:2 in every start and weave across film frames in more
-    than half of them. Returns the pulldown fields that it weaves so."""
+    """Every woven field shows its film frame. Each start locks its cadence
+    at its planned field, weaves the field after, and never locks the other.
+    On 3:2 film the old 2:2 rule must lock 2:2 in every start and weave
+    across film frames in more than half of them. Returns the pulldown
+    fields that it weaves so."""
     outputs = files["out.hex"][0]
     job_out = files["job_out.hex"][0]
     lock_n = case.config.lock_n
@@ -605,14 +615,18 @@ def check_film_phases(case, files, model):
         old = cadence_replay(sums, case.config, taken, state_class=OldRuleState)
         frame_of = case.frame_of[channel]
         for start, end in zip(begins, begins[1:] + [len(fields)]):
-            starts += 1
             first = case.pulldown[channel][start]
             statuses = [field[3] for field in fields[start:end]]
-            locked = [offset for offset, status in enumerate(statuses) if status & STATUS_LOCK32]
-            if (not locked or locked[0] != lock_at[start] or any(status & STATUS_LOCK22 for status in statuses)
+            lock, other = ((STATUS_LOCK22, STATUS_LOCK32) if channel in case.film22 else
+                           (STATUS_LOCK32, STATUS_LOCK22))
+            locked = [offset for offset, status in enumerate(statuses) if status & lock]
+            if (not locked or locked[0] != lock_at[start] or any(status & other for status in statuses)
                     or fields[end - 1][2] == MODE_INTERPOLATE):
                 raise SystemExit(f"{case.name}: film from field {first} of channel {channel} does not lock "
-                                 f"3:2 at its field {lock_at[start]} and weave after, or locks 2:2")
+                                 f"at its field {lock_at[start]} and weave after, or locks the other cadence")
+            if channel in case.film22:
+                continue
+            starts += 1
             if not any(status & STATUS_LOCK22 for _, status in old[start:end]):
                 raise SystemExit(f"{case.name}: the old 2:2 rule does not lock on the film from field {first} "
                                  f"of channel {channel}")
@@ -861,7 +875,7 @@ CASES = {
     "film_start2": lambda: film_start_case("film_start2", 2, 1000, 15, 10),
     "film_start3": lambda: film_start_case("film_start3", 3, 0xFFFFFFFF, 16, 11),
     "reset_writes": reset_writes_case,
-    "film_phase1": lambda: film_phase_case("film_phase1", 1),
+    "film_phase1": lambda: film_phase_case("film_phase1", 1, with_film22=True),
     "film_phase2": lambda: film_phase_case("film_phase2", 2),
     "film_phase3": lambda: film_phase_case("film_phase3", 3, with_video=True),
 }

@@ -897,11 +897,21 @@ def test_film_phase_cases():
             across = gen_cases.check_film_phases(case, files, model)
         except SystemExit as error:
             raise AssertionError(str(error))
-        assert all(entry["field_end"]["status"] & 0x8 == 0 for entry in model.trace)
+        assert all(entry["field_end"]["status"] & 0x8 == 0 for entry in model.trace
+                   if entry["channel"] not in case.film22)
         if lock_n == 1:
             # first job field 17: the old rule wove field 22 with field 23
             assert case.jobs[0].channel == 8 and case.pulldown[8][0] == 17
             assert across[8, 17] == [22]
+            # 2:2 film from field 1 locks at its sixth field, and from the
+            # clear at field 90 again at the sixth
+            assert case.film22 == {14}
+            fields = gen_cases.channel_fields(model, 14)
+            locked = [index for index, field in enumerate(fields) if field[3] & 0x8]
+            assert locked == [5, 6, 12, 13] and case.pulldown[14][7] == 90
+            assert fields[6][2] == m.MODE_WEAVE_PREV and fields[13][2] == m.MODE_WEAVE_NEXT
+        else:
+            assert not case.film22
         if lock_n == 3:
             # video fields 3 to 10, the clear taken by field 11: field 17 with field 18
             video = gen_cases.VIDEO_CHANNEL
