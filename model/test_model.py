@@ -296,9 +296,10 @@ def test_cadence32_waits_for_five_fields():
 def test_cadence22_lock_and_mode():
     config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x103)
     state = m.ChannelState()
-    # field 0 cannot be consistent (no decisive field before)
-    field_end(state, config, False, False)
-    assert state.count22 == 0
+    # fields 0 to 4 fill the field count, so none of them counts
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert state.count22 == 0 and not state.lock22
     field_end(state, config, False, True)
     field_end(state, config, False, False)
     assert state.count22 == 2 and not state.lock22
@@ -312,6 +313,75 @@ def test_cadence22_lock_and_mode():
     field_end(state, config, False, True, decisive=False)
     assert not state.lock22 and state.mode == m.MODE_INTERPOLATE
     assert state.status() == 0
+
+
+def test_cadence22_waits_for_five_fields():
+    # LOCK_N 1: field 1 would lock on two decisive fields alone
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x101)
+    state = m.ChannelState()
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert not state.lock22 and state.mode == m.MODE_INTERPOLATE
+    assert field_end(state, config, False, True)
+    assert state.lock22 and state.mode == m.MODE_WEAVE_NEXT
+    # a clear starts the five fields again
+    assert state.clear_cadence()
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert not state.lock22 and state.count22 == 0
+    assert field_end(state, config, False, True)
+
+
+def test_cadence22_not_with_a_still_field():
+    # Undecided fields fill the count, then a still field that is decisive.
+    # It keeps every field out of 2:2 while it is among the newest five.
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x101)
+    state = m.ChannelState()
+    for field in range(5):
+        field_end(state, config, False, True, decisive=False)
+    field_end(state, config, True, True)
+    for field in range(6, 10):
+        field_end(state, config, False, field % 2 == 1)
+        assert not state.lock22 and state.count22 == 0
+    # field 10: the still field is six fields old
+    assert field_end(state, config, False, False)
+    assert state.lock22 and state.mode == m.MODE_WEAVE_PREV
+
+
+def test_cadence22_interpolates_after_an_undecided_field():
+    # UNLOCK_N 3 keeps the lock over an undecided field and the field after
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x301)
+    state = m.ChannelState()
+    for field in range(6):
+        field_end(state, config, False, field % 2 == 1)
+    assert state.lock22 and state.mode == m.MODE_WEAVE_NEXT
+    # the tie gives prev = 1, but the field shows no partner
+    field_end(state, config, False, True, decisive=False)
+    assert state.lock22 and state.count22 == 1 and state.mode == m.MODE_INTERPOLATE
+    # decisive again, inconsistent because the field before is not
+    field_end(state, config, False, False)
+    assert state.lock22 and state.count22 == 2 and state.mode == m.MODE_WEAVE_PREV
+    field_end(state, config, False, True)
+    assert state.lock22 and state.count22 == 0 and state.mode == m.MODE_WEAVE_NEXT
+
+
+def test_film32_from_its_last_field_after_a_reset():
+    # 3:2 film from the last field of a three-field frame, LOCK_N 1 and
+    # UNLOCK_N 2: c3 d1 d2 e1 e2 e3 f1 f2. The fields around the two-field
+    # frame are decisive with alternating partners, and e2 is still with a
+    # tied comb. No field counts as 2:2, and the 3:2 lock at e3 weaves f1
+    # and the field after f2 with their next fields, f2 with f1.
+    config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x201)
+    state = m.ChannelState()
+    fields = ((False, True, True), (False, False, True), (False, True, True), (False, False, True),
+              (True, True, False), (False, True, True), (False, False, True), (False, True, True))
+    modes = []
+    for still, prev, decisive in fields:
+        field_end(state, config, still, prev, decisive)
+        assert not state.lock22 and state.count22 == 0
+        modes.append(state.mode)
+    assert state.lock32
+    assert modes == [m.MODE_INTERPOLATE] * 5 + [m.MODE_WEAVE_NEXT, m.MODE_WEAVE_PREV, m.MODE_WEAVE_NEXT]
 
 
 def test_sums_saturate_and_status_fields():
@@ -342,8 +412,8 @@ def locked_state():
     config = m.Config(cad_still=10, cad_comb=100, cad_lock=0x103)
     state = m.ChannelState()
     state.synced = True
-    for prev in (False, True, False, True):
-        field_end(state, config, False, prev)
+    for field in range(8):
+        field_end(state, config, False, field % 2 == 1)
     assert state.lock22 and state.mode == m.MODE_WEAVE_NEXT
     return state, config
 
@@ -360,10 +430,11 @@ def test_clear_empties_the_cadence_state():
     assert state.field_count == 0
     # a second clear of an empty state drops nothing
     assert not state.clear_cadence()
-    # the first field after a clear cannot be consistent with 2:2
+    # the five fields after a clear cannot be consistent with 2:2
+    for field in range(5):
+        field_end(state, config, False, field % 2 == 1)
+        assert state.count22 == 0 and not state.lock22
     field_end(state, config, False, True)
-    assert state.count22 == 0 and not state.lock22
-    field_end(state, config, False, False)
     assert state.count22 == 1
 
 
@@ -726,8 +797,9 @@ def test_clear_taken_case_files():
         assert all(status == 0x10 for status in clears[3::5])
         registers = read_hex(os.path.join(folder, "regs.hex"))
         assert dict(zip(registers[0::2], registers[1::2]))[m.REG_IRQ_STATUS] == 0x9
+        # texture's four fields leave every counter at 0, so its take shows in no field end
         fields = read_hex(os.path.join(folder, "fields.hex"))
-        assert fields != read_hex(os.path.join(base, "fields.hex"))
+        assert (fields != read_hex(os.path.join(base, "fields.hex"))) == (name != "taken_tiles")
 
 
 def test_clear_other_outcome_files():
@@ -740,9 +812,9 @@ def test_clear_other_outcome_files():
     out = read_hex(os.path.join(folder, "out.hex"))
     other_out = read_hex(os.path.join(folder, "other", "out.hex"))
     assert other_cfg[:12] == cfg[:12] and other_cfg[13:] == [0] * 3
-    # the write in the take window goes to field 7 (job 14) instead of field 8 (job 16)
-    assert clears[:5] == other[:5] and clears[5:8] == [16, 0, 5] and other[5:8] == [14, 0, 5]
-    assert out[:job_out[14]] == other_out[:job_out[14]] and out != other_out
+    # the write in the take window goes to field 13 (job 26) instead of field 14 (job 28)
+    assert clears[:5] == other[:5] and clears[5:8] == [28, 0, 5] and other[5:8] == [26, 0, 5]
+    assert out[:job_out[26]] == other_out[:job_out[26]] and out != other_out
 
 
 def test_throughput_case_files():
@@ -801,11 +873,51 @@ def test_film_start_cases():
             raise AssertionError(str(error))
         modes = [entry["mode"] for entry in model.trace]
         assert modes[0] == m.MODE_INTERPOLATE and modes[-1] != m.MODE_INTERPOLATE
-    # field 16 first after the reset: field 19 woven with field 18, cleared at field 26
+    # field 16 first after the reset: 3:2 lock at field 21 and field 22 woven
+    # with field 21, cleared at field 26
     _, case, _, model = built["film_start"]
     assert case.first_field == 16 and case.config.cad_lock == 0x201 and case.config.cad_still == 0
-    assert model.trace[3]["mode"] == m.MODE_WEAVE_PREV
+    modes = [entry["mode"] for entry in model.trace]
+    assert modes[:6] == [m.MODE_INTERPOLATE] * 6 and modes[6] == m.MODE_WEAVE_PREV
     assert [number for number, entry in enumerate(model.trace) if entry["clear"]] == [10]
+
+
+def test_film_phase_cases():
+    for name, lock_n in (("film_phase1", 1), ("film_phase2", 2), ("film_phase3", 3)):
+        gen_cases, case, files, model = generated_case(name)
+        config = case.config
+        assert (config.ctrl, config.rows, config.cad_still, config.cad_comb) == (0x20, 2, 0, 1000)
+        assert config.cad_lock == 0x200 | lock_n
+        # every phase from the reset and after a clear
+        for part in range(2):
+            phases = sorted(case.pulldown[channel][sorted(case.starts[channel])[part]] % 5
+                            for channel, _ in gen_cases.PHASE_CHANNELS)
+            assert phases == [0, 1, 2, 3, 4]
+        try:
+            across = gen_cases.check_film_phases(case, files, model)
+        except SystemExit as error:
+            raise AssertionError(str(error))
+        assert all(entry["field_end"]["status"] & 0x8 == 0 for entry in model.trace
+                   if entry["channel"] not in case.film22)
+        if lock_n == 1:
+            # first job field 17: the old rule wove field 22 with field 23
+            assert case.jobs[0].channel == 8 and case.pulldown[8][0] == 17
+            assert across[8, 17] == [22]
+            # 2:2 film from field 1 locks at its sixth field, and from the
+            # clear at field 90 again at the sixth
+            assert case.film22 == {14}
+            fields = gen_cases.channel_fields(model, 14)
+            locked = [index for index, field in enumerate(fields) if field[3] & 0x8]
+            assert locked == [5, 6, 12, 13] and case.pulldown[14][7] == 90
+            assert fields[6][2] == m.MODE_WEAVE_PREV and fields[13][2] == m.MODE_WEAVE_NEXT
+        else:
+            assert not case.film22
+        if lock_n == 3:
+            # video fields 3 to 10, the clear taken by field 11: field 17 with field 18
+            video = gen_cases.VIDEO_CHANNEL
+            assert case.pulldown[video][:9] == list(range(3, 12)) and case.starts[video] == {8: 8}
+            assert all(index not in case.frame_of[video] for index in range(8))
+            assert across[video, 11] == [17]
 
 
 def test_reset_writes_case_files():
