@@ -210,9 +210,9 @@ and the test or run that covers each are listed in the table below.
 7. Defects of release 1.3
 =========================
 
-Two defects of release 1.3 were shown at the ports after its record run.
-Both are mended in the RTL of release 1.4 (specification, section 12), and
-each is listed in the table below with the test that covers it.
+Three defects of release 1.3 were shown at the ports after its record run.
+All three are mended in the RTL of release 1.4 (specification, section 12),
+and each is listed in the table below with the test that covers it.
 
 .. table:: Defects of release 1.3
 
@@ -229,4 +229,10 @@ each is listed in the table below with the test that covers it.
         from E3 to E4, so one CAD_CLEAR write gives                 (interface specification, section 3.1)         (case ``reset_writes``)
         two clears and CLEAR_PENDING reads 1 after
         the job
+   D3   With LOCK_N 1 to 3, 3:2 film locks 2:2 on the  blocks the   The 2:2 test needs the full field count and no Bench run
+        decisive fields around its two-field frame     function     still field among the newest five, and under a ``config,clear_idle,film_start``
+        after a reset or a clear, and its still                     2:2 lock a field that is not decisive leaves   (cases ``film_phase1`` to
+        middle field leaves weave next, so a frame's                interpolation (specification, section 3.8)     ``film_phase3``)
+        third field is woven with the next frame's
+        first
    ==== ============================================== ============ ============================================== ==============================

@@ -17,15 +17,20 @@ everything that can be seen at the ports, in enough detail to verify the block
 against it. The algorithm that computes the pixels is defined in the
 specification, section 3.
 
-This is the interface of release 1.3. Release 1.3 adds one interrupt cause,
-CLEAR_TAKEN, as bit 3 of IRQ_STATUS and IRQ_ENABLE (sections 3.4, 6.2, 6.4,
-6.6 and 7). Release 1.2 changed no part of the interface, and a block of
-release 1.1 or 1.2 reads IRQ_STATUS[3] and IRQ_ENABLE[3] as zero and ignores
-writes to them. Release 1.1 added one register, CAD_CLEAR, with the request
-bit CH_STATUS[5] and its interrupt, sampling and meeting cases (sections 6.2
-to 6.5 and 7). Everything else is as in release 1.0, and a block of
-release 1.0 reads CAD_CLEAR and CH_STATUS[5] as zero and ignores writes to
-CAD_CLEAR.
+This is the interface of release 1.4. Release 1.4 changes no port, register or
+field. A register write that meets a register reset's assertion is performed
+exactly once (section 3.1), and the cadence detector's field count and amended
+2:2 rule (specification, section 3.8) change when CH_STATUS shows a lock after
+a reset or a cadence clear: the earliest lock of either cadence is at the
+update of the sixth field, and 3:2 film no longer locks 2:2. Release 1.3 added
+one interrupt cause, CLEAR_TAKEN, as bit 3 of IRQ_STATUS and IRQ_ENABLE
+(sections 3.4, 6.2, 6.4, 6.6 and 7). Release 1.2 changed no part of the
+interface, and a block of release 1.1 or 1.2 reads IRQ_STATUS[3] and
+IRQ_ENABLE[3] as zero and ignores writes to them. Release 1.1 added one
+register, CAD_CLEAR, with the request bit CH_STATUS[5] and its interrupt,
+sampling and meeting cases (sections 6.2 to 6.5 and 7). Everything else is as
+in release 1.0, and a block of release 1.0 reads CAD_CLEAR and CH_STATUS[5] as
+zero and ignores writes to CAD_CLEAR.
 
 2. Ports
 ========

@@ -1019,10 +1019,14 @@ netlist and reset X over the new flip-flops among them.
 -----------
 
 Release 1.4 carries release 1.3's CLEAR_TAKEN interrupt (section 11.1) in
-the main line's own RTL, with two mends:
+the main line's own RTL, with three mends:
 
 - the field count of section 3.8, so that no 3:2 lock rests on history bits
   that no field has written since the channel's reset or cadence clear;
+- the 2:2 rule of section 3.8, which needs the field count and no still
+  field among the newest five, and interpolates after a field that is not
+  decisive under a 2:2 lock, so that 3:2 film is never woven across its
+  frames by a 2:2 lock;
 - a write that meets a register reset's assertion, or whose response is
   still pending then, is performed exactly once (interface specification,
   section 3.1). The register file marks a write performed until its B
@@ -1030,7 +1034,7 @@ the main line's own RTL, with two mends:
   held address and data stay set until E4.
 
 The field count adds three flip-flops to each channel's cadence state and
-the write flag one to the register file. No port, register field or other
+the write flag one to the register file; the 2:2 rule adds gates only. No port, register field or other
 timing changes.
 
 12.2 Layout and sign-off
@@ -1046,10 +1050,15 @@ build.
 12.3 Verification of release 1.4
 --------------------------------
 
-The reference model keeps the field count, and the cases are written again
-from it. Three cases change: ``cadence32`` and ``clear32`` lock later, and
-the 3:2 channel of ``clear_channels`` as well. Two tests are added to
-existing runs, so the bench keeps twelve runs.
+The reference model keeps the field count and the 2:2 rule, and the cases
+are written again from it. The 2:2 counters no longer run before the field
+count is full, so the counter fields of CH_STATUS change in most cases.
+``cadence32``, ``clear32`` and the 3:2 channel of ``clear_channels`` lock
+later, and ``cadence22`` locks 2:2 at field 8. The 2:2 clear cases
+(``clear22``, ``clear_edges``, ``clear_channels`` and ``clear_resets``) are
+longer, with their clears moved to field 7 or later, so that each clear
+still meets a lock. Three cases are added to one test and one test to an
+existing run, so the bench keeps twelve runs.
 
 .. table:: Tests of release 1.4
 
@@ -1060,7 +1069,13 @@ existing runs, so the bench keeps twelve runs.
                                               3:2 film on one channel from an empty history with
                                               LOCK_N 1, 2 and 3, and after a cadence clear. No 3:2 lock
                                               in the five fields after the reset or the clear, and no
-                                              field woven with a field of another film frame
+                                              field woven with a field of another film frame. Cases
+                                              ``film_phase1`` to ``film_phase3``: 3:2 film with LOCK_N
+                                              1, 2 and 3 on five channels, one at each phase of the
+                                              pattern, from the core reset and after a cadence clear,
+                                              video followed by film after a clear, and 2:2 film. No
+                                              2:2 lock on 3:2 film and no field woven with a field of
+                                              another film frame
    reset_axil,reset_writes       reset_writes Case ``reset_writes``: CAD_CLEAR writes that meet a
                                               register reset's assertion at E2, at E1 with the response
                                               held off and 30 core cycles before E1 with the response
