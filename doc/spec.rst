@@ -325,24 +325,41 @@ it reaches at most four lines out.
 ------------------
 
 A full block takes one slot of 256 cycles and a block of the last block row
-takes 192. The output port still idles in the first three blocks of a job,
-and never later in it. The figures below are of run record
-``2026-12-23-throughput-parity``, at full rate, on single jobs and streams
-of FIELD_ROWS 2, 3 and 34 with natural, sinusoidal, noise and mosaic content,
-the last with vectors that differ from sub-block to sub-block. The first
-missing line of block (0,2) waits for priming phase 4. A job from idle takes
-phase 4 only 32 to 40 cycles before block (0,1) ends at parity 1, and 40 to
-45 at parity 0, and where it idled the line left the port 42 to 57 cycles
-after that phase. Such a job, alone or first in a stream, idled up to 22
-cycles before block (0,2) at parity 1 (11 to 22 when alone), and up to 4
-cycles before its beat 8 at parity 0. A later job idled up to 11 cycles at
-(0,2), only when its phase 4 ended less than 90 cycles before (0,1) did, and
-up to 29 cycles before or in blocks (0,0) and (0,1), only when phase 3 ended
-less than 20 cycles before (0,0) began. The runs give 256.000 to 259.143
-cycles per block: up to 259.143 for one 2-row job of parity 1 from idle, up
-to 256.571 for one of parity 0 and up to 256.393 for streams. A whole 1080i
-field gives 256.0002 (run record ``2026-12-23-throughput``) and the workload
-256.000.
+takes 192. The output port can idle at the start of a job. The window reads
+of blocks (0,0) and (0,1) wait for the job's priming phase 3 and those of
+block (0,2) for phase 4 (below). A job that starts from idle, or whose
+priming the window ports hold back while they serve the previous job's last
+blocks (section 4.4), can reach those blocks before their phases are
+written, and the output idles while they wait. How long depends on the
+content and on the jobs before it. No bound on these idle cycles, or on the
+cycles per block that they give, has been derived, so none is known for
+content other than the named cases below; other legal content has given
+more idle cycles than any of them, for example 259.143 cycles per block for
+one 2-row job of parity 1 from idle (run record
+``2026-12-23-throughput-parity``).
+
+The throughput cases of ``make throughput``, with the source and the sink
+at full rate, give the figures below in the release run of run record
+``2026-12-23-release-1.4``. ``tput_first2`` and ``tput_first2_odd`` are one
+job from idle at parity 0 and at parity 1. In each case every idle cycle
+lies before block (0,2) of a job or before its beat 8. A whole 1080i field of 30 jobs
+(``make throughput-field``) gives 256.0002 (run record
+``2026-12-23-throughput``), and the workload of the bench 256.000.
+
+.. table:: Throughput cases
+
+   =================== ========== ==== ================ ===========
+   Case                FIELD_ROWS Jobs Cycles per block Idle cycles
+   =================== ========== ==== ================ ===========
+   ``tput_first2``     2          1    256.0000         0
+   ``tput_first2_odd`` 2          1    258.2857         16
+   ``tput_maxread34``  34         3    256.0123         5
+   ``tput_natural2``   2          16   256.0982         11
+   ``tput_natural3``   3          16   256.0057         1
+   ``tput_natural34``  34         3    256.0025         1
+   ``tput_noise2``     2          8    256.0536         3
+   ``tput_noise3``     3          8    256.0682         6
+   =================== ========== ==== ================ ===========
 
 In slot ``n`` the engine loads the reference of block ``n + 1`` with its
 centre candidate (16 rows, 12 in the
