@@ -31,16 +31,15 @@ named in the README.
    ``mcdi.spef``            extraction of the final layout, for every corner
    ``mcdi_func.sdc``        functional mode, as written by the timer
    ``mcdi_shift.sdc``       shift mode, as written by the timer
-   ``mcdi_spares.txt``      spare cells with their cell and location (release 1.2)
+   ``mcdi_spares.txt``      spare cells with their cell and location
    ======================== ====================================================
 
-Release 1.1 adds the register CAD_CLEAR (interface specification, section
-6.5) by an ECO on the release 1.0 layout. Its ports, pins, pin order,
-outline, macros and power grid are those of release 1.0, so its views
-replace those of release 1.0 without a change at the top level. They are
-built by ``make eco-views`` at commit ``073becf`` into ``eco/views`` of its
-build, with the same names. The main line now builds release 1.2 from the
-release 1.1 RTL, and its views are those of ``make views``.
+The views are those that ``make views`` builds on the main line, release
+1.4. Its ports, pins, pin order, outline, macros and power grid are those
+of release 1.1, so its views replace those of earlier releases without a
+change at the top level; the interface specification, section 1, lists
+what each release changed. The views of earlier releases are built at the
+commits that the README names for them.
 
 2. Clocks
 =========
@@ -85,23 +84,20 @@ output; the project's scan shift simulation gives the polarity of each.
 
 .. table:: Scan chains
 
-   ============ ========= ======= ======================== ========================
-   Chains       Clock     Count   Release 1.0 (flip-flops) Release 1.1 (flip-flops)
-   ============ ========= ======= ======================== ========================
-   0            axil_clk  1       176                      176
-   1 to 15      core_clk  15      1,422 or 1,423           1,423 or 1,424
-   ============ ========= ======= ======================== ========================
+   ============ ========= ======= ========================
+   Chains       Clock     Count   Flip-flops each
+   ============ ========= ======= ========================
+   0            axil_clk  1       179
+   1 to 15      core_clk  15      1,427 or 1,428
+   ============ ========= ======= ========================
 
-The clock tree stage orders each chain by clock-tree leaf, so its length and
-members stay as stitched at placement while the order changes. The final
-chain file is ``cts/scan_chains.txt`` of the build. Release 1.1 adds its 20
-core flip-flops to the chains in the ECO (specification, section 9.2): 14
-chains hold 1,424 flip-flops and chain 10 holds 1,423. Its chain file is
-``eco/edit/scan_chains.txt`` of the build at commit ``073becf``. Release 1.2
-is stitched anew at placement with the chain lengths of release 1.1, 1,423 or
-1,424 in the core domain.
+The chains are stitched at placement, and the clock tree stage orders each
+chain by clock-tree leaf, so its length and members stay as stitched while
+the order changes. The final chain file is ``cts/scan_chains.txt`` of the
+build. The lengths are those of the floorplan check in release 1.4's
+release run (README, section 1).
 
-Release 1.2 holds 86 spare scan flip-flops, named ``spare_*``, which are on
+The block holds 86 spare scan flip-flops, named ``spare_*``, which are on
 no chain and whose clock, data, scan and enable pins are tied low. With
 ``test_mode`` high the memory clock gates are open as well, so the macros
 see every shift clock.
@@ -109,17 +105,18 @@ see every shift clock.
 4.1 Spare cells
 ---------------
 
-Release 1.2 has 43 clusters of spare cells on a 30 um grid over the core for
+The block has 43 clusters of spare cells on a 30 um grid over the core for
 metal-only changes after tape-out, each of six inverters, six buffers, four
 NAND2, four NOR2, two AOI22, two OAI22, two AO22 (a multiplexer with an
 inverted select), two XOR2, two scan flip-flops and one tie-low cell
-(specification, section 10.4). Every input is on the cluster's tie-low net
-and every output is open. A cluster stands at the nearest free spot within
-15 um of its grid point, outside the macros' halos and 10 um clear of their
-pin faces. ``mcdi_spares.txt`` lists each spare instance with its cell, the
-lower-left corner of its placement in um and its orientation. A change that
-uses a spare must cut its inputs from the tie net, and a spare flip-flop
-joins neither a scan chain nor the clock tree unless the change routes them.
+(specification, section 10.4); release 1.4 uses none of them. Every input is
+on the cluster's tie-low net and every output is open. A cluster stands at
+the nearest free spot within 15 um of its grid point, outside the macros'
+halos and 10 um clear of their pin faces. ``mcdi_spares.txt`` lists each
+spare instance with its cell, the lower-left corner of its placement in um
+and its orientation. A change that uses a spare must cut its inputs from the
+tie net, and a spare flip-flop joins neither a scan chain nor the clock tree
+unless the change routes them.
 
 5. Power
 ========
@@ -255,14 +252,19 @@ check finds no shape on a removed layer.
 The README's status section lists every open item of the release run.
 
 The sign-off's DRC check judges only the windows that the kit's deck
-samples. In release 1.2's release run it judged 89 of the die's 441 windows,
+samples. In release 1.4's release run it judged 89 of the die's 441 windows,
 about a fifth of the die, and found no violation there (run record
-``2026-12-22-release-1.2``). The rest of the block is not judged by its own
+``2026-12-24-release-1.4``). The rest of the block is not judged by its own
 sign-off and is left to the chip's own DRC, which must cover the whole block
 once it is placed in the chip.
 
 11. Release 1.3
 ===============
+
+This section holds for release 1.3 alone, the metal-only ECO that commit
+``95dbcfb`` builds; it is not signed off. Release 1.4 carries the same
+interrupt in its own RTL and layout, uses no spare cell, and keeps the
+chains of section 4.
 
 Release 1.3 adds the interrupt cause CLEAR_TAKEN, bit 3 of IRQ_STATUS
 (0x020) and IRQ_ENABLE (0x024), set when a job takes a held CAD_CLEAR

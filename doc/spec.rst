@@ -340,7 +340,7 @@ one 2-row job of parity 1 from idle (run record
 
 The throughput cases of ``make throughput``, with the source and the sink
 at full rate, give the figures below in the release run of run record
-``2026-12-23-release-1.4``. ``tput_first2`` and ``tput_first2_odd`` are one
+``2026-12-24-release-1.4``. ``tput_first2`` and ``tput_first2_odd`` are one
 job from idle at parity 0 and at parity 1. In each case every idle cycle
 lies before block (0,2) of a job or before its beat 8. A whole 1080i field of 30 jobs
 (``make throughput-field``) gives 256.0002 (run record
