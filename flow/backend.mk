@@ -18,13 +18,13 @@ VIEWS_DIR  := $(BUILD)/views
 
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     ?= build/signoff/full
-# Two checks at a time: the RTL comparison (21.5 GB) and the mutant proofs
-# (about 20 GB) do not both fit beside a third. The release run peaked at
-# about 50 GB of memory and swap together; the release 1.2 record run, with
-# mutant proofs of about 38 GB, reached 85 GB, so 96 GB are required.
-SIGNOFF_FLAGS   ?= -j 2
-SIGNOFF_MEMORY  := 96
-require_memory   = python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make $@"
+# Checks at a time, by the machine's memory and swap together: two where
+# they hold the RTL comparison (up to 37.9 GiB) beside the mutant proofs
+# (up to 38.1 GiB) with about 15% over the 84.0 GiB peak of the release
+# 1.4 release run, else one. SIGNOFF_JOBS=N sets the count by hand.
+SIGNOFF_NEEDS   := 2=96 1=44
+SIGNOFF_FLAGS   ?=
+signoff_jobs     = $(if $(SIGNOFF_JOBS),$(SIGNOFF_JOBS),$$(python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make $@"))
 POWER_SOURCES   := signoff/$(DESIGN).sources.toml
 PYTHON_EXE      ?= python3
 
@@ -185,9 +185,9 @@ SIGNOFF_MODE_signoff        := --release
 SIGNOFF_MODE_signoff-record := --record
 
 signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
-	@$(require_memory)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_MODE_$@) $(SIGNOFF_FLAGS) || status=1; \
+	@jobs=$(signoff_jobs) || exit 1; \
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_MODE_$@) -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
 	    --floorplan-def $(FLOORPLAN:.odb=.def) --settings flow/settings.tcl \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
@@ -206,11 +206,16 @@ signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
 	echo "make $@: sign-off and own checks ended with status $$status"; \
 	exit $$status
 
-# The memory check must stop a run on a machine without swap
+# The memory check gives one check at a time on 47 GiB without swap, two
+# with 64 GiB of swap beside it, and must stop a run on 31 GiB
 memory-check-fail:
-	@! python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
-	    --meminfo tests/memory/no_swap.meminfo
-	@echo "memory check rejects 47 GiB of memory without swap"
+	@test "$$(python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make signoff" \
+	    --meminfo tests/memory/no_swap.meminfo)" = 1
+	@test "$$(python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make signoff" \
+	    --meminfo tests/memory/swap.meminfo)" = 2
+	@! python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make signoff" \
+	    --meminfo tests/memory/small.meminfo
+	@echo "memory check gives 1 check at a time without swap, 2 with swap, and rejects 31 GiB"
 
 # ============================================================================
 # Workload power estimate of a stage's database
