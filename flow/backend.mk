@@ -18,13 +18,18 @@ VIEWS_DIR  := $(BUILD)/views
 
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     ?= build/signoff/full
-# Checks at a time, by the machine's memory and swap together: two where
-# they hold the RTL comparison (up to 37.9 GiB) beside the mutant proofs
-# (up to 38.1 GiB) with about 15% over the 84.0 GiB peak of the release
-# 1.4 release run, else one. SIGNOFF_JOBS=N sets the count by hand.
-SIGNOFF_NEEDS   := 2=96 1=44
-SIGNOFF_FLAGS   ?=
-signoff_jobs     = $(if $(SIGNOFF_JOBS),$(SIGNOFF_JOBS),$$(python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make $@"))
+# Two checks at a time. The release 1.4 release run reached 84.0 GiB of
+# memory and swap together, with the RTL comparison (37.9 GiB) and the
+# mutant proofs (35.2 GiB) each beside the sign-off's own process; 96 GiB
+# leave about 15% over that. One check at a time does not fit 47 GiB either:
+# the mutant proofs alone held 46.7 GiB with the sign-off's own process and
+# were still growing. Where memory and swap fall short, the memory check
+# adds a swap file of the missing size (SIGNOFF_SWAP_FILE; empty adds none).
+SIGNOFF_FLAGS     ?= -j 2
+SIGNOFF_MEMORY    := 96
+SIGNOFF_SWAP_FILE ?= /var/swap/mcdi-signoff
+require_memory     = python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make $@" \
+                         $(if $(SIGNOFF_SWAP_FILE),--swap-file $(SIGNOFF_SWAP_FILE))
 POWER_SOURCES   := signoff/$(DESIGN).sources.toml
 PYTHON_EXE      ?= python3
 
@@ -185,9 +190,9 @@ SIGNOFF_MODE_signoff        := --release
 SIGNOFF_MODE_signoff-record := --record
 
 signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
-	@jobs=$(signoff_jobs) || exit 1; \
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_MODE_$@) -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
+	@$(require_memory)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_MODE_$@) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
 	    --floorplan-def $(FLOORPLAN:.odb=.def) --settings flow/settings.tcl \
 	    --tech-lef $(TECH_DIR)/mcdi_tech.lef --lefs $(KIT_LEFS) || status=1; \
@@ -206,16 +211,20 @@ signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
 	echo "make $@: sign-off and own checks ended with status $$status"; \
 	exit $$status
 
-# The memory check gives one check at a time on 47 GiB without swap, two
-# with 64 GiB of swap beside it, and must stop a run on 31 GiB
+# The memory check must stop a run on a machine without swap where it may
+# add none, say that it would add 49 GiB there where it may, pass a machine
+# with swap enough, and stop where the disk has no room for the swap
 memory-check-fail:
-	@test "$$(python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make signoff" \
-	    --meminfo tests/memory/no_swap.meminfo)" = 1
-	@test "$$(python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make signoff" \
-	    --meminfo tests/memory/swap.meminfo)" = 2
-	@! python3 scripts/check_memory.py --jobs $(SIGNOFF_NEEDS) --what "make signoff" \
-	    --meminfo tests/memory/small.meminfo
-	@echo "memory check gives 1 check at a time without swap, 2 with swap, and rejects 31 GiB"
+	@! python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
+	    --meminfo tests/memory/no_swap.meminfo
+	@python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
+	    --meminfo tests/memory/no_swap.meminfo --swap-file $(BUILD)/no_swap/swap --dry-run 2>&1 \
+	    | grep -q "would add 49 GiB of swap"
+	@python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
+	    --meminfo tests/memory/swap.meminfo
+	@! python3 scripts/check_memory.py --need-gb 100000 --what "make signoff" \
+	    --meminfo tests/memory/no_swap.meminfo --swap-file $(BUILD)/no_swap/swap --dry-run
+	@echo "memory check rejects 47 GiB without swap, would add 49 GiB of swap, passes 47 GiB with 64 GiB of swap, rejects a swap file larger than the disk"
 
 # ============================================================================
 # Workload power estimate of a stage's database

@@ -3,15 +3,21 @@
 # check_memory.py  Memory and swap ahead of a long run
 # ============================================================================
 
-"""Compare the machine's memory and swap with what a run needs.
+"""Compare the machine's memory and swap together with what a run needs.
 
-With --need-gb, fail at once when memory and swap together fall short of the
-need. With --jobs, each JOBS=GIB pair gives what the run needs at that many
-checks at a time; print the largest count that the machine holds, or fail
-with the figures when even the smallest does not fit."""
+Where they fall short and --swap-file is given, add a swap file of the
+missing size there (as root, with the disk room for it) and compare again;
+--dry-run only says what it would add. Fail with the figures when the need
+is still not met."""
 
 import argparse
+import math
+import os
+import shutil
+import subprocess
 import sys
+
+DISK_SPARE_GIB = 16  # left free on the swap file's disk for the build and reports
 
 
 def read_meminfo(path):
@@ -25,53 +31,79 @@ def read_meminfo(path):
     for key in ("MemTotal", "SwapTotal"):
         if key not in figures:
             raise SystemExit(f"{path}: no {key}")
-    return figures
+    return figures["MemTotal"] / 2**20, figures["SwapTotal"] / 2**20
 
 
-def job_pair(text):
-    jobs, _, need = text.partition("=")
-    try:
-        pair = int(jobs), float(need)
-    except ValueError:
-        raise argparse.ArgumentTypeError(f"not JOBS=GIB: {text}")
-    if pair[0] < 1 or pair[1] <= 0:
-        raise argparse.ArgumentTypeError(f"not JOBS=GIB: {text}")
-    return pair
+def add_swap(path, gib, dry_run):
+    """Make and switch on a swap file of gib GiB; the reason it can't, else None."""
+    folder = os.path.dirname(os.path.abspath(path)) or "/"
+    if os.geteuid() != 0 and not dry_run:
+        return "adding swap needs root"
+    if os.path.exists(path):
+        # A swap file of an earlier run that is no longer on, after a restart
+        if dry_run:
+            print(f"would switch on the swap file {path}", file=sys.stderr)
+            return None
+        done = subprocess.run(["swapon", path], capture_output=True, text=True)
+        if done.returncode != 0:
+            return f"{path} exists and 'swapon {path}' failed: {done.stderr.strip()}"
+        print(f"switched on the swap file {path}", file=sys.stderr)
+        return None
+    probe = folder
+    while not os.path.isdir(probe):
+        probe = os.path.dirname(probe)
+    free = shutil.disk_usage(probe).free / 2**30
+    if free < gib + DISK_SPARE_GIB:
+        return f"{probe} has {free:.0f} GiB free, under the {gib} GiB of swap and {DISK_SPARE_GIB} GiB spare"
+    steps = [["mkdir", "-p", folder], ["fallocate", "-l", f"{gib}G", path], ["chmod", "600", path],
+             ["mkswap", path], ["swapon", path]]
+    if dry_run:
+        print(f"would add {gib} GiB of swap at {path}: " + "; ".join(" ".join(step) for step in steps),
+              file=sys.stderr)
+        return None
+    for step in steps:
+        done = subprocess.run(step, capture_output=True, text=True)
+        if done.returncode != 0:
+            if os.path.exists(path):
+                os.remove(path)
+            return f"{' '.join(step)} failed: {done.stderr.strip()}"
+    print(f"added {gib} GiB of swap at {path}; 'swapoff {path}' and removing the file take it off",
+          file=sys.stderr)
+    return None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    need = parser.add_mutually_exclusive_group(required=True)
-    need.add_argument("--need-gb", type=float, help="memory and swap together, in GiB")
-    need.add_argument("--jobs", type=job_pair, nargs="+", metavar="JOBS=GIB",
-                      help="memory and swap together that the run needs at JOBS checks at a time")
+    parser.add_argument("--need-gb", type=float, required=True, help="memory and swap together, in GiB")
     parser.add_argument("--what", required=True, help="name of the run, for the message")
     parser.add_argument("--meminfo", default="/proc/meminfo")
+    parser.add_argument("--swap-file", help="where to add swap when memory and swap fall short")
+    parser.add_argument("--dry-run", action="store_true", help="say what swap would be added, add none")
     args = parser.parse_args()
 
-    figures = read_meminfo(args.meminfo)
-    memory = figures["MemTotal"] / 2**20
-    swap = figures["SwapTotal"] / 2**20
-    have = f"this machine has {memory:.1f} GiB of memory and {swap:.1f} GiB of swap"
-
-    if args.need_gb is not None:
-        if memory + swap < args.need_gb:
-            print(f"{args.what} needs {args.need_gb:.0f} GiB of memory and swap together; {have}.",
-                  file=sys.stderr)
-            return 1
-        print(f"memory {memory:.1f} GiB and swap {swap:.1f} GiB, {args.what} needs {args.need_gb:.0f} GiB",
-              file=sys.stderr)
+    memory, swap = read_meminfo(args.meminfo)
+    have = f"{memory:.1f} GiB of memory and {swap:.1f} GiB of swap"
+    if memory + swap >= args.need_gb:
+        print(f"{have}; {args.what} needs {args.need_gb:.0f} GiB together", file=sys.stderr)
         return 0
 
-    fitting = [jobs for jobs, gib in args.jobs if memory + swap >= gib]
-    if not fitting:
-        smallest = min(args.jobs, key=lambda pair: pair[1])
-        print(f"{args.what} needs {smallest[1]:.0f} GiB of memory and swap together at "
-              f"{smallest[0]} check{'s' if smallest[0] > 1 else ''} at a time; {have}.", file=sys.stderr)
+    short = f"{args.what} needs {args.need_gb:.0f} GiB of memory and swap together; this machine has {have}"
+    if not args.swap_file:
+        print(f"{short}.", file=sys.stderr)
         return 1
-    jobs = max(fitting)
-    print(f"{args.what}: {have}, {jobs} check{'s' if jobs > 1 else ''} at a time", file=sys.stderr)
-    print(jobs)
+    missing = math.ceil(args.need_gb - memory - swap)
+    failure = add_swap(args.swap_file, missing, args.dry_run)
+    if failure:
+        print(f"{short}, and no swap was added: {failure}.", file=sys.stderr)
+        return 1
+    if args.dry_run:
+        return 0
+    memory, swap = read_meminfo(args.meminfo)
+    if memory + swap < args.need_gb:
+        print(f"{short} after adding swap.", file=sys.stderr)
+        return 1
+    print(f"{memory:.1f} GiB of memory and {swap:.1f} GiB of swap; {args.what} needs {args.need_gb:.0f} GiB "
+          f"together", file=sys.stderr)
     return 0
 
 
