@@ -211,20 +211,21 @@ signoff signoff-record: $(FINAL_GDS) views $(POWER_SOURCES)
 	echo "make $@: sign-off and own checks ended with status $$status"; \
 	exit $$status
 
-# The memory check must stop a run on a machine without swap where it may
-# add none, say that it would add 49 GiB there where it may, pass a machine
-# with swap enough, and stop where the disk has no room for the swap
+# The memory check must stop a run on 47 GiB without swap where it may add
+# none, say that it would add 4 GiB of swap to 92 GiB of memory (a size that
+# any build disk holds), pass 47 GiB with 64 GiB of swap, and stop where the
+# disk has no room for the swap
 memory-check-fail:
 	@! python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
 	    --meminfo tests/memory/no_swap.meminfo
 	@python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
-	    --meminfo tests/memory/no_swap.meminfo --swap-file $(BUILD)/no_swap/swap --dry-run 2>&1 \
-	    | grep -q "would add 49 GiB of swap"
+	    --meminfo tests/memory/near_swap.meminfo --swap-file $(BUILD)/no_swap/swap --dry-run 2>&1 \
+	    | grep -q "would add 4 GiB of swap"
 	@python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY) --what "make signoff" \
 	    --meminfo tests/memory/swap.meminfo
 	@! python3 scripts/check_memory.py --need-gb 100000 --what "make signoff" \
 	    --meminfo tests/memory/no_swap.meminfo --swap-file $(BUILD)/no_swap/swap --dry-run
-	@echo "memory check rejects 47 GiB without swap, would add 49 GiB of swap, passes 47 GiB with 64 GiB of swap, rejects a swap file larger than the disk"
+	@echo "memory check rejects 47 GiB without swap, would add 4 GiB of swap to 92 GiB, passes 47 GiB with 64 GiB of swap, rejects a swap file larger than the disk"
 
 # ============================================================================
 # Workload power estimate of a stage's database
