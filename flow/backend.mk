@@ -19,12 +19,13 @@ VIEWS_DIR  := $(BUILD)/views
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     ?= build/signoff/full
 # Two checks at a time. The release 1.4 release run reached 84.0 GiB of
-# memory and swap together, with the RTL comparison (37.9 GiB) and the
+# memory and swap together, with the RTL comparison (37.8 GiB) and the
 # mutant proofs (35.2 GiB) each beside the sign-off's own process; 96 GiB
-# leave about 15% over that. One check at a time does not fit 47 GiB either:
-# the mutant proofs alone held 46.7 GiB with the sign-off's own process and
-# were still growing. Where memory and swap fall short, the memory check
-# adds a swap file of the missing size (SIGNOFF_SWAP_FILE; empty adds none).
+# leave about 15% over that. -j 1 does not fit 47 GiB without swap either:
+# the sign-off's own process and a mutant proof grew to 46.7 GiB together,
+# until the memory ran out (run record 2026-12-24-memory). Where memory and
+# swap fall short, the memory check adds a swap file of the missing size
+# (SIGNOFF_SWAP_FILE; an empty value adds none).
 SIGNOFF_FLAGS     ?= -j 2
 SIGNOFF_MEMORY    := 96
 SIGNOFF_SWAP_FILE ?= /var/swap/mcdi-signoff
