@@ -48,6 +48,7 @@ and leaves the rest of the die to the chip's own DRC.
    2026-12-23-release-1.4-record   1323b74     sign-off +26.1     0         +5.3      \-       \-     \-
    2026-12-24-release-1.4          18387a5     sign-off +26.1     0         +5.3      0        0      23,143
    2026-12-24-memory               956ffc7     sign-off \-        \-        \-        \-       \-     \-
+   2026-12-24-release-1.4-no-swap  2182321     sign-off +26.1     0         +5.3      0        0      23,143
    =============================== =========== ======== ========= ========= ========= ======== ====== ==========
 
 The power steps of release 1.2 were each judged on the workload power at TT
